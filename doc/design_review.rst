@@ -1,0 +1,165 @@
+.. ============================================================================
+.. design_review.rst    Review findings on the Flinders-OTX plan
+.. ============================================================================
+
+==========================
+Flinders-OTX Design Review
+==========================
+
+1 Findings
+==========
+
+The plan of Flinders-OTX was reviewed before design work, apart from its
+writing and from the requirements and the plan alone. Concrete cases were
+worked through it, and only faults that could be shown were reported. A
+second reading of the revised plan found four more cases. Each fault is listed below
+with its failing case, its severity, the fix now in the Specification and the
+Interface, and the test or run that covers it. The runs are those of the
+Specification, section 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Output order against latency. At a 192-sample prefix, sent first from
+       a transform that gives x[p + 128q] per sym cycle, beat 15 (samples 440
+       to 447) needs the last value of p, 64 half cycles after the first. Sent
+       without gaps, the first beat waits 49 half cycles and the latency of
+       back-to-back symbols is 138. Sent as produced, a symbol spans 133 half
+       cycles against the 113 that the air allows.
+     - high
+     - The transform reads tones in frequency order through natural-order
+       lanes and starts while the grid is written, one strobe lag after the
+       first beat. The output buffer reorders, and a symbol is sent without
+       gaps once started. Underrun and pacing rules were added. A split
+       k = a + 128b was rejected, because every grid write would carry one
+       label (336 writes in 176 sym cycles) and each half cycle would need
+       eight coefficient groups.
+     - latency run at every modulation with and without pairing, chains
+       compared, and the reference model's beat-by-beat availability check
+   * - 2
+     - Dividers held in reset. When ``rst_n`` falls mid-packet and the
+       dividers reset with the sym logic, half and quarter stop before any of
+       their registers sees the reset. ``cb_ready`` and ``tx*_valid`` stay 1
+       through the reset, and framing and pointers keep stale state after it.
+     - high
+     - Dividers are never reset. The distributed reset lasts at least 8 sym
+       cycles, and ``cb_ready`` and ``tx*_valid`` fall within 12 sym cycles of
+       ``rst_n``.
+     - core reset and fabric reset runs, each with an access in the first
+       cycle after, and the four-state reset simulation
+   * - 3
+     - Chain ports on half timed against sym at the top. The chain's timing
+       view times ``tx_iq`` and ``tx_valid`` from ``clk_sym``. Against the
+       0.91 ns output delay on half the timer launches on the odd sym edge
+       and leaves 0.909 - 0.91 - 0.055 ns before any delay, so all 644 east
+       pins fail by about 0.1 ns. A setup-only multicycle on the tone pins
+       would move their hold check to +0.909 ns.
+     - medium
+     - Setup multicycle 2 and hold multicycle 1 at the top on the tone and tx
+       paths, each with its reason, backed by the divider phase assertion and
+       by flat timing.
+     - top timing in func at both corners with the chain views, and flat timing
+       across both levels
+   * - 4
+     - Window overlap needs two reads of one bank. At a 192-sample prefix
+       with overlap, the first beat of symbol k+1 needs its own samples 320
+       to 327 and samples 0 to 7 of symbol k, which map to the same four
+       banks. Each bank has one read port, and back-to-back symbols leave no
+       spare read slot.
+     - medium
+     - The first body samples of each symbol are copied into registers as
+       they are read, and the overlap is limited to 16 samples (512
+       registers per chain).
+     - window run, largest overlap back to back at each prefix, against the
+       reference model
+   * - 5
+     - Placed-cell density too optimistic. At W = 12 the lane delays need
+       6,048 registers and the ports about 420 more. At 0.36 um2 each they
+       fill 65% of the 3,640 um2 that 0.13 um2 per cell allowed, so the chain
+       would place at 63%, not 54%.
+     - medium
+     - Cell area is estimated from the register count. The first floorplan
+       is a 100 x 113.4 um chain in a 164 x 492 um die, recomputed from the
+       first synthesis.
+     - cell and register counts of the first synthesis, and utilization of the
+       placed chain
+   * - 6
+     - The 64-sample delay stage on the wrong side. With bit-reversed input
+       the stage that pairs a with a+1 sees them 64 cycles apart, so the
+       64-sample delay belongs to the last stage, far from the delay-line
+       memories placed beside the first.
+     - medium
+     - With natural-order input the 64-sample delay is the first stage, and
+       its memories sit beside it at the lanes' west end.
+     - slow-corner slack of the first stage's feedback path in the placed
+       chain
+   * - 7
+     - Mapper time for QPSK with pairing. The last beat holds 128 QPSK
+       labels, and with pairing each grid's share touches up to ten groups,
+       about 6 half cycles against the 4 budgeted.
+     - medium
+     - The latency budget runs from the strobe, and the mapper's rate of one
+       group per sym cycle into each grid sets the time to the last beat.
+     - latency run at QPSK with pairing, with the last beat spread over all
+       four grids
+   * - 8
+     - A reset moves the divided clocks' phase. If ``rst_n`` reloads every
+       divider on an arbitrary sym cycle, the block's quarter edges move
+       against the encoder's, so coded bits are captured while they change,
+       and its half edges move against the converter's, until the next sync.
+       Neighbouring blocks cannot see it.
+     - high
+     - Dividers are set only by an honoured sync, never by ``rst_n``. The
+       outputs ``cb_phase`` and ``tx_phase`` give the neighbours the phase.
+     - core reset run, phase outputs unchanged across ``rst_n``, and the sync run
+       over eight resets
+   * - 9
+     - Output buffer wait. With a 48-sample prefix, samples 471 and 479 have
+       p = 87 and 95, which leave the transform at t = 117 and 125 sym
+       cycles, about half cycles 58 and 62 after its first output. Emission
+       can start only about 62 half cycles after the first output (60 or 61
+       at longer prefixes), not 48. The time from the strobe becomes about
+       143 half cycles, not 129, and with the earlier strobe timing
+       dual-carrier symbols would exceed 104.
+     - high
+     - The true wait is budgeted, and the reference model derives it
+       exactly. The mapper is paced to run only a few sym cycles ahead of
+       the transform's read, so the last beat comes as late as its deadline
+       allows. Every mode was rechecked against 104, with an estimate of 94
+       to 98 half cycles (Specification, section 3.6).
+     - latency run
+   * - 10
+     - Settings of the next packet reach the chains early. The chains have
+       one set of ``cfg_*`` pins. A packet that starts right after the
+       ``cb_end`` symbol changes modulation, prefix and window while the
+       previous packet's last symbol is still in the chains.
+     - high
+     - After the ``cb_end`` symbol is taken, ``cb_ready`` stays 0 until the
+       packet's last sample has left all four chains. The settings change
+       only then.
+     - settings run, a new packet right after ``cb_end`` with other settings
+   * - 11
+     - Precoding memory accessed from both sides. The single-port memory is
+       read every half cycle during a packet, and nothing arbitrates an AHB
+       access against those reads. One of two colliding accesses is lost, so
+       a chain gets a wrong coefficient row or the bus gets wrong data.
+     - medium
+     - An access to the precoding memory while a packet is active gets
+       ERROR. An access accepted before a packet's first beat holds that
+       beat off until it has finished.
+     - AHB run
+
+Findings 1 to 7 come from the first review and 8 to 11 from the second.
+The first review also found the macro
+count and sizes, the 3:1 outline with 8 um channels, the pin counts on the
+chain and die edges, the clock arrival windows against the insertion and
+skew targets, the reach of the sync and the strobe across the die in one sym
+cycle, the separate read and write clocks and write mask of the register
+files, and the 88-beat symbol at the longest prefix to be sound.
