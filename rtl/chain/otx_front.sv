@@ -1,0 +1,96 @@
+// ============================================================================
+// otx_front.sv    Tone port registers, precoding, pilots and zeroing
+// ============================================================================
+
+module otx_front #(
+  parameter int W = 12
+) (
+  input  logic           clk_half,
+  input  logic [1:0]     cfg_modulation,
+  input  logic [63:0]    tone_lab0,
+  input  logic [63:0]    tone_lab1,
+  input  logic [127:0]   tone_coef,
+  input  logic           tone_valid,
+  input  logic           tone_first,
+  input  logic           tone_packet,
+  input  logic           tone_pilot,
+  output logic [16*W-1:0] tone_data,
+  output logic           packet_first
+);
+
+  // --------------------------------------------------------------------------
+  // Port registers
+  // --------------------------------------------------------------------------
+
+  logic [1:0]   modulation;
+  logic [63:0]  label0;
+  logic [63:0]  label1;
+  logic [127:0] coef;
+  logic [5:0]   word;
+  logic         polarity;
+
+  always_ff @(posedge clk_half) begin
+    modulation <= cfg_modulation;
+    label0     <= tone_lab0;
+    label1     <= tone_lab1;
+    coef       <= tone_coef;
+  end
+
+  // word index and per-symbol flags
+  always_ff @(posedge clk_half) begin
+    if (tone_valid) begin
+      if (tone_first) begin
+        word         <= 6'd0;
+        polarity     <= tone_pilot;
+        packet_first <= tone_packet;
+      end else begin
+        word <= word + 6'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Coefficient multiples
+  // --------------------------------------------------------------------------
+
+  // h, 3h, 5h and 7h of each of the eight coefficients, 19 bits each, shared
+  // by the four tones of a group
+  logic [607:0] multiples;
+
+  for (genvar entry = 0; entry < 8; entry++) begin : g_coefficient
+    logic signed [15:0] h;
+    logic signed [18:0] single;
+
+    assign h      = coef[16*entry +: 16];
+    assign single = 19'(h);
+
+    assign multiples[76*entry +: 19]      = single;
+    assign multiples[76*entry + 19 +: 19] = (single <<< 1) + single;
+    assign multiples[76*entry + 38 +: 19] = (single <<< 2) + single;
+    assign multiples[76*entry + 57 +: 19] = (single <<< 3) - single;
+  end
+
+  // --------------------------------------------------------------------------
+  // Eight tones
+  // --------------------------------------------------------------------------
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_tone
+    localparam int GROUP = lane / 4;
+
+    otx_front_tone #(
+      .W    (W),
+      .LANE (lane)
+    ) u_tone (
+      .clk_half   (clk_half),
+      .modulation (modulation),
+      .word       (word),
+      .polarity   (polarity),
+      .label0     (label0[8*lane +: 8]),
+      .label1     (label1[8*lane +: 8]),
+      .multiples  (multiples[304*GROUP +: 304]),
+      .tone_re    (tone_data[2*lane*W +: W]),
+      .tone_im    (tone_data[(2*lane+1)*W +: W])
+    );
+  end
+
+endmodule
