@@ -1,0 +1,265 @@
+# ============================================================================
+# Makefile    Synthesis and layout of Flinders-OTX
+# ============================================================================
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+# Layout runs take 8 threads each, so levels and stages run one at a time.
+.NOTPARALLEL:
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must name the OpenROAD-flow-scripts flow folder)
+endif
+
+TOOLS_DIR      := tools
+include $(TOOLS_DIR)/tools.mk
+
+BUILD          := build
+SYNTH_THREADS  ?= 4
+LAYOUT_THREADS ?= 8
+EQUIV_THREADS  ?= 4
+IMAGE_THREADS  ?= 4
+LEVELS         := otx_chain flinders_otx
+
+.PHONY: all synth place images ci ci-flow ci-floorplan ci-equiv check FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+RTL_COMMON     := $(sort $(wildcard rtl/common/*.sv))
+RTL_CHAIN      := $(sort $(wildcard rtl/chain/*.sv))
+RTL_TOP        := $(sort $(wildcard rtl/top/*.sv))
+
+RTL_otx_chain         := $(RTL_COMMON) $(RTL_CHAIN)
+RTL_flinders_otx      := $(RTL_COMMON) $(RTL_CHAIN) $(RTL_TOP)
+BLACKBOX_otx_chain    :=
+BLACKBOX_flinders_otx := otx_chain
+
+SDC_otx_chain         ?= constraints/otx_chain.func.sdc
+SDC_flinders_otx      ?= constraints/flinders_otx.func.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries, slow corner
+# ----------------------------------------------------------------------------
+
+KIT_DIR        := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR    := $(KIT_DIR)/lib/NLDM
+VT_FLAVORS     := LVT RVT SLVT
+
+SLOW_CELL_LIBS := $(foreach vt,$(VT_FLAVORS), \
+                    $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                    $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                    $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                    $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                    $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+MACROS_otx_chain      := fakeregfile_128x64 fakeregfile_64x64
+MACROS_flinders_otx   := fakeregfile_128x64 fakeram7_64x256
+
+# macro views go last, since the first library sets the units
+LIBS_otx_chain        := $(SLOW_CELL_LIBS) $(foreach macro,$(MACROS_otx_chain),$(KIT_LIB_DIR)/$(macro).lib)
+LIBS_flinders_otx     := $(SLOW_CELL_LIBS) $(foreach macro,$(MACROS_flinders_otx),$(KIT_LIB_DIR)/$(macro).lib)
+
+# Cells barred in layout repair. DFFHQx4 has no scan twin, and the x1p and
+# xp cells are barred as in the platform. SLVT is left to synthesis, which
+# keeps it well under a quarter of the instances; repair would otherwise
+# take it past that. The platform file sets this variable too, so it is
+# passed on the command line.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# Per-level folders
+# ----------------------------------------------------------------------------
+
+define level_folders
+$(1)_SYN       := $(BUILD)/$(1)/synth
+$(1)_KEYS      := $(BUILD)/$(1)/keys
+$(1)_STAMPS    := $(BUILD)/$(1)/stamps
+$(1)_WORK      := $(BUILD)/$(1)/orfs
+$(1)_RESULTS   := $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+$(1)_LOGS      := $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base
+$(1)_REPORTS   := $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base
+$(1)_CONFIG    := flow/$(1)/config.mk
+$(1)_FLOW      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' \
+                 DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+                 WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
+                 OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS) \
+                 SDC_FILE=$(abspath $(SDC_$(1))) \
+                 DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_folders,$(level))))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The netlist is replaced only when its content changes, so an unchanged
+# synthesis result does not restart the layout.
+define synth_rules
+$$($(1)_KEYS)/synth.key: FORCE
+	scripts/stage_key.sh $$@ $$($(1)_CONFIG) - $$(RTL_$(1)) $$(SDC_$(1)) $(TOOLS_DIR)/synth.tcl \
+	  $(TOOLS_DIR)/tools.mk
+
+$$($(1)_STAMPS)/synth.done: $$($(1)_KEYS)/synth.key
+	mkdir -p $$($(1)_SYN) $$(@D)
+	printf '%s\n' $$(abspath $$(RTL_$(1))) > $$($(1)_SYN)/files.f
+	$$(call synth_run,$(1),$$($(1)_SYN)/files.f,$$(SDC_$(1)),$$(LIBS_$(1)),$$($(1)_SYN),$$(BLACKBOX_$(1))) \
+	  2>&1 | tee $$($(1)_SYN)/synth.log
+	scripts/content_stamp.sh $$($(1)_SYN)/$(1).next.v $$($(1)_STAMPS)/netlist.sha $$($(1)_SYN)/$(1).v
+	touch $$@
+
+$$($(1)_SYN)/$(1).v: $$($(1)_STAMPS)/synth.done ;
+
+synth-$(1): $$($(1)_SYN)/$(1).v
+.PHONY: synth-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# Each stage reruns when the stage before it changed its database, or when
+# its own section of config.mk or its scripts changed.
+# $(call flow_stage,LEVEL,STAGE,PREVIOUS,SECTION,FILES,MORE_TARGETS)
+define flow_stage
+$$($(1)_KEYS)/$(2).key: FORCE
+	STAGE_WORDS='$$(LAYOUT_DONT_USE)' scripts/stage_key.sh $$@ $$($(1)_CONFIG) 'Design,$(4)' $(5)
+
+$$($(1)_STAMPS)/$(2).done: $$($(1)_STAMPS)/$(3).sha $$($(1)_KEYS)/$(2).key \
+                           $$(if $$(wildcard $$($(1)_RESULTS)/$(2).odb),,FORCE)
+	$$($(1)_FLOW) do-$(2) $(6)
+	scripts/content_stamp.sh $$($(1)_RESULTS)/$(2).odb $$($(1)_STAMPS)/$(2).sha
+	touch $$@
+
+$$($(1)_STAMPS)/$(2).sha: $$($(1)_STAMPS)/$(2).done ;
+endef
+
+# the netlist and constraints enter the flow as its first database
+define flow_entry
+$$($(1)_KEYS)/1_synth.key: FORCE $(2)
+	STAGE_WORDS='$$(LAYOUT_DONT_USE)' scripts/stage_key.sh $$@ $$($(1)_CONFIG) Design $$(SDC_$(1)) $(2)
+
+$$($(1)_STAMPS)/1_synth.done: $$($(1)_SYN)/$(1).v $$($(1)_KEYS)/1_synth.key \
+                              $$(if $$(wildcard $$($(1)_RESULTS)/1_synth.odb),,FORCE)
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_SYN)/$(1).v $$($(1)_RESULTS)/1_2_yosys.v
+	cp $$(SDC_$(1)) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_FLOW) do-1_synth
+	scripts/content_stamp.sh $$($(1)_RESULTS)/1_synth.odb $$($(1)_STAMPS)/1_synth.sha
+	touch $$@
+
+$$($(1)_STAMPS)/1_synth.sha: $$($(1)_STAMPS)/1_synth.done ;
+endef
+
+CHAIN_ABSTRACT := $(BUILD)/otx_chain/abstract
+$(eval $(call flow_entry,otx_chain,))
+$(eval $(call flow_entry,flinders_otx,$(CHAIN_ABSTRACT)/otx_chain.lef $(CHAIN_ABSTRACT)/otx_chain_slow.lib))
+
+define flow_stages
+$(call flow_stage,$(1),2_1_floorplan,1_synth,Floorplan,flow/common/scan_swap.tcl flow/common/dont_use.tcl)
+$(call flow_stage,$(1),2_2_floorplan_macro,2_1_floorplan,Macros,flow/$(1)/macro_place.tcl)
+$(call flow_stage,$(1),2_3_floorplan_tapcell,2_2_floorplan_macro,Taps,flow/common/tapcell.tcl)
+$(call flow_stage,$(1),2_4_floorplan_pdn,2_3_floorplan_tapcell,Power grid,flow/$(1)/pdn.tcl,do-2_floorplan do-2_floorplan.sdc)
+$(call flow_stage,$(1),3_1_place_gp_skip_io,2_4_floorplan_pdn,Scan,flow/$(1)/scan.tcl flow/common/scan_stitch.tcl)
+$(call flow_stage,$(1),3_2_place_iop,3_1_place_gp_skip_io,Pins,flow/$(1)/pins.tcl)
+$(call flow_stage,$(1),3_3_place_gp,3_2_place_iop,Global placement,)
+$(call flow_stage,$(1),3_4_place_resized,3_3_place_gp,Repair,)
+$(call flow_stage,$(1),3_5_place_dp,3_4_place_resized,Detailed placement,,do-3_place.sdc)
+$(call flow_stage,$(1),3_6_place_repair_timing,3_5_place_dp,Timing repair,flow/common/dont_use.tcl)
+endef
+$(foreach level,$(LEVELS),$(eval $(call flow_stages,$(level))))
+
+# ----------------------------------------------------------------------------
+# Placed views, reports and pictures
+# ----------------------------------------------------------------------------
+
+# DEF for sign-off and the pictures, netlist for the equivalence check,
+# timing and floorplan figures, and for the chain its abstract.
+define placed_views
+$$($(1)_KEYS)/views.key: FORCE
+	scripts/stage_key.sh $$@ $$($(1)_CONFIG) - flow/common/place_views.tcl
+
+$$($(1)_STAMPS)/views.done: $$($(1)_STAMPS)/3_6_place_repair_timing.sha $$($(1)_KEYS)/views.key
+	cp $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$($(1)_RESULTS)/3_place.odb
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/place_views.tcl) RUN_LOG_NAME_STEM=3_7_views \
+	  VIEWS_STAGE=3_place VIEWS_DIR=$$(abspath $(BUILD)/$(1)) ABSTRACT_DIR=$(2)
+	touch $$@
+
+$(BUILD)/$(1)/$(1).place.png: $$($(1)_STAMPS)/views.done flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$(1)/3_place.def IMAGE_FILE=$$@ \
+	  IMAGE_LEFS='$$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $$(foreach vt,L R SL,$$(KIT_DIR)/lef/asap7sc7p5t_28_$$(vt)_1x_220121a.lef) $$(foreach macro,$$(MACROS_$(1)),$$(KIT_DIR)/lef/$$(macro).lef) $(3)' \
+	  openroad -threads $(IMAGE_THREADS) -no_init -no_splash -exit flow/common/image.tcl 2>&1 | tee $(BUILD)/$(1)/image.log
+
+place-$(1): $$($(1)_STAMPS)/views.done $(BUILD)/$(1)/$(1).place.png
+.PHONY: place-$(1)
+endef
+$(eval $(call placed_views,otx_chain,$(abspath $(CHAIN_ABSTRACT))))
+$(eval $(call placed_views,flinders_otx,,$(CHAIN_ABSTRACT)/otx_chain.lef))
+
+$(CHAIN_ABSTRACT)/otx_chain.lef $(CHAIN_ABSTRACT)/otx_chain_slow.lib: $(otx_chain_STAMPS)/views.done ;
+
+place: place-otx_chain place-flinders_otx
+images: $(BUILD)/otx_chain/otx_chain.place.png $(BUILD)/flinders_otx/flinders_otx.place.png
+
+# ----------------------------------------------------------------------------
+# Flow checks and equivalence
+# ----------------------------------------------------------------------------
+
+# A level's database is judged for its constraints, macros and supplies,
+# its netlist is proved equal to the RTL, and the placed design is held to
+# its floorplan and scan targets. In CI the chain is judged after global
+# placement, whose cells are not yet on their rows.
+CLOCKS_otx_chain      := clk_sym
+CLOCKS_flinders_otx   := clk_sym clk_fabric clk_scan
+CHECK_STAGE_otx_chain    ?= 3_3_place_gp
+CHECK_STAGE_flinders_otx ?= 3_place
+EQUIV_BUDGET_S        ?= 900
+
+define level_checks
+$(1)_CHECK_DB  := $(abspath $($(1)_RESULTS))/$$(CHECK_STAGE_$(1)).odb
+$(1)_EQUIV     := $(BUILD)/$(1)/equiv
+$(1)_UNPLACED  := $$(if $$(filter 3_5_place_dp 3_6_place_repair_timing 3_place,$$(CHECK_STAGE_$(1))),0,1)
+$(1)_CHECK_DEP := $$(if $$(filter 3_place,$$(CHECK_STAGE_$(1))),$$($(1)_STAMPS)/views.done,$$($(1)_STAMPS)/$$(CHECK_STAGE_$(1)).sha)
+
+check-flow-$(1): $$($(1)_CHECK_DEP)
+	mkdir -p $$($(1)_EQUIV)/in
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath scripts/check_flow.tcl) RUN_LOG_NAME_STEM=check_flow \
+	  CHECK_DB=$$($(1)_CHECK_DB) CHECK_UNPLACED_CELLS=$$($(1)_UNPLACED) \
+	  EQUIV_NETLIST=$$(abspath $$($(1)_EQUIV))/in/$(1).v
+
+equiv-$(1): check-flow-$(1)
+	rm -rf $$($(1)_EQUIV)/in/stages $$($(1)_EQUIV)/report.json
+	cp -r $$($(1)_SYN)/stages $$($(1)_EQUIV)/in/stages
+	$$(call equiv_reference,$(1),$$($(1)_SYN)/files.f,$$(LIBS_$(1)),$$($(1)_EQUIV)/in/$(1).ref.v,scan_out,$$(BLACKBOX_$(1)))
+	$$(call equiv_job,$$($(1)_EQUIV),$(1),$$(LIBS_$(1)),$$(CLOCKS_$(1)),scan_en=0,$$(EQUIV_BUDGET_S))
+	$$(call equiv_run,$$($(1)_EQUIV))
+
+check-floorplan-$(1): $$($(1)_CHECK_DEP)
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DB=$$($(1)_CHECK_DB) CHECK_UNPLACED_CELLS=$$($(1)_UNPLACED) \
+	  CHECK_SCAN=$$(abspath $$($(1)_RESULTS))/scan_chains.txt
+
+.PHONY: check-flow-$(1) equiv-$(1) check-floorplan-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
+
+# CI: the chain through global placement
+ci-flow: check-flow-otx_chain
+ci-equiv: equiv-otx_chain
+ci-floorplan: check-floorplan-otx_chain
+ci: ci-flow ci-equiv ci-floorplan
+
+# both placed levels
+check:
+	$(MAKE) CHECK_STAGE_otx_chain=3_place \
+	  $(foreach level,$(LEVELS),check-flow-$(level) equiv-$(level) check-floorplan-$(level))
+
+FORCE:

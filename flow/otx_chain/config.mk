@@ -1,0 +1,105 @@
+# ============================================================================
+# config.mk    Layout settings of the chain partition
+# ============================================================================
+
+FLOW_DIR               := $(dir $(DESIGN_CONFIG))
+COMMON_DIR             := $(FLOW_DIR)../common
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME      = otx_chain
+export DESIGN_NICKNAME  = otx_chain
+export PLATFORM         = asap7
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                          $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY  = fake.*
+export SKIP_REPORT_METRICS = 1
+
+# SLVT is held to a quarter of the instances, so timing repair sizes cells
+# but never swaps their threshold.
+export SKIP_VT_SWAP      = 1
+export SKIP_CRIT_VT_SWAP = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core from (cell + macro area) / 0.54 of the first synthesis, on the site
+# and row grid, with 1.08 um to the die edge for the pins (scripts/outline.tcl).
+export DIE_AREA         = 0 0 135.270 140.670
+export CORE_AREA        = 1.08 1.08 134.190 139.590
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_FLOORPLAN_TCL     = $(COMMON_DIR)/dont_use.tcl
+export POST_FLOORPLAN_TCL    = $(COMMON_DIR)/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macro_place.tcl
+export MACRO_PLACE_HALO    = 1.08 1.08
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+export TAPCELL_TCL       = $(COMMON_DIR)/tapcell.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan.tcl
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY      = 0.62
+export GPL_TIMING_DRIVEN  = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+export CAP_MARGIN         = 10
+export SLEW_MARGIN        = 10
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Setup is repaired at placement with ideal clocks, over every failing end.
+export TNS_END_PERCENT    = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/dont_use.tcl
