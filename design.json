@@ -1,0 +1,125 @@
+{
+  "top": "flinders_otx",
+  "files": [
+    "rtl/common/otx_bit_sync.sv",
+    "rtl/common/otx_clock_divider.sv",
+    "rtl/common/otx_clock_mux.sv",
+    "rtl/common/otx_reset_sync.sv",
+    "rtl/common/otx_ram_64x256.sv",
+    "rtl/common/otx_regfile_128x64.sv",
+    "rtl/common/otx_regfile_64x64.sv",
+    "rtl/chain/otx_xform_table_pkg.sv",
+    "rtl/chain/otx_chain_clocks.sv",
+    "rtl/chain/otx_front_tone.sv",
+    "rtl/chain/otx_front.sv",
+    "rtl/chain/otx_gear_in.sv",
+    "rtl/chain/otx_xform_control.sv",
+    "rtl/chain/otx_xform_coefficient.sv",
+    "rtl/chain/otx_xform_delay.sv",
+    "rtl/chain/otx_xform_butterfly.sv",
+    "rtl/chain/otx_xform_stage.sv",
+    "rtl/chain/otx_xform_lane.sv",
+    "rtl/chain/otx_xform_twiddle.sv",
+    "rtl/chain/otx_xform_combine.sv",
+    "rtl/chain/otx_xform.sv",
+    "rtl/chain/otx_gear_out.sv",
+    "rtl/chain/otx_out_control.sv",
+    "rtl/chain/otx_out_buffer.sv",
+    "rtl/chain/otx_out_window.sv",
+    "rtl/chain/otx_out.sv",
+    "rtl/chain/otx_chain.sv",
+    "rtl/top/otx_clock_phase.sv",
+    "rtl/top/otx_clocks.sv",
+    "rtl/top/otx_event_counter.sv",
+    "rtl/top/otx_ahb.sv",
+    "rtl/top/otx_core_registers.sv",
+    "rtl/top/otx_cb_rx.sv",
+    "rtl/top/otx_mapper.sv",
+    "rtl/top/otx_grid.sv",
+    "rtl/top/otx_coef.sv",
+    "rtl/top/otx_reader.sv",
+    "rtl/top/otx_seq.sv",
+    "rtl/top/flinders_otx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_sym",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "flinders_otx_tb",
+    "files": [
+      "model/otx_model_pkg.sv",
+      "tb/flinders_otx_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=qpsk",
+      "+test=qam16",
+      "+test=qam64",
+      "+test=prefixes",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=sync_offsets",
+      "+test=link_gaps",
+      "+test=framing"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/otx_model_pkg.sv",
+  "macros": [
+    {
+      "name": "fakeregfile_128x64",
+      "model": "sim/macros/fakeregfile_128x64.sv"
+    },
+    {
+      "name": "fakeregfile_64x64",
+      "model": "sim/macros/fakeregfile_64x64.sv"
+    },
+    {
+      "name": "fakeram7_64x256",
+      "model": "sim/macros/fakeram7_64x256.sv"
+    },
+    {
+      "name": "otx_chain",
+      "model": null
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flinders_otx/config.mk",
+    "sdc": [
+      "constraints/flinders_otx.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_latency",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
