@@ -438,7 +438,8 @@ either label enter as 0. Pilots enter as in section 6.3.
 ------------
 
 The arithmetic below is bit exact. Every sample is complex with W-bit two's
-complement parts. W is 12, and the design accepts 11 to 14. The following
+complement parts. W is 11 (the Specification, section 9.1, gives the reason),
+and the arithmetic is defined for 11 to 14. The following
 operations are used:
 
 * sat_W(v) limits v to [-2^(W-1), 2^(W-1) - 1].

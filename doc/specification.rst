@@ -622,25 +622,43 @@ cycles. CI runs the lock, design and bench checks, the flow through global
 placement with an equivalence check of its netlist, and the early check on
 every level.
 
-9 Estimates Awaiting Runs
-=========================
+9 Word Length, Size and Measured Figures
+========================================
 
-Several figures in this document are estimates that later runs replace. They
-are listed below.
+9.1 Word Length
+---------------
 
-===================================  ==============================  ==============================================
-Figure                               Estimate                        Replaced by
-===================================  ==============================  ==============================================
-strobe lag per mode                  section 3.6                     reference model rerun with the RTL's depths
-output-buffer wait                   62, 61, 60 half cycles          reference model with the buffer's RTL timing
-latency per mode                     94 to 98 half cycles            reference model rerun, then the testbench's figure
-transform LATENCY                    about 140 sym cycles            LATENCY of the transform RTL
-chain outline                        100 x 113.4 um                  first synthesis's cell area
-die outline                          164 x 492 um                    first synthesis's cell area
-top utilization                      about 25%                       first synthesis
-clock arrival windows                section 6.1                     the clock tree run's insertion and skew report
-IR drop                              1.5% per level                  each level's sign-off drop analysis
-===================================  ==============================  ==============================================
+The plan set the transform word length W to 12 and allowed 11 to 14, to be fixed
+after the first synthesis so that the chain comes nearest 28,000 cells. The first
+synthesis (run R01) gave 54,080 cells at W = 12. The estimate had counted
+registers, which came close to it, but not the transform's eleven general
+complex twiddle multipliers, which take about 20,000 cells. No W in the range
+reaches 28,000, and W = 11 comes nearest, so W is 11. At W = 11 the chain has
+50,828 cells and 10,154 registers (run R03).
+
+The planned size is corrected to 51,000 cells for the chain and 10,500 for the
+top's own logic. The function is not reduced to meet the old estimate.
+
+9.2 Figures From Runs
+---------------------
+
+Several figures of this document were first estimates. The table below gives
+each with the run that replaced it, or says that it is still open.
+
+===================================  ==============================  ==================================================
+Figure                               Estimate                        Measured (run)
+===================================  ==============================  ==================================================
+transform LATENCY                    about 140 sym cycles            144 sym cycles (transform RTL)
+output-buffer wait                   62, 61, 60 half cycles          matched by the chain RTL, emission 140 to 142 half
+                                                                     cycles after the strobe (chain unit bench)
+latency per mode                     94 to 98 half cycles            90 to 98 half cycles, largest 98 at QPSK with
+                                                                     pairing (top testbench, every run)
+symbol interval at P = 192           88 half cycles                  88 half cycles (testbench run workload)
+chain outline                        100 x 113.4 um                  die 130.464 x 137.160 um (R03)
+die outline                          164 x 492 um                    193.860 x 581.580 um (R03)
+clock arrival windows                section 6.1                     open: no clock tree yet
+IR drop                              1.5% per level                  open: no power analysis yet
+===================================  ==============================  ==================================================
 
 10 References
 =============

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module otx_chain #(
-  parameter int W = 12
+  parameter int W = 11
 ) (
   input  logic         clk_sym,
   input  logic         sync,

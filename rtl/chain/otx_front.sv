@@ -3,7 +3,7 @@
 // ============================================================================
 
 module otx_front #(
-  parameter int W = 12
+  parameter int W = 11
 ) (
   input  logic           clk_half,
   input  logic [1:0]     cfg_modulation,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module otx_front_tone #(
-  parameter int W    = 12,
+  parameter int W    = 11,
   parameter int LANE = 0
 ) (
   input  logic                clk_half,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module otx_gear_out #(
-  parameter int W           = 12,
+  parameter int W           = 11,
   parameter bit INPUT_STAGE = 1'b0
 ) (
   input  logic            clk_sym,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module otx_out_window #(
-  parameter int W = 12
+  parameter int W = 11
 ) (
   input  logic            clk_half,
   input  logic            reset_half,

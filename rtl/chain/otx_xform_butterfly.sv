@@ -3,7 +3,7 @@
 // ============================================================================
 
 module otx_xform_butterfly #(
-  parameter int W     = 12,
+  parameter int W     = 11,
   parameter bit SCALE = 1
 ) (
   input  logic                clk,

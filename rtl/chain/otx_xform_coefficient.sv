@@ -3,7 +3,7 @@
 // ============================================================================
 
 module otx_xform_coefficient #(
-  parameter int W      = 12,
+  parameter int W      = 11,
   parameter int BLOCK  = 128,
   parameter int LANE   = 0,
   parameter int COPIES = 1

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module otx_xform_lane #(
-  parameter int W = 12
+  parameter int W = 11
 ) (
   input  logic                clk,
   input  logic [7:1]          second,

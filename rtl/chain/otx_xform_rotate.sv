@@ -3,7 +3,7 @@
 // ============================================================================
 
 module otx_xform_rotate #(
-  parameter int W = 12
+  parameter int W = 11
 ) (
   input  logic                clk,
   input  logic [1:0]          turn,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module otx_xform_stage #(
-  parameter int W     = 12,
+  parameter int W     = 11,
   parameter int SPAN  = 32,
   parameter bit SCALE = 1
 ) (

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module otx_xform_twiddle #(
-  parameter int W = 12
+  parameter int W = 11
 ) (
   input  logic                clk,
   input  logic signed [W-1:0] in_re,

@@ -4,7 +4,7 @@
 
 package otx_chain_model;
 
-  localparam int W = 12;
+  localparam int W = 11;
 
   // start cycle to out_first cycle of the transform in use
   localparam int XFORM_LATENCY = 144;
