@@ -18,6 +18,7 @@
     "rtl/chain/otx_xform_delay.sv",
     "rtl/chain/otx_xform_butterfly.sv",
     "rtl/chain/otx_xform_stage.sv",
+    "rtl/chain/otx_xform_rotate.sv",
     "rtl/chain/otx_xform_lane.sv",
     "rtl/chain/otx_xform_twiddle.sv",
     "rtl/chain/otx_xform_combine.sv",
@@ -85,7 +86,8 @@
       "+test=sync_offsets",
       "+test=link_gaps",
       "+test=framing"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/otx_model_pkg.sv",
