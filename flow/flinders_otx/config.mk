@@ -36,8 +36,8 @@ export SKIP_CRIT_VT_SWAP = 1
 # Three times as tall as wide: four chains and three channels of at least
 # 8 um on the east, the top's own logic in the west column
 # (scripts/outline.tcl).
-export DIE_AREA         = 0 0 198.558 595.620
-export CORE_AREA        = 4.32 4.32 194.238 591.300
+export DIE_AREA         = 0 0 193.860 581.580
+export CORE_AREA        = 4.320 4.320 189.540 577.260
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4

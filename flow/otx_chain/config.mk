@@ -21,6 +21,13 @@ export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 export GDS_ALLOW_EMPTY  = fake.*
 export SKIP_REPORT_METRICS = 1
 
+# Both corners are timed and repaired. The memories have a typical view
+# only, which stands in both corners.
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # SLVT is held to a quarter of the instances, so timing repair sizes cells
 # but never swaps their threshold.
 export SKIP_VT_SWAP      = 1
@@ -32,8 +39,8 @@ export SKIP_CRIT_VT_SWAP = 1
 
 # Core from (cell + macro area) / 0.54 of the first synthesis, on the site
 # and row grid, with 1.08 um to the die edge for the pins (scripts/outline.tcl).
-export DIE_AREA         = 0 0 135.270 140.670
-export CORE_AREA        = 1.08 1.08 134.190 139.590
+export DIE_AREA         = 0 0 130.464 137.160
+export CORE_AREA        = 1.080 1.080 129.384 136.080
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
@@ -103,3 +110,47 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 # Setup is repaired at placement with ideal clocks, over every failing end.
 export TNS_END_PERCENT    = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/dont_use.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The sym tree and the half tree are built from their own root nets
+# (clock_roots.tcl), then delayed into their arrival windows at the slow
+# corner, inside the chain 295 to 340 ps for sym and 310 to 380 ps for half
+# (clock_windows.tcl). The targets are the window centres in ps.
+export PRE_CTS_TCL            = $(FLOW_DIR)clock_roots.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)clock_windows.tcl
+export CTS_ARGS               = -clk_nets {clk_sym_tree clk_half_tree} -max_skew 25
+export CLOCK_TARGETS          = sym 317 half 345
+export CLOCK_TOLERANCE        = 6
+
+# Timing is repaired in the hook, once the constraints have been read again
+# against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE          = $(SDC_FILE)
+
+# Hold keeps 10 ps for flat timing at the top, which reads up to 6 ps worse
+# inside the chain than the chain alone.
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 5
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Filler cells only. Decap cells placed after routing can break the
+# spacing to wires already drawn.
+export FILL_CELLS             = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

@@ -1,0 +1,25 @@
+.. ===========================================================================
+.. runs.rst    Table of the layout and synthesis runs
+.. ===========================================================================
+
+Runs
+====
+
+Every run that decided something is listed below, with a record of its own
+beside this file. Slacks are at the slow corner (SS, 0.63 V, 100 C) with ideal
+clocks, the uncertainty of the specification and 5% derates, as the flow reports
+them after its placement timing repair. Hold, overflow and DRC are not measured
+before the clock tree and routing, and are shown as a dash.
+
+=====  =========================  ===============  ==========  ========  ======  ========  =====  ============================
+Run    Change                     Stage reached    WNS (ps)    TNS (ps)  Hold    Overflow  DRC    Area (um2, cells/macros)
+=====  =========================  ===============  ==========  ========  ======  ========  =====  ============================
+R01    first synthesis, W = 12    synthesis        see record  -         -       -         -      chain 8,299 / 1,592
+R02    first placement, W = 12    placement        +18.4 sym   0         -       -         -      chain core 18,437
+R03    W = 11, outline redone     synthesis        see record  -         -       -         -      chain 7,759 / 1,592
+R04    placement at W = 11        placement        +19.8 sym   0         -       -         -      chain core 17,321
+=====  =========================  ===============  ==========  ========  ======  ========  =====  ============================
+
+Slack per clock and level is given in each record. Areas are the synthesis
+area without memories and the memories' own, or the chain's core area at
+placement.
