@@ -55,14 +55,26 @@ module otx_coef (
 
   // Address, lane and data are held by the register block during the access.
   // The word read in ACCESS_READ is on read_data during ACCESS_MODIFY.
+  // The lane is selected by comparing against each lane in turn rather than
+  // by a variable part-select, because one front end rewrites the
+  // part-select as a shift with a negative index that simulates differently.
+  logic [31:0] lane_read;
+
   always_comb begin
-    modified = read_data;
-    modified[32 * access_lane +: 32] = access_write_data;
+    lane_read = read_data[31:0];
+    for (int lane = 0; lane < 8; lane++) begin
+      if (access_lane == 3'(lane)) begin
+        modified[32 * lane +: 32] = access_write_data;
+        lane_read = read_data[32 * lane +: 32];
+      end else begin
+        modified[32 * lane +: 32] = read_data[32 * lane +: 32];
+      end
+    end
   end
 
   always_ff @(posedge clk_half) begin
     if (access_state == ACCESS_MODIFY) begin
-      access_read_data <= read_data[32 * access_lane +: 32];
+      access_read_data <= lane_read;
     end
   end
 
