@@ -40,6 +40,7 @@ module flinders_otx_tb;
   localparam int          COEF_DATA_FIRST     = 9;      // memory words with data groups 19..108
   localparam int          COEF_DATA_LAST      = 54;
   localparam int          ERROR_LIMIT         = 20;
+  localparam logic [15:0] FULL_SCALE_COEF     = 16'h7FFF;
 
   localparam realtime     FABRIC_HALF         = 2.5;
   localparam realtime     FABRIC_DRIVE        = 1.0;
@@ -572,6 +573,60 @@ module flinders_otx_tb;
       end
     end
   endtask
+
+  // ==========================================================================
+  // Full-scale symbols
+  // ==========================================================================
+
+  // 3-bit Gray code of an odd level from -7 to +7
+  function automatic logic [2:0] gray_code(int level);
+    case (level)
+      -7:      return 3'b000;
+      -5:      return 3'b001;
+      -3:      return 3'b011;
+      -1:      return 3'b010;
+      1:       return 3'b110;
+      3:       return 3'b111;
+      5:       return 3'b101;
+      default: return 3'b100;
+    endcase
+  endfunction
+
+  function automatic logic [5:0] qam64_label(int level_i, int level_q);
+    return {gray_code(level_q), gray_code(level_i)};
+  endfunction
+
+  // Paired 64-QAM symbol for coefficients H = (K, 0) everywhere. A tone's input
+  // sample is then K times the sum of its two stream levels, so the real parts
+  // cancel and the imaginary part follows the given even sum (-14 to +14).
+  function automatic void make_paired_symbol(int im_sum[int], bit packet_end, ref link_queue_t beats);
+    link_beat_t beat;
+    int label;
+    int sum;
+    int level_q0;
+    logic [5:0] code;
+
+    beats.delete();
+    beat.data = '0;
+    beat.gap = 0;
+    beat.null_from = -1;
+    label = 0;
+    for (int d = 0; d < 336; d++) begin
+      sum = im_sum.exists(model.data_tone[d]) ? im_sum[model.data_tone[d]] : 0;
+      level_q0 = sum >= 0 ? (sum > 7 ? 7 : (sum / 2) | 1) : (sum < -7 ? -7 : -((-sum / 2) | 1));
+      for (int stream = 0; stream < 2; stream++) begin
+        code = stream == 0 ? qam64_label(1, level_q0) : qam64_label(-1, sum - level_q0);
+        beat.data[6 * (label % 42) +: 6] = code;
+        label++;
+        if (label % 42 == 0) begin
+          beat.last = (label == 672);
+          beat.packet_end = packet_end && beat.last;
+          beats.push_back(beat);
+          beat.data = '0;
+        end
+      end
+    end
+  endfunction
 
   task automatic check_coef_word(int channel, int word);
     for (int lane = 0; lane < 8; lane++) begin
@@ -1115,6 +1170,56 @@ module flinders_otx_tb;
       end
     end
     chains_match = 0;
+    check_counters();
+  endtask
+
+  // Full-scale symbols that drive the transform into its saturation paths, checked
+  // exactly like any other. The level sums were found by evaluating the transform
+  // arithmetic of the specification for the p = 0 outputs of lanes 1 and 3.
+  task automatic test_full_scale();
+    link_queue_t beats;
+    int im_sum[int];
+    int count;
+
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int word = COEF_DATA_FIRST; word <= COEF_DATA_LAST; word++) begin
+        write_coef_word(channel, word, {8{16'h0000, FULL_SCALE_COEF}});
+      end
+    end
+    write_settings(2, 1, 1, 2);
+
+    // At p = 0 lane 1 saturates at +1023 and lane 3 lands exactly on -896. The
+    // combine's first-level difference must not take this pair for its overflow case.
+    count = 0;
+    for (int d = 0; d < 336; d++) begin
+      if (model.data_tone[d] % 4 == 1) im_sum[model.data_tone[d]] = 14;
+      if (model.data_tone[d] % 4 == 3) begin
+        im_sum[model.data_tone[d]] = count < 48 ? -6 : -4;
+        count++;
+      end
+    end
+    make_paired_symbol(im_sum, 0, beats);
+    queue_beats(beats);
+
+    // Lane 3 alone, on every eighth group. Its fourth stage gives -1008 at t = 0, just
+    // inside the range of the twiddle after it, and nothing saturates further on.
+    im_sum.delete();
+    count = 0;
+    for (int d = 0; d < 336; d++) begin
+      if (model.data_tone[d] % 4 == 3 && (model.data_tone[d] / 4) % 8 == 0) begin
+        im_sum[model.data_tone[d]] = count < 8 ? -12 : -10;
+        count++;
+      end
+    end
+    make_paired_symbol(im_sum, 0, beats);
+    queue_beats(beats);
+
+    // random labels at the largest coefficients
+    for (int index = 0; index < 4; index++) begin
+      make_symbol(2, 1, index == 3, beats);
+      queue_beats(beats);
+    end
+    wait_quiet(10000);
     check_counters();
   endtask
 
@@ -1681,7 +1786,10 @@ module flinders_otx_tb;
       "workload":     test_workload();
       "qpsk":         test_modulation(0);
       "qam16":        test_modulation(1);
-      "qam64":        test_modulation(2);
+      "qam64": begin
+        test_modulation(2);
+        test_full_scale();
+      end
       "prefixes":     test_prefixes();
       "registers":    test_registers();
       "core_reset":   test_core_reset();
