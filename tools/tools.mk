@@ -13,6 +13,14 @@ PNR            ?= laypnr
 # equivalence checking
 EQUIV          ?= eqcheck
 
+SIM_THREADS    ?= 4
+PNR_THREADS    ?= 4
+
+# $(call sim_run,TOP,ARGUMENTS): a testbench top with its files and plusargs
+sim_run        = $(SIM) --top $(1) --threads $(SIM_THREADS) $(2)
+# netlists run with the kit's cell models, their timing paths and checks off
+SIM_NETLIST    := -nospecify
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -33,6 +41,9 @@ equiv_reference = $(SYNTH) ref --top $(1) $(foreach lib,$(3),--lib $(lib)) \
 
 # the layout flow runs the OpenROAD command set through this program
 PNR_EXE        := $(shell command -v $(PNR))
+
+# $(call pnr_batch,SCRIPT): one layout script, settings in the environment
+pnr_batch      = $(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit $(1)
 
 # ----------------------------------------------------------------------------
 # Equivalence
