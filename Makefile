@@ -24,7 +24,7 @@ IMAGE_THREADS  ?= 4
 LEVELS         := otx_chain flinders_otx
 
 .PHONY: all synth place images ci ci-flow ci-floorplan ci-equiv check FORCE
-all: place
+all: place final-otx_chain views-otx_chain
 
 # ----------------------------------------------------------------------------
 # Sources and constraints
@@ -41,6 +41,8 @@ BLACKBOX_flinders_otx := otx_chain
 
 SDC_otx_chain         ?= constraints/otx_chain.func.sdc
 SDC_flinders_otx      ?= constraints/flinders_otx.func.sdc
+SHIFT_SDC_otx_chain   ?= constraints/otx_chain.shift.sdc
+SHIFT_SDC_flinders_otx ?= constraints/flinders_otx.shift.sdc
 
 # ----------------------------------------------------------------------------
 # Libraries, slow corner
@@ -178,6 +180,122 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call flow_stages,$(level))))
 
 # ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+# The tree starts from the repaired placement, which the flow reads as
+# 3_place.
+define tree_stage
+$$($(1)_KEYS)/4_1_cts.key: FORCE
+	STAGE_WORDS='$$(LAYOUT_DONT_USE)' scripts/stage_key.sh $$@ $$($(1)_CONFIG) 'Design,Clock tree' \
+	  flow/common/clock_tree.tcl $(2)
+
+$$($(1)_STAMPS)/4_1_cts.done: $$($(1)_STAMPS)/3_6_place_repair_timing.sha $$($(1)_KEYS)/4_1_cts.key \
+                              $$(if $$(wildcard $$($(1)_RESULTS)/4_1_cts.odb),,FORCE)
+	cp $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$($(1)_RESULTS)/3_place.odb
+	$$($(1)_FLOW) do-4_1_cts do-4_cts
+	scripts/content_stamp.sh $$($(1)_RESULTS)/4_1_cts.odb $$($(1)_STAMPS)/4_1_cts.sha
+	touch $$@
+
+$$($(1)_STAMPS)/4_1_cts.sha: $$($(1)_STAMPS)/4_1_cts.done ;
+endef
+$(eval $(call tree_stage,otx_chain,flow/otx_chain/clock_roots.tcl flow/otx_chain/clock_windows.tcl \
+  flow/common/modes.tcl $(SHIFT_SDC_otx_chain)))
+
+define route_stages
+$(call flow_stage,$(1),5_1_grt,4_1_cts,Global route,flow/common/modes.tcl $(SHIFT_SDC_$(1)))
+$(call flow_stage,$(1),5_2_route,5_1_grt,Detailed route,)
+$(call flow_stage,$(1),5_3_fillcell,5_2_route,Fill,,do-5_route do-5_route.sdc)
+
+# fill, then the final database, DEF, netlist and parasitics
+$$($(1)_KEYS)/6_final.key: FORCE
+	STAGE_WORDS='$$(LAYOUT_DONT_USE)' scripts/stage_key.sh $$@ $$($(1)_CONFIG) 'Design,Final'
+
+$$($(1)_STAMPS)/6_final.done: $$($(1)_STAMPS)/5_3_fillcell.sha $$($(1)_KEYS)/6_final.key \
+                              $$(if $$(wildcard $$($(1)_RESULTS)/6_final.odb),,FORCE)
+	$$($(1)_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	scripts/content_stamp.sh $$($(1)_RESULTS)/6_final.odb $$($(1)_STAMPS)/6_final.sha
+	touch $$@
+
+$$($(1)_STAMPS)/6_final.sha: $$($(1)_STAMPS)/6_final.done ;
+
+# DEF and GDS where sign-off reads them
+$(BUILD)/$(1)/6_final.def: $$($(1)_STAMPS)/6_final.sha
+	cp $$($(1)_RESULTS)/6_final.def $$@
+
+$(BUILD)/$(1)/6_final.gds: $$($(1)_STAMPS)/6_final.sha
+	$$($(1)_FLOW) do-gds
+	cp $$($(1)_RESULTS)/6_final.gds $$@
+
+route-$(1): $$($(1)_STAMPS)/5_2_route.sha
+final-$(1): $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.gds
+.PHONY: route-$(1) final-$(1)
+endef
+$(eval $(call route_stages,otx_chain))
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the chain
+# ----------------------------------------------------------------------------
+
+# Timing views are written one corner to a session, from the constraints
+# without their port driver, which write_timing_model would count into
+# every arc. The abstract is written with the slow view.
+VIEW_CORNERS   := slow typical fast
+VIEW_SDC       := $(CHAIN_ABSTRACT)/otx_chain.views.sdc
+
+$(VIEW_SDC): $(SDC_otx_chain)
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+define chain_view
+$(CHAIN_ABSTRACT)/otx_chain_$(1).lib: $(otx_chain_STAMPS)/6_final.sha $(VIEW_SDC) flow/common/routed_views.tcl
+	$$(otx_chain_FLOW) run RUN_SCRIPT=$$(abspath flow/common/routed_views.tcl) \
+	  RUN_LOG_NAME_STEM=6_views_$(1) CORNERS=$(1) VIEW_CORNER=$(1) \
+	  VIEW_SDC=$$(abspath $(VIEW_SDC)) VIEW_DIR=$$(abspath $(CHAIN_ABSTRACT)) \
+	  VIEW_LEF=$(if $(filter slow,$(1)),1,0)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call chain_view,$(corner))))
+
+$(CHAIN_ABSTRACT)/otx_chain.lef: $(CHAIN_ABSTRACT)/otx_chain_slow.lib ;
+
+views-otx_chain: $(foreach corner,$(VIEW_CORNERS),$(CHAIN_ABSTRACT)/otx_chain_$(corner).lib)
+.PHONY: views-otx_chain
+
+# ----------------------------------------------------------------------------
+# Clock report of the routed chain
+# ----------------------------------------------------------------------------
+
+# Insertion delay and skew by domain and cross-ratio group, one corner to a
+# session. The windows are the chain's own share of the arrival windows at
+# the slow corner: the top's trunk takes 250 ps to the chain's clock pin.
+CLOCK_REPORT    := $(BUILD)/otx_chain/clock
+CLOCK_LIBS_slow := $(SLOW_CELL_LIBS) $(foreach macro,$(MACROS_otx_chain),$(KIT_LIB_DIR)/$(macro).lib)
+CLOCK_LIBS_fast := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS)) $(foreach macro,$(MACROS_otx_chain),$(KIT_LIB_DIR)/$(macro).lib)
+CLOCK_SKEW_PS   ?= 100
+CLOCK_WINDOWS_otx_chain ?= sym 295 340; half 310 380
+
+# $(call clock_report,CORNER,SKEW LIMIT,OUT,RUN_CHECK OPTIONS)
+clock_report = CLOCK_CORNER=$(1) CLOCK_LIBS='$(CLOCK_LIBS_$(1))' \
+  CLOCK_LEFS='$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS_otx_chain),$(KIT_DIR)/lef/$(macro).lef)' \
+  CLOCK_DEF=$(BUILD)/otx_chain/6_final.def CLOCK_SPEF='- $(otx_chain_RESULTS)/6_final.spef' \
+  CLOCK_SDC=$(SDC_otx_chain) CLOCK_DOMAINS='sym sym .; half half .' CLOCK_GROUPS='sym_half sym half' \
+  CLOCK_DIVIDERS='half u_half_divider/clk_div' CLOCK_WINDOWS='$(CLOCK_WINDOWS_otx_chain)' \
+  CLOCK_SKEW_PS=$(2) CLOCK_OUT=$(3).rpt \
+  scripts/run_check.sh $(4) clock_report $(3).log 600 $(call pnr_batch,scripts/clock_report.tcl)
+
+clock-report-otx_chain: $(BUILD)/otx_chain/6_final.def
+	mkdir -p $(CLOCK_REPORT)
+	$(call clock_report,slow,$(CLOCK_SKEW_PS),$(CLOCK_REPORT)/slow)
+	$(call clock_report,fast,$(CLOCK_SKEW_PS),$(CLOCK_REPORT)/fast)
+
+# bad input: a skew limit of 5 ps, which the chain's own tree exceeds
+clock-report-demo: $(BUILD)/otx_chain/6_final.def
+	mkdir -p $(CLOCK_REPORT)
+	$(call clock_report,slow,5,$(CLOCK_REPORT)/demo,--expect-fail)
+
+.PHONY: clock-report-otx_chain clock-report-demo
+
+# ----------------------------------------------------------------------------
 # Placed views, reports and pictures
 # ----------------------------------------------------------------------------
 
@@ -201,10 +319,10 @@ $(BUILD)/$(1)/$(1).place.png: $$($(1)_STAMPS)/views.done flow/common/image.tcl
 place-$(1): $$($(1)_STAMPS)/views.done $(BUILD)/$(1)/$(1).place.png
 .PHONY: place-$(1)
 endef
-$(eval $(call placed_views,otx_chain,$(abspath $(CHAIN_ABSTRACT))))
+# The placed chain's abstract is kept apart for early work on the top.
+# The top itself is built on the routed chain's views.
+$(eval $(call placed_views,otx_chain,$(abspath $(BUILD)/otx_chain/abstract_placed)))
 $(eval $(call placed_views,flinders_otx,,$(CHAIN_ABSTRACT)/otx_chain.lef))
-
-$(CHAIN_ABSTRACT)/otx_chain.lef $(CHAIN_ABSTRACT)/otx_chain_slow.lib: $(otx_chain_STAMPS)/views.done ;
 
 place: place-otx_chain place-flinders_otx
 images: $(BUILD)/otx_chain/otx_chain.place.png $(BUILD)/flinders_otx/flinders_otx.place.png
@@ -263,3 +381,5 @@ check:
 	  $(foreach level,$(LEVELS),check-flow-$(level) equiv-$(level) check-floorplan-$(level))
 
 FORCE:
+
+-include scripts/checks.mk

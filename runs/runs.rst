@@ -18,8 +18,11 @@ R01    first synthesis, W = 12    synthesis        see record  -         -      
 R02    first placement, W = 12    placement        +18.4 sym   0         -       -         -      chain core 18,437
 R03    W = 11, outline redone     synthesis        see record  -         -       -         -      chain 7,759 / 1,592
 R04    placement at W = 11        placement        +19.8 sym   0         -       -         -      chain core 17,321
+R05    chain tree and route       chain GDS        +39.7       0         +8.0    0         0      chain cells 9,279
 =====  =========================  ===============  ==========  ========  ======  ========  =====  ============================
 
-Slack per clock and level is given in each record. Areas are the synthesis
+From R05 on, slack and hold are the sign-off command's, on extracted
+parasitics in both modes at every corner. Slack per clock and level is given
+in each record. Areas are the synthesis
 area without memories and the memories' own, or the chain's core area at
 placement.

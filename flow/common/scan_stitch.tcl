@@ -108,8 +108,17 @@ proc location_key {inst band_height} {
 }
 
 # A chain must not end on a synchronizer's first stage nor on a flop that
-# drives a port, so such flops are moved off the end.
+# drives a port, so such flops are moved off the end. Divider flops tap the
+# sym tree at its root, some 300 ps ahead of the other registers, so they
+# are kept off both ends, where they would break the skew at the scan ports.
+proc can_start {inst} {
+  return [expr {![string match *_divider* [$inst getName]]}]
+}
+
 proc can_end {inst} {
+  if {![can_start $inst]} {
+    return 0
+  }
   if {[string match *stage_first* [$inst getName]]} {
     return 0
   }
@@ -149,6 +158,12 @@ foreach root [lsort [dict keys $domains]] {
       utl::error FLW 932 "scan_stitch: no flop of $root can end a chain"
     }
     set ordered [concat [lreplace $ordered $end $end] [list [lindex $ordered $end]]]
+    for {set start 0} {$start < [llength $ordered] - 1} {incr start} {
+      if {[can_start [lindex $ordered $start]]} {
+        break
+      }
+    }
+    set ordered [concat [list [lindex $ordered $start]] [lreplace $ordered $start $start]]
     lappend chains [list $root $ordered]
   }
 }

@@ -118,17 +118,21 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/dont_use.tcl
 # The sym tree and the half tree are built from their own root nets
 # (clock_roots.tcl), then delayed into their arrival windows at the slow
 # corner, inside the chain 295 to 340 ps for sym and 310 to 380 ps for half
-# (clock_windows.tcl). The targets are the window centres in ps.
+# (clock_windows.tcl). The targets are mean arrivals in ps as the placement
+# estimate reads them. That estimate reads the routed trees later than
+# extraction does, by about 41 ps on sym and 26 ps on half, so the targets
+# stand that much above the window centres.
 export PRE_CTS_TCL            = $(FLOW_DIR)clock_roots.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)clock_windows.tcl
 export CTS_ARGS               = -clk_nets {clk_sym_tree clk_half_tree} -max_skew 25
-export CLOCK_TARGETS          = sym 317 half 345
-export CLOCK_TOLERANCE        = 6
+export CLOCK_TARGETS          = sym 358 half 371
+export CLOCK_TOLERANCE        = 5
 
 # Timing is repaired in the hook, once the constraints have been read again
-# against the built tree.
+# against the built tree, in functional and shift mode (modes.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE          = $(SDC_FILE)
+export SHIFT_SDC_FILE         = $(abspath $(FLOW_DIR)../../constraints/otx_chain.shift.sdc)
 
 # Hold keeps 10 ps for flat timing at the top, which reads up to 6 ps worse
 # inside the chain than the chain alone.
@@ -139,6 +143,8 @@ export SETUP_SLACK_MARGIN     = 5
 # Global route
 # ----------------------------------------------------------------------------
 
+# Repair after global routing times both modes too.
+export PRE_GLOBAL_ROUTE_TCL   = $(COMMON_DIR)/modes.tcl
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -verbose
 
 # ----------------------------------------------------------------------------
@@ -151,6 +157,8 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # Fill
 # ----------------------------------------------------------------------------
 
-# Filler cells only. Decap cells placed after routing can break the
-# spacing to wires already drawn.
-export FILL_CELLS             = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+# Filler cells only, of each threshold flavor, since each fills its own
+# implant. Decap cells placed after routing can break the spacing to wires
+# already drawn, and the platform would add them to the list, so it is
+# held as set here.
+override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

@@ -57,6 +57,26 @@ proc grid_ceil {value origin step} {
   return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
 }
 
+# The memories' M4 pins are 0.024 um wide at one vertical edge. The router
+# reaches them from below only where an M3 track (0.036 um pitch from
+# 0.009) crosses a pin, and where an M5 track (0.048 um from 0.012) runs
+# through the pins it stacks their vias onto that one track, which then
+# shorts. x steps west by sites until the pin edge has the first and not
+# the second.
+proc pin_track_x {x width orient} {
+  set pin_width 0.024
+  for {set step 0} {$step < 16} {incr step} {
+    set left [expr {$x - $step * 0.054}]
+    set pin_left [expr {$orient eq "MY" ? $left + $width - $pin_width : $left}]
+    set m3 [expr {fmod(0.009 - $pin_left + 10000 * 0.036, 0.036)}]
+    set m5 [expr {fmod(0.012 - $pin_left + 10000 * 0.048, 0.048)}]
+    if {$m3 < $pin_width - 0.006 && ($m5 < 0.003 || $m5 > 0.045)} {
+      return $left
+    }
+  }
+  utl::error FLW 919 "macro_place: no site near $x suits the memory pins"
+}
+
 # ----------------------------------------------------------------------------
 # Delay lines beside the first lane stage
 # ----------------------------------------------------------------------------
@@ -72,6 +92,7 @@ set delay_height [expr {[$master getHeight] / double($units)}]
 set delay_x [grid_floor [expr {$core_left + $front_share * ($core_right - $core_left)}] $core_left $site_width]
 set north_y [grid_floor [expr {$core_top - $delay_height}] 0 $macro_grid]
 set south_y [grid_ceil $core_bottom 0 $macro_grid]
+set delay_x [pin_track_x $delay_x $delay_width MY]
 place_macro_at [lindex $delay_lines 0] $delay_x $north_y MY $units
 place_macro_at [lindex $delay_lines 1] $delay_x $south_y MY $units
 
@@ -91,6 +112,8 @@ set east_x [grid_floor [expr {$core_right - $bank_width}] $core_left $site_width
 set west_x [grid_floor [expr {$east_x - $bank_channel - $bank_width}] $core_left $site_width]
 set north_y [grid_floor [expr {$core_top - $bank_height}] 0 $macro_grid]
 set south_y [grid_ceil $core_bottom 0 $macro_grid]
+set east_x [pin_track_x $east_x $bank_width R0]
+set west_x [pin_track_x $west_x $bank_width R0]
 place_macro_at [lindex $banks 0] $west_x $north_y R0 $units
 place_macro_at [lindex $banks 1] $west_x $south_y R0 $units
 place_macro_at [lindex $banks 2] $east_x $north_y R0 $units

@@ -19,9 +19,63 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 
+# The memories' signal pins sit on M4 at one vertical edge. A strap pair
+# just outside that edge hems them in with its via stacks down to M2, and
+# the router then cannot reach them. The M5 offset is chosen so that every
+# pin edge stands clear of the straps by as much as the pitch allows.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core_left [expr {[[$block getCoreArea] xMin] / double($units)}]
+set strap_pitch 5.4
+set strap_pair {-0.06 0.252}
+set pin_edges {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  # pins on the west edge in R0, on the east edge when mirrored
+  if {[$inst getOrient] in {MY R180}} {
+    lappend pin_edges [list [expr {[$box xMax] / double($units)}] 1]
+  } else {
+    lappend pin_edges [list [expr {[$box xMin] / double($units)}] -1]
+  }
+}
+set best_offset 0.3
+set best_clearance -1.0
+for {set step 0} {$step < 100} {incr step} {
+  set offset [expr {$step * $strap_pitch / 100.0}]
+  set clearance 1e9
+  foreach edge $pin_edges {
+    lassign $edge x side
+    # distance from the edge to the nearest strap pair on the pin side,
+    # negative where a pair covers the edge
+    set first [expr {int(floor(($x - $core_left - $offset) / $strap_pitch)) - 1}]
+    set gap 1e9
+    for {set k $first} {$k <= $first + 2} {incr k} {
+      set centre [expr {$core_left + $offset + $k * $strap_pitch}]
+      set west [expr {$centre + [lindex $strap_pair 0]}]
+      set east [expr {$centre + [lindex $strap_pair 1]}]
+      if {$side < 0 && $west < $x} {
+        set gap [expr {min($gap, $x - $east)}]
+      } elseif {$side > 0 && $east > $x} {
+        set gap [expr {min($gap, $west - $x)}]
+      }
+    }
+    set clearance [expr {min($clearance, $gap)}]
+  }
+  if {$clearance > $best_clearance} {
+    set best_clearance $clearance
+    set best_offset $offset
+  }
+}
+set best_offset [expr {round($best_offset / 0.054) * 0.054}]
+utl::info FLW 971 [format "pdn: M5 strap offset %.3f um, memory pin edges %.2f um clear" \
+                     $best_offset $best_clearance]
+
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_pitch -offset $best_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}

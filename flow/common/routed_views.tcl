@@ -1,0 +1,28 @@
+# ============================================================================
+# routed_views.tcl    Timing view and abstract of a routed level
+# ============================================================================
+
+# One corner is loaded in each session. With several, every view would
+# carry the slow corner's clock to output times.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+
+# The model carries the tree's delay from the clock pin, and no source
+# latency of its own.
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(VIEW_CORNER)
+set name $::env(DESIGN_NAME)
+file mkdir $::env(VIEW_DIR)
+write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
+
+if {$::env(VIEW_LEF)} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+}
