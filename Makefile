@@ -351,6 +351,7 @@ check-flow-$(1): $$($(1)_CHECK_DEP)
 	mkdir -p $$($(1)_EQUIV)/in
 	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath scripts/check_flow.tcl) RUN_LOG_NAME_STEM=check_flow \
 	  CHECK_DB=$$($(1)_CHECK_DB) CHECK_UNPLACED_CELLS=$$($(1)_UNPLACED) \
+	  CHECK_DEF=$$(patsubst %.odb,%.def,$$($(1)_CHECK_DB)) \
 	  EQUIV_NETLIST=$$(abspath $$($(1)_EQUIV))/in/$(1).v
 
 equiv-$(1): check-flow-$(1)
@@ -373,7 +374,10 @@ $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 ci-flow: check-flow-otx_chain
 ci-equiv: equiv-otx_chain
 ci-floorplan: check-floorplan-otx_chain
-ci: ci-flow ci-equiv ci-floorplan
+ci: ci-model ci-reset ci-flow ci-equiv ci-floorplan ci-early ci-function
+
+CI_CHAIN_DEF   = $(patsubst %.odb,%.def,$(otx_chain_CHECK_DB))
+-include ci.mk
 
 # both placed levels
 check:

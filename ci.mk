@@ -1,0 +1,35 @@
+# ============================================================================
+# ci.mk    Checks run on every landing
+# ============================================================================
+
+# Included by the Makefile. The function checks and the early constraint
+# checks are the sign-off command's own; the rest are the project's.
+
+SIGNOFF        ?= signoff
+SIGNOFF_CORES  ?= 8
+CI_DIR         := $(BUILD)/ci
+
+.PHONY: ci-function ci-model ci-reset ci-early
+
+# lock, design description, testbench and mutation check at the top, whose
+# bench tests the chains where they stand; lock and design at the chain
+ci-function:
+	$(SIGNOFF) run signoff/flinders_otx.toml --only lock,design,bench,mutants \
+	  -j $(SIGNOFF_CORES) --out $(CI_DIR)/flinders_otx.function
+	$(SIGNOFF) run signoff/otx_chain.toml --only lock,design \
+	  -j $(SIGNOFF_CORES) --out $(CI_DIR)/otx_chain.function
+
+# reference model self-test
+ci-model:
+	$(MAKE) -f tests/model/model.mk model-test
+
+# four-state reset simulation of the top RTL
+ci-reset: check-reset
+
+# constraints and taps: the chain on its globally placed layout, the top on
+# its synthesized netlist, since CI places only the chain
+ci-early: ci-flow synth-flinders_otx
+	$(SIGNOFF) run signoff/otx_chain.toml --early $(CI_CHAIN_DEF) \
+	  -j $(SIGNOFF_CORES) --out $(CI_DIR)/otx_chain.early
+	$(SIGNOFF) run signoff/flinders_otx.toml --early $(BUILD)/flinders_otx/synth/flinders_otx.v \
+	  -j $(SIGNOFF_CORES) --out $(CI_DIR)/flinders_otx.early
