@@ -163,3 +163,31 @@ chain and die edges, the clock arrival windows against the insertion and
 skew targets, the reach of the sync and the strobe across the die in one sym
 cycle, the separate read and write clocks and write mask of the register
 files, and the 88-beat symbol at the longest prefix to be sound.
+
+2 Status of the Covering Tests and Runs
+=======================================
+
+The tests and runs named above are those of the top testbench (runs given
+by their ``+test`` name), the reference model's timing script, and the layout
+runs of the run record. Their state at the time of writing is listed below.
+
+=======  ==========================================================  ===========================================
+Finding  Test or run                                                 Result
+=======  ==========================================================  ===========================================
+1        ``qpsk``, ``qam16``, ``qam64``, ``workload``;               pass, largest latency 98 half cycles, all
+         the model's availability check                              chains equal; model check passes
+2        ``core_reset``, ``fabric_reset``; four-state reset check    pass; pass
+3        top timing with the chain views; flat timing script         open: the top is placed only; flat timing
+                                                                     at placement shows the boundary paths on
+                                                                     the true clocks
+4        ``prefixes`` (V = 16 back to back at each prefix)           pass
+5        first synthesis and placement (runs R01 to R04)             done: outline recomputed, W = 11
+6        slack of the first stage in the routed chain (run R05)      met, every chain path has at least
+                                                                     +39.7 ps of setup slack
+7        ``qpsk`` with pairing                                       pass, latency 98
+8        ``core_reset`` and ``sync_offsets`` with the always-on      pass
+         phase check
+9        ``qpsk``, ``qam16``, ``qam64``                              pass, largest latency 98
+10       ``framing`` (prefix 192, then 48, then 192 after cb_end)    pass
+11       ``registers`` (precoding access during a packet)            pass
+=======  ==========================================================  ===========================================
