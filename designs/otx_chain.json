@@ -5,7 +5,6 @@
     "rtl/common/otx_clock_divider.sv",
     "rtl/common/otx_clock_mux.sv",
     "rtl/common/otx_reset_sync.sv",
-    "rtl/common/otx_ram_64x256.sv",
     "rtl/common/otx_regfile_128x64.sv",
     "rtl/common/otx_regfile_64x64.sv",
     "rtl/chain/otx_xform_table_pkg.sv",
@@ -46,6 +45,7 @@
   "bench": {
     "top": "flinders_otx_tb",
     "files": [
+      "rtl/common/otx_ram_64x256.sv",
       "rtl/top/otx_clock_phase.sv",
       "rtl/top/otx_clocks.sv",
       "rtl/top/otx_event_counter.sv",
