@@ -18,25 +18,28 @@ boundaries in the west column.
 ## Status
 
 The design is **not signed off**. Both levels are synthesized and placed on their
-designed floorplans with positive slack at the slow corner, and the top testbench
-passes on the RTL. Clock trees, routing, GDS and the whole sign-off run are open.
-Figures below come from commit `fd9ea52` and the runs named; runs are recorded in
-[runs/](runs/runs.rst).
+designed floorplans, the chain is routed to GDS with setup and hold met in both
+modes at every corner, and the top testbench passes on the RTL with the mutation
+check's bars met. The top level's clock tree, routing and GDS, the chain's static IR
+drop, and a whole sign-off run at each level are open. Figures below come from
+commit `dd7c29c` and the runs named; runs are recorded in [runs/](runs/runs.rst).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Symbol interval at P = 192, back to back | at most 88 half cycles | 88 | bench run `test=workload` |
 | Latency, last coded bit to first prefix sample | at most 104 half cycles, equal in all chains | 98 (QPSK with pairing), equal in all chains | bench runs, largest over all |
-| Chain size | plan 28,000 cells, locked setting 56,000 | 50,828 cells at W = 11 | R03 |
+| Chain size | plan 28,000 cells (corrected to 51,000), locked setting 56,000 | 50,828 cells at W = 11 | R03 |
 | Top's own size | plan 13,000 cells, locked setting 26,000 | 10,455 cells | R03 |
 | SLVT share per level | at most 25% | chain 4.1%, top 0.1% | R04 |
-| Chain utilization | outline from 54% of synthesized area | 54% by construction; 60.2% placed (scan, taps, buffers) | R03, R04 |
-| Placed WNS, sym / half | no worse than -45 / -90 ps | chain +19.8 / +145.9, top +45.7 / +380.0 | R04 |
-| Insertion delay 595 ps, 714 ps through a divider | | open: no clock tree yet | |
-| Skew 100 ps in and across domains | | open: no clock tree yet | |
-| Static IR drop, 1.5% per level | | open: no power analysis yet | |
-| Setup and hold, func and shift, slow and fast corners | 0 ps | open: no routed layout yet | |
-| DRC and LVS | clean | open: no GDS yet | |
+| Chain utilization | outline from 54% of synthesized area | 54% by construction; 63.3% routed (scan, taps, buffers) | R03, R05 |
+| Setup and hold, chain, func and shift, slow/typical/fast | 0 ps | setup +39.7 ps, hold +8.0 ps | R05, sign-off timing |
+| Setup and hold, top | 0 ps | open: placed only (sym +45.7 ps, ideal clocks) | R04 |
+| Chain clock windows (inside the chain) | sym 295-340 ps, half 310-380 ps | sym 317.5-335.2, half 336.6-349.2 ps | R05, clock report |
+| Skew in and across domains | 100 ps | chain: sym 17.7, half 12.6, across 31.7 ps; top open | R05 |
+| Insertion delay 595 ps, 714 ps through a divider | from the top's pin | open: the top has no clock tree yet | |
+| Static IR drop, 1.5% per level | 1.5% | open: the flow's estimate on the chain reads about 5% | R05 |
+| Chain routing and LVS | clean | 0 router violations; LVS traced clean | R05 |
+| DRC | clean | open: not yet judged | |
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
@@ -49,9 +52,11 @@ flow folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench checks, the chain's flow through global placement with its constraint, floorplan and equivalence checks, and the early constraint checks of both levels |
+| `make ci` | the test command (about 25 minutes): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks, the early constraint checks of both levels, and the sign-off command's lock, design, bench and mutation checks |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, scan, placement and pictures of both levels |
+| `make final-otx_chain views-otx_chain` | the chain's clock tree, routing, GDS and timing views |
+| `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, utilization, flat timing |
 
 ## Documents
 
