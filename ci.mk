@@ -11,10 +11,10 @@ CI_DIR         := $(BUILD)/ci
 
 .PHONY: ci-function ci-model ci-reset ci-early
 
-# lock, design description, testbench and mutation check at the top, whose
+# lock, design description, testbench, coverage and mutation check at the top, whose
 # bench tests the chains where they stand; lock and design at the chain
 ci-function:
-	$(SIGNOFF) run signoff/flinders_otx.toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/flinders_otx.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out $(CI_DIR)/flinders_otx.function
 	$(SIGNOFF) run signoff/otx_chain.toml --only lock,design \
 	  -j $(SIGNOFF_CORES) --out $(CI_DIR)/otx_chain.function
