@@ -41,6 +41,7 @@ module flinders_otx_tb;
   localparam int          COEF_DATA_LAST      = 54;
   localparam int          ERROR_LIMIT         = 20;
   localparam logic [15:0] FULL_SCALE_COEF     = 16'h7FFF;
+  localparam logic [15:0] LANE1_COEF          = 16'd29842;
 
   localparam realtime     FABRIC_HALF         = 2.5;
   localparam realtime     FABRIC_DRIVE        = 1.0;
@@ -628,6 +629,37 @@ module flinders_otx_tb;
     end
   endfunction
 
+  // Paired 64-QAM symbol in which the listed tones carry the same level on I and Q
+  // of both streams and every other tone carries opposite points that cancel.
+  function automatic void make_level_symbol(int level[int], bit packet_end, ref link_queue_t beats);
+    link_beat_t beat;
+    int label;
+    int value;
+
+    beats.delete();
+    beat.data = '0;
+    beat.gap = 0;
+    beat.null_from = -1;
+    label = 0;
+    for (int d = 0; d < 336; d++) begin
+      for (int stream = 0; stream < 2; stream++) begin
+        if (level.exists(model.data_tone[d])) begin
+          value = level[model.data_tone[d]];
+        end else begin
+          value = stream == 0 ? 1 : -1;
+        end
+        beat.data[6 * (label % 42) +: 6] = qam64_label(value, value);
+        label++;
+        if (label % 42 == 0) begin
+          beat.last = (label == 672);
+          beat.packet_end = packet_end && beat.last;
+          beats.push_back(beat);
+          beat.data = '0;
+        end
+      end
+    end
+  endfunction
+
   task automatic check_coef_word(int channel, int word);
     for (int lane = 0; lane < 8; lane++) begin
       reg_expect(coef_address(channel, word, lane), coef_image[channel][word][32 * lane +: 32],
@@ -1179,6 +1211,7 @@ module flinders_otx_tb;
   task automatic test_full_scale();
     link_queue_t beats;
     int im_sum[int];
+    int level[int];
     int count;
 
     for (int channel = 0; channel < 2; channel++) begin
@@ -1219,6 +1252,39 @@ module flinders_otx_tb;
       make_symbol(2, 1, index == 3, beats);
       queue_beats(beats);
     end
+    wait_quiet(10000);
+
+    // With H = 32767 - 32768j a tone at level 7 gives 896 on the real part. In lane 0
+    // the second stage then saturates at +1023 at t = 4 (groups 36, 68, 100) and at
+    // -1024 at t = 20 (groups 20, 52, 84), and the third stage takes the difference
+    // of exactly that pair, its overflow case.
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int word = COEF_DATA_FIRST; word <= COEF_DATA_LAST; word++) begin
+        write_coef_word(channel, word, {8{16'h8000, FULL_SCALE_COEF}});
+      end
+    end
+    level.delete();
+    for (int d = 0; d < 336; d++) begin
+      if (model.data_tone[d] % 128 == 16) level[model.data_tone[d]] = 7;
+      if (model.data_tone[d] % 128 == 80) level[model.data_tone[d]] = -7;
+    end
+    make_level_symbol(level, 1, beats);
+    queue_beats(beats);
+    wait_quiet(10000);
+
+    // Lane 1 alone, on every eighth group, at H = 29842. Its fourth stage gives -1020
+    // at t = 0, just above the negative limit of the twiddle after it.
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int word = COEF_DATA_FIRST; word <= COEF_DATA_LAST; word++) begin
+        write_coef_word(channel, word, {8{16'h0000, LANE1_COEF}});
+      end
+    end
+    level.delete();
+    for (int d = 0; d < 336; d++) begin
+      if (model.data_tone[d] % 32 == 1) level[model.data_tone[d]] = -7;
+    end
+    make_level_symbol(level, 1, beats);
+    queue_beats(beats);
     wait_quiet(10000);
     check_counters();
   endtask
