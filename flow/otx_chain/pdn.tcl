@@ -6,6 +6,13 @@
 # straps east to west across the whole chain. The M6 straps are the block's
 # supply pins, which the top joins from M7. The memories have their supply
 # on M4 and are joined from the M5 straps that cross them.
+#
+# The memories draw over half of the chain's power, and their supply is
+# only reached through the M5 straps above them. At a pitch of 5.4 um one
+# strap of each net crossed an 8.36 um memory, and the drop at the
+# delay-line memories read 1.8% on VSS. Both strap layers now run at
+# 2.7 um, so three straps of each net cross every memory and each M5 strap
+# meets an M6 pin every 2.7 um.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -26,7 +33,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core_left [expr {[[$block getCoreArea] xMin] / double($units)}]
-set strap_pitch 5.4
+set strap_pitch 2.7
 set strap_pair {-0.06 0.252}
 set pin_edges {}
 foreach inst [$block getInsts] {
@@ -76,7 +83,7 @@ utl::info FLW 971 [format "pdn: M5 strap offset %.3f um, memory pin edges %.2f u
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_pitch -offset $best_offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
