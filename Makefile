@@ -24,7 +24,7 @@ IMAGE_THREADS  ?= 4
 LEVELS         := otx_chain flinders_otx
 
 .PHONY: all synth place images ci ci-flow ci-floorplan ci-equiv check FORCE
-all: place final-otx_chain views-otx_chain
+all: place final-otx_chain views-otx_chain final-flinders_otx
 
 # ----------------------------------------------------------------------------
 # Sources and constraints
@@ -201,6 +201,8 @@ $$($(1)_STAMPS)/4_1_cts.sha: $$($(1)_STAMPS)/4_1_cts.done ;
 endef
 $(eval $(call tree_stage,otx_chain,flow/otx_chain/clock_roots.tcl flow/otx_chain/clock_windows.tcl \
   flow/common/modes.tcl $(SHIFT_SDC_otx_chain)))
+$(eval $(call tree_stage,flinders_otx,flow/flinders_otx/clock_roots.tcl flow/flinders_otx/clock_windows.tcl \
+  flow/common/modes.tcl $(SHIFT_SDC_flinders_otx)))
 
 define route_stages
 $(call flow_stage,$(1),5_1_grt,4_1_cts,Global route,flow/common/modes.tcl $(SHIFT_SDC_$(1)))
@@ -209,7 +211,7 @@ $(call flow_stage,$(1),5_3_fillcell,5_2_route,Fill,,do-5_route do-5_route.sdc)
 
 # fill, then the final database, DEF, netlist and parasitics
 $$($(1)_KEYS)/6_final.key: FORCE
-	STAGE_WORDS='$$(LAYOUT_DONT_USE)' scripts/stage_key.sh $$@ $$($(1)_CONFIG) 'Design,Final'
+	STAGE_WORDS='$$(LAYOUT_DONT_USE)' scripts/stage_key.sh $$@ $$($(1)_CONFIG) 'Design,Final' $(2)
 
 $$($(1)_STAMPS)/6_final.done: $$($(1)_STAMPS)/5_3_fillcell.sha $$($(1)_KEYS)/6_final.key \
                               $$(if $$(wildcard $$($(1)_RESULTS)/6_final.odb),,FORCE)
@@ -232,6 +234,7 @@ final-$(1): $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.gds
 .PHONY: route-$(1) final-$(1)
 endef
 $(eval $(call route_stages,otx_chain))
+$(eval $(call route_stages,flinders_otx,flow/flinders_otx/final_rc.tcl))
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the chain
@@ -294,6 +297,44 @@ clock-report-demo: $(BUILD)/otx_chain/6_final.def
 	$(call clock_report,slow,5,$(CLOCK_REPORT)/demo,--expect-fail)
 
 .PHONY: clock-report-otx_chain clock-report-demo
+
+# ----------------------------------------------------------------------------
+# Bump feed points of the top
+# ----------------------------------------------------------------------------
+
+# Sign-off feeds the top's grid at its bumps. The points are taken from the
+# M9 straps of the final DEF, so they are written again after each layout.
+bumps-flinders_otx: $(BUILD)/flinders_otx/6_final.def scripts/bump_sources.py
+	scripts/bump_sources.py $< signoff/flinders_otx.bumps.toml
+
+.PHONY: bumps-flinders_otx
+
+# ----------------------------------------------------------------------------
+# Clock report of the routed top
+# ----------------------------------------------------------------------------
+
+# The top's windows count through the chains' own insertion: 250 ps of
+# trunk to a chain's clock pin and the chain's sym tree behind it.
+TOP_CLOCK_REPORT := $(BUILD)/flinders_otx/clock
+CLOCK_WINDOWS_flinders_otx ?= sym 545 590; half 560 630; quarter 560 630
+
+# $(call top_clock_report,CORNER,OUT)
+top_clock_report = CLOCK_CORNER=$(1) \
+  CLOCK_LIBS='$(CLOCK_LIBS_$(1):$(KIT_LIB_DIR)/fakeregfile_64x64.lib=) $(KIT_LIB_DIR)/fakeram7_64x256.lib $(CHAIN_ABSTRACT)/otx_chain_$(1).lib' \
+  CLOCK_LEFS='$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS_flinders_otx),$(KIT_DIR)/lef/$(macro).lef) $(CHAIN_ABSTRACT)/otx_chain.lef' \
+  CLOCK_DEF=$(BUILD)/flinders_otx/6_final.def CLOCK_SPEF='- $(flinders_otx_RESULTS)/6_final.spef' \
+  CLOCK_SDC=$(SDC_flinders_otx) CLOCK_DOMAINS='sym sym .; half half .; quarter quarter .' \
+  CLOCK_GROUPS='sym_half sym half; sym_quarter sym quarter; half_quarter half quarter' \
+  CLOCK_DIVIDERS='half u_half_divider/clk_div; quarter u_quarter_divider/clk_div' \
+  CLOCK_WINDOWS='$(CLOCK_WINDOWS_flinders_otx)' CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) CLOCK_OUT=$(2).rpt \
+  scripts/run_check.sh clock_report $(2).log 600 $(call pnr_batch,scripts/clock_report.tcl)
+
+clock-report-flinders_otx: $(BUILD)/flinders_otx/6_final.def
+	mkdir -p $(TOP_CLOCK_REPORT)
+	$(call top_clock_report,slow,$(TOP_CLOCK_REPORT)/slow)
+	$(call top_clock_report,fast,$(TOP_CLOCK_REPORT)/fast)
+
+.PHONY: clock-report-flinders_otx
 
 # ----------------------------------------------------------------------------
 # Placed views, reports and pictures

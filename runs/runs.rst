@@ -19,10 +19,12 @@ R02    first placement, W = 12    placement        +18.4 sym   0         -      
 R03    W = 11, outline redone     synthesis        see record  -         -       -         -      chain 7,759 / 1,592
 R04    placement at W = 11        placement        +19.8 sym   0         -       -         -      chain core 17,321
 R05    chain tree and route       chain GDS        +39.7       0         +8.0    0         0      chain cells 9,279
+R06    top tree and route         top GDS          +28.9       0         +7.3    0         0      top core 107,976
+R07    chain grid at 2.7 um       chain GDS        +29.6       0         +9.8    0         0      -
 =====  =========================  ===============  ==========  ========  ======  ========  =====  ============================
 
 From R05 on, slack and hold are the sign-off command's, on extracted
 parasitics in both modes at every corner. Slack per clock and level is given
 in each record. Areas are the synthesis
-area without memories and the memories' own, or the chain's core area at
+area without memories and the memories' own, or a level's core area at
 placement.

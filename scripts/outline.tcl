@@ -115,6 +115,8 @@ puts [format "chain CORE_AREA %.3f %.3f %.3f %.3f" $chain_margin $chain_margin \
   [expr {$chain_margin + $core_width}] [expr {$chain_margin + $core_height}]]
 puts [format "chain pitch %.3f um, channel %.3f um" $chain_pitch [expr {$chain_pitch - $chain_die_height}]]
 puts [format "top DIE_AREA  0 0 %.3f %.3f" $die_width $die_height]
+# The core reaches 1.08 um from the east edge, so that the east buses'
+# port buffers have rows between the chains and their pins.
 puts [format "top CORE_AREA %.3f %.3f %.3f %.3f" $top_margin $top_margin \
-  [expr {$die_width - $top_margin}] [expr {$die_height - $top_margin}]]
+  [expr {$die_width - $chain_margin}] [expr {$die_height - $top_margin}]]
 puts [format "top column about %.3f um" $column]

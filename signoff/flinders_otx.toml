@@ -2,7 +2,7 @@
 # flinders_otx.toml    Sign-off of the top level
 # ============================================================================
 
-include = "signoff/flinders_otx.limits.toml"
+include = ["signoff/flinders_otx.limits.toml", "signoff/flinders_otx.bumps.toml"]
 design = "design.json"
 
 # folder of the chain's abstract and per-corner timing views
@@ -36,6 +36,16 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Each chain draws its own sign-off power at the workload (71.2 mW), which
+# its Liberty view does not carry. The bump feed points are in
+# flinders_otx.bumps.toml.
+[power]
+macro_mw.otx_chain = 71.2
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -18,11 +18,18 @@ export CORNER           = WC
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                           $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                           $(abspath $(CHAIN_VIEWS))/otx_chain.lef
-export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
-                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-                          $(abspath $(CHAIN_VIEWS))/otx_chain_slow.lib
+MEMORY_LIBS             = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LIBS  = $(MEMORY_LIBS) $(abspath $(CHAIN_VIEWS))/otx_chain_slow.lib
+export ADDITIONAL_GDS   = $(abspath $(FLOW_DIR)../../build/otx_chain/6_final.gds)
 export GDS_ALLOW_EMPTY  = fake.*
 export SKIP_REPORT_METRICS = 1
+
+# Both corners are timed and repaired, each with the chains' own view. The
+# memories have a typical view only, which stands in both corners.
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(abspath $(CHAIN_VIEWS))/otx_chain_fast.lib
 
 # SLVT is held to a quarter of the instances, so timing repair sizes cells
 # but never swaps their threshold.
@@ -35,9 +42,10 @@ export SKIP_CRIT_VT_SWAP = 1
 
 # Three times as tall as wide: four chains and three channels of at least
 # 8 um on the east, the top's own logic in the west column
-# (scripts/outline.tcl).
+# (scripts/outline.tcl). East of the chains a strip of rows holds the east
+# buses' port buffers.
 export DIE_AREA         = 0 0 193.860 581.580
-export CORE_AREA        = 4.320 4.320 189.540 577.260
+export CORE_AREA        = 4.320 4.320 192.780 577.260
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
@@ -107,3 +115,57 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 # Setup is repaired at placement with ideal clocks, over every failing end.
 export TNS_END_PERCENT    = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/dont_use.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The chains' clock pins hang on a balanced trunk of their own, which the
+# tree builder leaves alone, and the top's own registers get trees from
+# their root nets (clock_roots.tcl). Each is then delayed into its window
+# (clock_windows.tcl). Targets are mean arrivals in ps at the slow corner as
+# the placement estimate reads them. The clock report of the routed top
+# (make clock-report-flinders_otx) reads the trunk 65 ps earlier, half
+# 20 ps earlier and quarter 10 ps later, so those targets stand that far
+# from the window centres of 250 ps (trunk) and 595 ps (half, quarter).
+# The scan inputs of the divided multiplexers load the sym delay line after
+# it is tuned and undo its 24 ps, so the sym target is the centre, 567 ps.
+export PRE_CTS_TCL            = $(FLOW_DIR)clock_roots.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)clock_windows.tcl
+export CTS_ARGS               = -clk_nets {clk_sym_tree clk_half_tree clk_quarter_tree clk_fabric_tree} \
+                                -max_skew 25
+export CLOCK_TARGETS          = trunk 315 sym 568 half 615 quarter 585
+export CLOCK_TOLERANCE        = 5
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE          = $(SDC_FILE)
+export SHIFT_SDC_FILE         = $(abspath $(FLOW_DIR)../../constraints/flinders_otx.shift.sdc)
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 15
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(COMMON_DIR)/modes.tcl
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the final drop
+# estimate, so they get the extraction rules' values first.
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)final_rc.tcl

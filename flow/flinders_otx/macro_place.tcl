@@ -69,7 +69,9 @@ if {[llength $chains] != 4} {
 }
 lassign [size_of [lindex $chains 0] $units] chain_width chain_height
 
-set chain_x [grid_floor [expr {$core_right - $chain_width}] $chain_grid]
+# A strip east of the chains holds the port buffers of the east buses.
+set east_strip 6.48
+set chain_x [grid_floor [expr {$core_right - $east_strip - $chain_width}] $chain_grid]
 set chain_pitch [grid_ceil [expr {$chain_height + $channel}] $track_pitch]
 set south_y [grid_ceil $core_bottom $track_pitch]
 if {$south_y + 3 * $chain_pitch + $chain_height > $core_top + 1e-6} {

@@ -3,9 +3,11 @@
 # ============================================================================
 
 # The coded-bit link, clock, sync, reset and scan pins sit at mid-height on
-# the west edge, the AHB-Lite pins on the north edge above the top column,
-# and each chain's sample bus on the east edge level with that chain's own
-# east pins. tx_phase leaves through the middle channel.
+# the west edge, the fabric clock and reset among them beside their
+# multiplexer and synchronizer. The AHB-Lite pins sit on the north edge
+# above the top column, and each chain's sample bus on the east edge level
+# with that chain's own east pins. tx_phase leaves through the middle
+# channel.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -37,7 +39,7 @@ set chains [lsort -index 0 $chains]
 # ----------------------------------------------------------------------------
 
 set_io_pin_constraint -region left:[expr {$middle - 4.0}]-[expr {$middle + 4.0}] \
-  -pin_names [ports_like $block {clk_sym sync rst_n}]
+  -pin_names [ports_like $block {clk_sym sync rst_n clk_fabric rst_fabric_n}]
 set_io_pin_constraint -region left:[expr {$middle - 80.0}]-[expr {$middle + 80.0}] \
   -pin_names [ports_like $block {cb_* clk_scan scan_*}]
 
@@ -48,7 +50,7 @@ set_io_pin_constraint -region left:[expr {$middle - 80.0}]-[expr {$middle + 80.0
 # The top column ends where the chains begin.
 set column_right [expr {[[[lindex $chains 0 1] getBBox] xMin] / double($units) - 2.0}]
 set_io_pin_constraint -region top:[expr {[$die xMin] / double($units) + 2.0}]-$column_right \
-  -pin_names [ports_like $block {h* clk_fabric rst_fabric_n}]
+  -pin_names [ports_like $block {h*}]
 
 # ----------------------------------------------------------------------------
 # East edge
