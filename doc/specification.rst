@@ -656,8 +656,11 @@ latency per mode                     94 to 98 half cycles            90 to 98 ha
 symbol interval at P = 192           88 half cycles                  88 half cycles (testbench run workload)
 chain outline                        100 x 113.4 um                  die 130.464 x 137.160 um (R03)
 die outline                          164 x 492 um                    193.860 x 581.580 um (R03)
-clock arrival windows                section 6.1                     open: no clock tree yet
-IR drop                              1.5% per level                  open: no power analysis yet
+clock arrival windows                section 6.1                     met: top sym 569.8 to 582.5 ps, half 588.5 to
+                                                                     607.5 ps, quarter 576.8 to 580.8 ps (R06 k);
+                                                                     chain sym 315.7 to 330.2 ps from its pin (R07)
+IR drop                              1.5% per level                  chain 0.66% VDD, 0.62% VSS (R07); top 2.12% VDD,
+                                                                     2.37% VSS, open (R06 j)
 ===================================  ==============================  ==================================================
 
 10 References

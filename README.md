@@ -9,20 +9,22 @@ samples per 1.1 GHz cycle and adds the cyclic prefix and window overlap, giving 
 10-bit I/Q samples per 550 MHz cycle to the converter. The top level (`flinders_otx`)
 holds the shared logic, 6 SRAMs and the four placed copies of `otx_chain` (24 SRAMs).
 
-<img src="doc/images/flinders_otx_placed.png" alt="flinders_otx placed" width="130">
+<img src="doc/images/flinders_otx_routed.png" alt="flinders_otx routed" width="130">
 
-The picture shows the placed top level of run R04: the four chains in the east
-column, the grids and precoding memories of each channel level with the chain
-boundaries in the west column.
+The picture shows the routed top level of run R06: the four chains in the east
+column (u_chain0 north), the grids and precoding memories of each channel level
+with the chain boundaries in the west column, supply wires left out.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed on their
-designed floorplans, the chain is routed to GDS with setup and hold met in both
-modes at every corner, and the top testbench passes on the RTL with the mutation
-check's bars met. The top level's clock tree, routing and GDS, the chain's static IR
-drop, and a whole sign-off run at each level are open. Figures below come from
-commit `dd7c29c` and the runs named; runs are recorded in [runs/](runs/runs.rst).
+The design is **not signed off**. Both levels are routed to GDS. Setup and hold
+are met in both modes at every corner at both levels, and the clock trees meet
+their windows. The top testbench passes on the RTL, with the coverage and
+mutation bars met at the top. Open: the top's static IR drop (2.12% and 2.37%
+against 1.5%), DRC, LVS, equivalence and gate-level simulation of the routed top,
+and a whole sign-off run of the chain on its final grid. Figures below come from
+commit `a973917` and the runs named; runs are recorded in
+[runs/](runs/runs.rst), and every open item is listed in `signoff/pending`.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,16 +34,16 @@ commit `dd7c29c` and the runs named; runs are recorded in [runs/](runs/runs.rst)
 | Top's own size | plan 13,000 cells, locked setting 26,000 | 10,455 cells | R03 |
 | SLVT share per level | at most 25% | chain 4.1%, top 0.1% | R04 |
 | Chain utilization | outline from 54% of synthesized area | 54% by construction; 63.3% routed (scan, taps, buffers) | R03, R05 |
-| Setup and hold, chain, func and shift, slow/typical/fast | 0 ps | setup +39.7 ps, hold +8.0 ps | R05, sign-off timing |
-| Setup and hold, top | 0 ps | open: placed only (sym +45.7 ps, ideal clocks) | R04 |
-| Chain clock windows (inside the chain) | sym 295-340 ps, half 310-380 ps | sym 317.5-335.2, half 336.6-349.2 ps | R05, clock report |
-| Skew in and across domains | 100 ps | chain: sym 17.7, half 12.6, across 31.7 ps; top open | R05 |
-| Insertion delay 595 ps, 714 ps through a divider | from the top's pin | open: the top has no clock tree yet | |
-| Static IR drop, 1.5% per level | 1.5% | open: the flow's estimate on the chain reads about 5% | R05 |
-| Chain routing and LVS | clean | 0 router violations; LVS traced clean | R05 |
-| DRC | clean | open: not yet judged | |
-
-Open items, each with its figure, are listed in `signoff/pending`.
+| Setup and hold, chain, func and shift, slow/typical/fast | 0 ps | setup +29.6 ps, hold +9.8 ps | R07 |
+| Setup and hold, top, func and shift, slow/typical/fast | 0 ps | setup +28.9 ps, hold +7.3 ps | R06 k |
+| Insertion delay, pin to register | 595 ps | top sym 569.8-582.5 ps; chain sym registers about 570-585 ps | R06 k, R07 |
+| Insertion delay through a divider | 714 ps | top half 588.5-607.5, quarter 576.8-580.8 ps | R06 k |
+| Skew within a domain and across ratios | 100 ps | sym-half 48.5, sym-quarter 16.7, half-quarter 35.3 ps; in a chain 31.7 ps across | R06 h, R05 |
+| Static IR drop, chain | 1.5% | 0.66% VDD, 0.62% VSS | R07 |
+| Static IR drop, top | 1.5% | 2.12% VDD, 2.37% VSS: open | R06 j |
+| Routing | clean | 0 router violations at both levels | R06, R07 |
+| DRC and LVS, chain | clean | pass (R05 layout; R07 changed only its grid and is not rerun) | whole chain run on R05 |
+| DRC and LVS, top | clean | open: not run | |
 
 ## Use
 
@@ -56,6 +58,7 @@ flow folder.
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, scan, placement and pictures of both levels |
 | `make final-otx_chain views-otx_chain` | the chain's clock tree, routing, GDS and timing views |
+| `make final-flinders_otx bumps-flinders_otx` | the top's clock tree, routing, GDS and bump feed points |
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, utilization, flat timing |
 
 ## Documents
