@@ -33,3 +33,19 @@ ci-early: ci-flow synth-flinders_otx
 	  -j $(SIGNOFF_CORES) --out $(CI_DIR)/otx_chain.early
 	$(SIGNOFF) run signoff/flinders_otx.toml --early $(BUILD)/flinders_otx/synth/flinders_otx.v \
 	  -j $(SIGNOFF_CORES) --out $(CI_DIR)/flinders_otx.early
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from a clean checkout to GDS, then the sign-off command on the
+# chain and on the top, then the project's own checks. Each step runs even
+# when an earlier one fails, and the target fails if any did.
+
+.PHONY: signoff
+signoff: all bumps-flinders_otx
+	status=0; \
+	$(SIGNOFF) run signoff/otx_chain.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/flinders_otx.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) checks clock-report-otx_chain clock-report-flinders_otx || status=1; \
+	exit $$status
