@@ -60,6 +60,7 @@ flow folder.
 | `make final-otx_chain views-otx_chain` | the chain's clock tree, routing, GDS and timing views |
 | `make final-flinders_otx bumps-flinders_otx` | the top's clock tree, routing, GDS and bump feed points |
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, utilization, flat timing |
+| `make signoff` | every level to GDS, then the sign-off command at both levels and the project's checks (not yet run as one target) |
 
 ## Documents
 
