@@ -566,6 +566,15 @@ module flinders_otx_tb;
     model.write_coef(channel, word, value);
   endtask
 
+  // one word image in every data word of both channels
+  task automatic fill_coefficients(logic [255:0] value);
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int word = COEF_DATA_FIRST; word <= COEF_DATA_LAST; word++) begin
+        write_coef_word(channel, word, value);
+      end
+    end
+  endtask
+
   // Only the words holding data groups are loaded: the others are read but never reach a tone.
   task automatic load_coefficients(int first_word, int last_word);
     for (int channel = 0; channel < 2; channel++) begin
@@ -1214,11 +1223,7 @@ module flinders_otx_tb;
     int level[int];
     int count;
 
-    for (int channel = 0; channel < 2; channel++) begin
-      for (int word = COEF_DATA_FIRST; word <= COEF_DATA_LAST; word++) begin
-        write_coef_word(channel, word, {8{16'h0000, FULL_SCALE_COEF}});
-      end
-    end
+    fill_coefficients({8{16'h0000, FULL_SCALE_COEF}});
     write_settings(2, 1, 1, 2);
 
     // At p = 0 lane 1 saturates at +1023 and lane 3 lands exactly on -896. The
@@ -1258,11 +1263,7 @@ module flinders_otx_tb;
     // the second stage then saturates at +1023 at t = 4 (groups 36, 68, 100) and at
     // -1024 at t = 20 (groups 20, 52, 84), and the third stage takes the difference
     // of exactly that pair, its overflow case.
-    for (int channel = 0; channel < 2; channel++) begin
-      for (int word = COEF_DATA_FIRST; word <= COEF_DATA_LAST; word++) begin
-        write_coef_word(channel, word, {8{16'h8000, FULL_SCALE_COEF}});
-      end
-    end
+    fill_coefficients({8{16'h8000, FULL_SCALE_COEF}});
     level.delete();
     for (int d = 0; d < 336; d++) begin
       if (model.data_tone[d] % 128 == 16) level[model.data_tone[d]] = 7;
@@ -1274,11 +1275,7 @@ module flinders_otx_tb;
 
     // Lane 1 alone, on every eighth group, at H = 29842. Its fourth stage gives -1020
     // at t = 0, just above the negative limit of the twiddle after it.
-    for (int channel = 0; channel < 2; channel++) begin
-      for (int word = COEF_DATA_FIRST; word <= COEF_DATA_LAST; word++) begin
-        write_coef_word(channel, word, {8{16'h0000, LANE1_COEF}});
-      end
-    end
+    fill_coefficients({8{16'h0000, LANE1_COEF}});
     level.delete();
     for (int d = 0; d < 336; d++) begin
       if (model.data_tone[d] % 32 == 1) level[model.data_tone[d]] = -7;
