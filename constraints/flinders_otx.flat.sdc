@@ -4,7 +4,9 @@
 # Times are in ps and loads in fF. For flat timing of the top with the four
 # chains' own netlists linked in, instead of their Liberty views.
 
-# The top's functional constraints hold unchanged, ports and crossings alike.
+# The top's functional constraints hold unchanged, ports and crossings alike,
+# with the ports counted from the top's own registers as in its sign-off.
+source [file join [file dirname [info script]] flinders_otx.flat_ports.tcl]
 source [file join [file dirname [info script]] flinders_otx.func.sdc]
 
 # ----------------------------------------------------------------------------

@@ -70,24 +70,32 @@ set_load 4.0 [all_outputs]
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 
+# The budgets count from the mean arrival of the top's own registers, as the
+# top's sign-off reads it with the chains as hardened blocks. Flat timing
+# links the chains' registers in, and defines this procedure before it
+# reads this file, so that the reference stays the same register.
+if {[info commands otx_port_reference] eq ""} {
+    proc otx_port_reference {clock} { at_mean_arrival $clock }
+}
+
 # West: coded-bit link on quarter
 set link_inputs [get_ports {cb_data* cb_valid cb_last cb_end}]
 set link_outputs [get_ports {cb_ready cb_phase}]
-set outside [at_mean_arrival quarter]
+set outside [otx_port_reference quarter]
 set_input_delay  {*}$outside -max 1640 $link_inputs
 set_input_delay  {*}$outside -min 0    $link_inputs
 set_output_delay {*}$outside -max 1640 $link_outputs
 set_output_delay {*}$outside -min 0    $link_outputs
 
 # West: sync from the clock controller on sym
-set outside [at_mean_arrival sym]
+set outside [otx_port_reference sym]
 set_input_delay {*}$outside -max 360 [get_ports sync]
 set_input_delay {*}$outside -min 0   [get_ports sync]
 
 # North: AHB-Lite on fabric
 set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
 set bus_outputs [get_ports {hrdata* hreadyout hresp}]
-set outside [at_mean_arrival fabric]
+set outside [otx_port_reference fabric]
 set_input_delay  {*}$outside -max 2000 $bus_inputs
 set_input_delay  {*}$outside -min 0    $bus_inputs
 set_output_delay {*}$outside -max 2000 $bus_outputs
@@ -95,7 +103,7 @@ set_output_delay {*}$outside -min 0    $bus_outputs
 
 # East: converter buses and their phase on half
 set east_outputs [get_ports {tx*_iq* tx*_valid tx_phase}]
-set outside [at_mean_arrival half]
+set outside [otx_port_reference half]
 set_output_delay {*}$outside -max 910 $east_outputs
 set_output_delay {*}$outside -min 0   $east_outputs
 

@@ -45,11 +45,19 @@ set_load 4.0 [all_outputs]
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 
+# The budgets count from the mean arrival of the top's own registers, as the
+# top's sign-off reads it with the chains as hardened blocks. Flat timing
+# links the chains' registers in, and defines this procedure before it
+# reads this file, so that the reference stays the same register.
+if {[info commands otx_port_reference] eq ""} {
+    proc otx_port_reference {clock} { at_mean_arrival $clock }
+}
+
 # Every data port is timed against the scan clock, the scan ports for the
 # chains and the functional ones because the tester holds them during shift.
 set shift_inputs [get_ports {sync cb_data* cb_valid cb_last cb_end hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_in*}]
 set shift_outputs [all_outputs]
-set outside [at_mean_arrival scan]
+set outside [otx_port_reference scan]
 set_input_delay  {*}$outside -max 4000 $shift_inputs
 set_input_delay  {*}$outside -min 0    $shift_inputs
 set_output_delay {*}$outside -max 4000 $shift_outputs

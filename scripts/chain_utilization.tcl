@@ -8,7 +8,8 @@
 # The outline is set so that the synthesized cells and the memories fill
 # PLAN_UTILIZATION of the core, which is what is judged. The placed figure
 # counts every placed cell over the core, taps and the area added by scan
-# flops and repair included, the same way as the sign-off placement figure.
+# flops, the clock tree and repair included, the same way as the sign-off
+# placement figure. Fill cells of a routed layout are listed and left out.
 # It is reported with its parts and not judged here, because the floorplan
 # check holds it to its own range.
 
@@ -54,7 +55,7 @@ close $handle
 # ----------------------------------------------------------------------------
 
 set parts [dict create]
-foreach kind {scan_flops other_flops buffers ties logic taps macros} {
+foreach kind {scan_flops other_flops buffers ties logic taps macros fill} {
   dict set parts $kind [list 0 0.0]
 }
 proc add_part {kind area} {
@@ -69,7 +70,9 @@ foreach inst [$block getInsts] {
   set area [area_um2 $master]
   if {[$master isBlock]} {
     add_part macros $area
-  } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+  } elseif {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} $name]} {
+    add_part fill $area
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
     add_part taps $area
   } elseif {[string match SDF* $name]} {
     add_part scan_flops $area
@@ -89,8 +92,11 @@ set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
 set macro_area [lindex [dict get $parts macros] 1]
 set placed_area 0.0
 dict for {kind entry} $parts {
-  set placed_area [expr {$placed_area + [lindex $entry 1]}]
+  if {$kind ne "fill"} {
+    set placed_area [expr {$placed_area + [lindex $entry 1]}]
+  }
 }
+set filled [expr {[lindex [dict get $parts fill] 0] > 0}]
 set synth_utilization [expr {($synth_area + $macro_area) / $core_area}]
 set placed_utilization [expr {$placed_area / $core_area}]
 
@@ -113,7 +119,8 @@ puts [format "placed cells %.1f%% above synthesis" \
         [expr {100.0 * ($placed_area - $macro_area - $synth_area) / $synth_area}]]
 
 set verdict [expr {abs($synth_utilization - $plan) <= $tolerance ? "PASS" : "FAIL"}]
-puts [format "%s chain_utilization %s: %.1f%% from synthesis, plan %.0f%% +- %.1f, placed %.1f%% (estimate before clock tree and routing)" \
+puts [format "%s chain_utilization %s: %.1f%% from synthesis, plan %.0f%% +- %.1f, %s %.1f%% (%s)" \
         $verdict $level [expr {100.0 * $synth_utilization}] [expr {100.0 * $plan}] \
-        [expr {100.0 * $tolerance}] [expr {100.0 * $placed_utilization}]]
+        [expr {100.0 * $tolerance}] [expr {$filled ? "routed" : "placed"}] [expr {100.0 * $placed_utilization}] \
+        [expr {$filled ? "fill left out" : "before clock tree and routing"}]]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -44,13 +44,16 @@ checks: check-scan check-reset check-slvt check-utilization check-flat
 # Inputs
 # ----------------------------------------------------------------------------
 
-# Placed views of both levels. Point these at routed views once they exist.
-CHECK_CHAIN_NETLIST ?= build/otx_chain/3_place.v
-CHECK_CHAIN_DEF     ?= build/otx_chain/3_place.def
-CHECK_CHAIN_SCAN    ?= build/otx_chain/scan_chains.txt
-CHECK_TOP_NETLIST   ?= build/flinders_otx/3_place.v
-CHECK_TOP_DEF       ?= build/flinders_otx/3_place.def
-CHECK_TOP_SCAN      ?= build/flinders_otx/scan_chains.txt
+# Routed views of both levels, as the layout flow leaves them. Flow outputs
+# are never prerequisites here, so that a check cannot start a layout stage.
+CHECK_CHAIN_RESULTS ?= build/otx_chain/orfs/results/asap7/otx_chain/base
+CHECK_TOP_RESULTS   ?= build/flinders_otx/orfs/results/asap7/flinders_otx/base
+CHECK_CHAIN_NETLIST ?= $(CHECK_CHAIN_RESULTS)/6_final.v
+CHECK_CHAIN_DEF     ?= $(CHECK_CHAIN_RESULTS)/6_final.def
+CHECK_CHAIN_SCAN    ?= $(CHECK_CHAIN_RESULTS)/scan_chains.txt
+CHECK_TOP_NETLIST   ?= $(CHECK_TOP_RESULTS)/6_final.v
+CHECK_TOP_DEF       ?= $(CHECK_TOP_RESULTS)/6_final.def
+CHECK_TOP_SCAN      ?= $(CHECK_TOP_RESULTS)/scan_chains.txt
 CHECK_CHAIN_VIEWS   ?= build/otx_chain/abstract
 CHECK_CHAIN_SYNTH   ?= build/otx_chain/synth
 
@@ -196,20 +199,25 @@ check-utilization: | check-tools
 # ============================================================================
 
 # The top's netlist with the chain's netlist in each of the four places, in
-# each mode at the slow and fast corners. Until the levels are routed, the
-# parasitics are estimated from placement and the clocks are ideal. Routed
-# runs set FLAT_ROUTED = 1 and name the extracted SPEF files.
+# each mode at the slow and fast corners, on the parasitics that the flow
+# extracted from each routed level and the built clock trees. FLAT_ROUTED = 0
+# estimates parasitics from placement instead, with ideal clocks, for
+# placed views named in CHECK_CHAIN_DEF and CHECK_TOP_DEF.
 CHECK_FLAT       := $(CHECK_BUILD)/flat
 FLAT_SECONDS     ?= 900
-FLAT_ROUTED      ?= 0
+FLAT_ROUTED      ?= 1
+ifeq ($(FLAT_ROUTED),1)
+FLAT_SPEF_CHAIN  ?= $(CHECK_CHAIN_RESULTS)/6_final.spef
+FLAT_SPEF_TOP    ?= $(CHECK_TOP_RESULTS)/6_final.spef
+else
 FLAT_SPEF_CHAIN  ?= $(CHECK_FLAT)/otx_chain.place.spef
 FLAT_SPEF_TOP    ?= $(CHECK_FLAT)/flinders_otx.place.spef
+endif
 FLAT_SDC_func    ?= constraints/flinders_otx.flat.sdc
-FLAT_SDC_shift   ?= constraints/flinders_otx.shift.sdc
+FLAT_SDC_shift   ?= constraints/flinders_otx.flat_shift.sdc
 FLAT_SPEF         = - $(FLAT_SPEF_TOP) $(foreach chain,0 1 2 3,u_chain$(chain) $(FLAT_SPEF_CHAIN))
 
-# Placement estimates of each level, remade on every run. Flow outputs are
-# never prerequisites here, so that a check cannot start a layout stage.
+# Placement estimates of each level, remade on every run without FLAT_ROUTED.
 # $(call flat_estimate,LEVEL,DEF,MORE LIBS,SPEF)
 flat_estimate = CHECK_LEFS='$(CHECK_LEFS_$(1))' CHECK_LIBS='$(CHECK_LIBS_slow) $(3)' CHECK_DEF=$(2) \
                   CHECK_RC=$(CHECK_RC) CHECK_SPEF=$(4) $(call pnr_batch,scripts/placed_parasitics.tcl) \
@@ -288,5 +296,5 @@ demo-utilization: | check-tools
 
 demo-flat: | check-tools
 	@mkdir -p $(CHECK_FLAT) $(CHECK_DEMO)/flat
-	@$(FLAT_ESTIMATES)
+	@$(if $(filter 1,$(FLAT_ROUTED)),true,$(FLAT_ESTIMATES))
 	@$(call flat_run,func,slow,constraints/flinders_otx.func.sdc,$(CHECK_DEMO)/flat,--expect-fail)
