@@ -108,6 +108,13 @@ gated_by = ["scan_mode"]
 reason = "The synchronized core reset level enters fabric through u_ahb.u_core_reset_sync, so that accesses during rst_n get an ERROR response. scan_mode only forces it inactive in shift mode."
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_chain*.scan_in"]
+modes = ["func"]
+reason = "Scan data into the chains' scan inputs. In functional mode scan_en is 0 at both levels, so every chain's scan flops take their functional data and never capture scan_in; the top's constraints give these ports only a maximum delay there. Shift mode times them against clk_scan."
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_write_data"]
 reason = "The AHB slave holds these from the rise of the request until the acknowledge returns, and half captures them only after the synchronized request is seen."
