@@ -368,6 +368,16 @@ $(eval $(call placed_views,flinders_otx,,$(CHAIN_ABSTRACT)/otx_chain.lef))
 place: place-otx_chain place-flinders_otx
 images: $(BUILD)/otx_chain/otx_chain.place.png $(BUILD)/flinders_otx/flinders_otx.place.png
 
+# The README's picture of the routed top, supply wires left out. It is
+# committed, so it is written only on request: make doc-images.
+doc/images/flinders_otx_routed.png: $(BUILD)/flinders_otx/6_final.def flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.8 \
+	  IMAGE_LEFS='$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS_flinders_otx),$(KIT_DIR)/lef/$(macro).lef) $(CHAIN_ABSTRACT)/otx_chain.lef' \
+	  openroad -threads $(IMAGE_THREADS) -no_init -no_splash -exit flow/common/image.tcl 2>&1 | tee $(BUILD)/flinders_otx/image_routed.log
+
+doc-images: doc/images/flinders_otx_routed.png
+.PHONY: doc-images
+
 # ----------------------------------------------------------------------------
 # Flow checks and equivalence
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# image.tcl    Picture of a placed level
+# image.tcl    Picture of a placed or routed level
 # ============================================================================
 
 foreach lef $::env(IMAGE_LEFS) {
@@ -17,4 +17,9 @@ foreach net [$block getNets] {
   }
 }
 
-save_image -resolution 0.1 $::env(IMAGE_FILE)
+# IMAGE_RESOLUTION is in um a pixel.
+set resolution 0.1
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)
