@@ -184,7 +184,10 @@ $(foreach level,$(LEVELS),$(eval $(call flow_stages,$(level))))
 # ----------------------------------------------------------------------------
 
 # The tree starts from the repaired placement, which the flow reads as
-# 3_place.
+# 3_place. Repair after the tree and at global route reads both modes; the
+# top adds a hold margin at its scan inputs.
+MODES_otx_chain       := flow/common/modes.tcl
+MODES_flinders_otx    := flow/common/modes.tcl flow/flinders_otx/modes.tcl
 define tree_stage
 $$($(1)_KEYS)/4_1_cts.key: FORCE
 	STAGE_WORDS='$$(LAYOUT_DONT_USE)' scripts/stage_key.sh $$@ $$($(1)_CONFIG) 'Design,Clock tree' \
@@ -202,10 +205,10 @@ endef
 $(eval $(call tree_stage,otx_chain,flow/otx_chain/clock_roots.tcl flow/otx_chain/clock_windows.tcl \
   flow/common/modes.tcl $(SHIFT_SDC_otx_chain)))
 $(eval $(call tree_stage,flinders_otx,flow/flinders_otx/clock_roots.tcl flow/flinders_otx/clock_windows.tcl \
-  flow/common/modes.tcl $(SHIFT_SDC_flinders_otx)))
+  $(MODES_flinders_otx) $(SHIFT_SDC_flinders_otx)))
 
 define route_stages
-$(call flow_stage,$(1),5_1_grt,4_1_cts,Global route,flow/common/modes.tcl $(SHIFT_SDC_$(1)))
+$(call flow_stage,$(1),5_1_grt,4_1_cts,Global route,$(MODES_$(1)) $(SHIFT_SDC_$(1)))
 $(call flow_stage,$(1),5_2_route,5_1_grt,Detailed route,)
 $(call flow_stage,$(1),5_3_fillcell,5_2_route,Fill,,do-5_route do-5_route.sdc)
 

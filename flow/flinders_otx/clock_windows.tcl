@@ -208,7 +208,7 @@ set_dont_touch [get_nets $trunk_nets]
 # Constraints against the built tree, then repair
 # ----------------------------------------------------------------------------
 
-source [file join [file dirname $::env(DESIGN_CONFIG)] .. common modes.tcl]
+source [file join [file dirname $::env(DESIGN_CONFIG)] modes.tcl]
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -147,7 +147,7 @@ export SETUP_SLACK_MARGIN     = 15
 # Global route
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL   = $(COMMON_DIR)/modes.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)modes.tcl
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -verbose
 
 # ----------------------------------------------------------------------------
