@@ -142,8 +142,14 @@ module otx_gear_out #(
   end
 
   // the first output must fall on a half edge
+`ifndef SYNTHESIS
+  // Judged once a reset has acted: from a random start the transform's
+  // strobe and the half phase hold any value until then.
+  bit reset_seen = 1'b0;
+  always @(posedge clk_sym) if (reset_sym) reset_seen <= 1'b1;
   first_on_half_edge : assert property (
-    @(posedge clk_sym) disable iff (reset_sym) sample_first |-> !half_first
+    @(posedge clk_sym) disable iff (reset_sym || !reset_seen) sample_first |-> !half_first
   );
+`endif
 
 endmodule

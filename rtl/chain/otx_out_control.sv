@@ -129,9 +129,15 @@ module otx_out_control (
   end
 
   // symbols never overlap at the port
+`ifndef SYNTHESIS
+  // Judged once a reset has acted: from a random start the beat state holds
+  // any value until then.
+  bit reset_seen = 1'b0;
+  always @(posedge clk_half) if (reset_half) reset_seen <= 1'b1;
   no_overlap : assert property (
-    @(posedge clk_half) disable iff (reset_half)
+    @(posedge clk_half) disable iff (reset_half || !reset_seen)
       fire |-> !beat_valid || (beat_body && beat_base == 6'd63)
   );
+`endif
 
 endmodule

@@ -71,7 +71,13 @@ module otx_xform_control #(
       end
 
       // symbols start at least 128 cycles apart
-      start_spacing: assert property (@(posedge clk) disable iff (reset) start |-> !running);
+`ifndef SYNTHESIS
+      // Judged once a reset has acted: from a random start the counter and
+      // the strobe hold any value until then.
+      bit reset_seen = 1'b0;
+      always @(posedge clk) if (reset) reset_seen <= 1'b1;
+      start_spacing: assert property (@(posedge clk) disable iff (reset || !reset_seen) start |-> !running);
+`endif
 
     end
   endgenerate
