@@ -7,12 +7,15 @@
 # over the whole die and join each chain at its M6 supply straps. M8 and M9
 # carry the supply from the bumps down to M7.
 #
-# The bumps stand in a 50 um array for each rail, the VDD bumps 18.75 um
-# east of the die centre and the VSS bumps 18.75 um east and 25 um north of
-# them (mirrored by scripts/bump_sources.py). M9 straps alternate between
-# VDD and VSS every 6.25 um, so that every bump lies on a strap of its own
-# net. No signal is routed above M7, so M8 and M9 carry supply alone and
-# are dense: a bump's current spreads through them, since M9 is thin.
+# The bumps stand in a 50 um array for each rail (scripts/bump_sources.py
+# gives their places). The chains draw about 4 W/mm2, and M8 and M9 have
+# about the sheet resistance of M7, so a bump's current spreads through
+# them only as far as their width allows. No signal is routed above M7, so
+# both are as dense as the deck's rules for wide metal let them be: straps
+# of 1.9 um (the deck's largest width is 2 um), 1.1 um apart (it asks for
+# 1 um beside a wide strap), alternating between VDD and VSS every 3 um. A
+# 16 um bump then lies over two or three straps of its own net wherever it
+# stands.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -26,27 +29,37 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
+# The chains stand in one column, so they share one centre line. The
+# sign-off's drop analysis draws a hardened block's whole current at its
+# centre, from every supply pin shape (the chain's M6 straps) at the point
+# nearest that centre, so current runs along each strap from the nearest M7
+# strap of its net. The M7 pairs (VSS first, VDD 1.024 um east) are placed
+# so that one pair straddles that centre line, each strap 0.512 um from it.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core_left [expr {[[$block getCoreArea] xMin] / double($units)}]
+set chain [$block findInst u_chain0]
+if {$chain eq "NULL"} {
+  utl::error FLW 973 "pdn: no instance u_chain0 to centre the M7 straps on"
+}
+set chain_box [$chain getBBox]
+set chain_centre [expr {([$chain_box xMin] + [$chain_box xMax]) / 2.0 / $units}]
+set m7_offset [expr {fmod($chain_centre - 0.512 - $core_left, 10.8)}]
+set m7_offset [expr {round($m7_offset / 0.004) * 0.004}]
+utl::info FLW 972 [format "pdn: M7 pair at %.3f and %.3f um, about the chain centre %.3f um" \
+  [expr {$core_left + $m7_offset + 10.8 * floor(($chain_centre - $core_left - $m7_offset) / 10.8)}] \
+  [expr {$core_left + $m7_offset + 1.024 + 10.8 * floor(($chain_centre - $core_left - $m7_offset) / 10.8)}] \
+  $chain_centre]
+
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # M5 and M6 run at the chain's pitch of 2.7 um, so that three straps of
 # each net cross every grid memory, whose supply is on M4.
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 6.4  -offset 2.0
-
-# first VDD strap, a whole number of 12.5 um steps from the die centre less
-# 6.25 um, inside the core
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0 / $units}]
-set core_left [expr {[[$block getCoreArea] xMin] / double($units)}]
-set bump_strap_width 1.6
-set first_vdd [expr {$die_centre - 6.25 - 12.5 * floor(($die_centre - 6.25 - $core_left - $bump_strap_width / 2.0) / 12.5)}]
-set bump_strap_offset [expr {round(($first_vdd - $core_left) / 0.004) * 0.004}]
-utl::info FLW 972 [format "pdn: first M9 strap (VDD) centred at %.3f um" $first_vdd]
-add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing [expr {6.25 - $bump_strap_width}] \
-  -pitch 12.5 -offset $bump_strap_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 10.8 -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.9   -spacing 1.1   -pitch 6.0  -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.9   -spacing 1.1   -pitch 6.0  -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
