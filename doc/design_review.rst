@@ -177,13 +177,15 @@ Finding  Test or run                                                 Result
 1        ``qpsk``, ``qam16``, ``qam64``, ``workload``;               pass, largest latency 98 half cycles, all
          the model's availability check                              chains equal; model check passes
 2        ``core_reset``, ``fabric_reset``; four-state reset check    pass; pass
-3        top timing with the chain views; flat timing script         open: the top is placed only; flat timing
-                                                                     at placement shows the boundary paths on
-                                                                     the true clocks
+3        top timing with the chain views; flat timing script         pass: sign-off slack of the routed top in
+                                                                     both modes at every corner (R08 b); flat
+                                                                     timing of both routed levels in func and
+                                                                     shift at the slow and fast corners, no
+                                                                     boundary problem, worst hold +0.9 ps
 4        ``prefixes`` (V = 16 back to back at each prefix)           pass
 5        first synthesis and placement (runs R01 to R04)             done: outline recomputed, W = 11
-6        slack of the first stage in the routed chain (run R05)      met, every chain path has at least
-                                                                     +39.7 ps of setup slack
+6        slack of the first stage in the routed chain (runs R05,     met, every chain path has at least
+         R07)                                                        +29.6 ps of setup slack (R07)
 7        ``qpsk`` with pairing                                       pass, latency 98
 8        ``core_reset`` and ``sync_offsets`` with the always-on      pass
          phase check

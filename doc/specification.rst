@@ -656,12 +656,30 @@ latency per mode                     94 to 98 half cycles            90 to 98 ha
 symbol interval at P = 192           88 half cycles                  88 half cycles (testbench run workload)
 chain outline                        100 x 113.4 um                  die 130.464 x 137.160 um (R03)
 die outline                          164 x 492 um                    193.860 x 581.580 um (R03)
-clock arrival windows                section 6.1                     met: top sym 569.8 to 582.5 ps, half 588.5 to
-                                                                     607.5 ps, quarter 576.8 to 580.8 ps (R06 k);
-                                                                     chain sym 315.7 to 330.2 ps from its pin (R07)
-IR drop                              1.5% per level                  chain 0.66% VDD, 0.62% VSS (R07); top 2.12% VDD,
-                                                                     2.37% VSS, open (R06 j)
+clock arrival windows                section 6.1                     met: top sym 565.6 to 583.4 ps, half 594.3 to
+                                                                     610.4 ps, quarter 583.9 to 591.9 ps, chain pins
+                                                                     255.1 to 258.5 ps (R08 b); chain sym 315.7 to
+                                                                     330.2 ps from its pin (R07)
+IR drop                              1.5% per level                  chain 0.66% VDD, 0.62% VSS (R07); top 1.07% VDD,
+                                                                     1.30% VSS (R08 a, the grid of R08 b)
 ===================================  ==============================  ==================================================
+
+9.3 RTL Freeze
+--------------
+
+The RTL is frozen at commit ``7d33608``. The runs that called for the last
+changes were the top's gate-level sign-off run (the chain's assertions
+judged before a reset had acted, run R08) and, before it, the sign-off
+mutation check, whose front end read the precoding lane's variable
+part-select differently. Every later change to ``rtl/``
+needs a reason from a report, a review or a failing test, named in its
+commit.
+
+The die outline follows from the chain's synthesized content at 54%
+utilization by the equation of section 5.1, with the margins and channels
+of the implemented floorplan (chain core 17,321 um2, run R03): the chain
+die is 130.464 x 137.160 um and the die 193.860 x 581.580 um, width to
+height 1:3.
 
 10 References
 =============
