@@ -532,6 +532,12 @@ analysis as power sources. The SRAMs are counted at 3 mW (128x64), 2 mW
 (64x64) and 4 mW (64x256), which is 16 mW for each chain and 20 mW for the
 top's own macros.
 
+As built (run R08), the chain's M5 and M6 straps run at a pitch of 2.7 um.
+The top's M7 straps (0.544 um, a VSS and VDD pair every 10.8 um) run north
+to south, M8 and M9 carry 1.9 um straps alternating between the nets every
+3 um, and the bumps are 16 um pads, each joined to the M9 straps of its net
+beneath it (``scripts/bump_sources.py``).
+
 7.2 IR-Drop Split
 -----------------
 
@@ -550,9 +556,11 @@ total   3.0%         21.0              bump to the worst chain cell
 
 The drop analysis runs at the typical corner. The split is even because the
 chain's current flows on the thin layers M1 to M6 under dense logic, while
-the top's larger current runs on the thick layers M7 to M9 between bumps
-50 um apart. Each level's drop is checked against its share by that level's
-sign-off run.
+the top's larger current runs on M7 to M9 between bumps 50 um apart. In the
+kit's extraction M7 to M9 have about the sheet resistance of M6 (0.4 ohm a
+square), so the top's straps there are made as wide as the rules let them
+be. Each level's drop is checked against its share by that level's sign-off
+run.
 
 8 Verification Plan
 ===================

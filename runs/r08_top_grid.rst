@@ -176,7 +176,8 @@ of the chain's grid (``VIA_VIA45_1_2_58_58``, an M5 strap onto the memory's
 M4 VSS pin) starts at 96.500 um on the same track: 32 nm against the deck's
 40. The fault is in the chain's layout, in every copy. The chain's own run
 checked 40 of its 196 windows, none of them at these pins, and the top's
-run checked 236 of its 1,180. The chain's M5 strap offset (``flow/otx_chain/pdn.tcl``,
+run checked 236 of its 1,180. A second draw of 40 chain windows
+(``--only drc --seed 2``) passed too, so the fault is sparse. The chain's M5 strap offset (``flow/otx_chain/pdn.tcl``,
 from R07) is searched for the largest clearance between each memory's pin
 edge and the nearest strap pair outside the memory; a pair just inside the
 edge is not counted, and there its vias land on the memory's M4 supply pins
