@@ -226,19 +226,27 @@ routing must stay clear of the block's layers and area.
 8 Hand-Off Views
 ================
 
-The views handed over for each level are listed below. They are built by the
-repository's Makefile from a clean checkout.
+The views for each level are listed below with their state in run R08.
+Those that exist are built by the repository's Makefile from a clean
+checkout (``make final-otx_chain views-otx_chain final-flinders_otx``).
 
-============  =====================================================================
-View          Content
-============  =====================================================================
-GDS           layout of the chain, and of the block with the chains merged
-LEF           abstract of the chain and of the block, pins and obstructions
-Liberty       timing model of the chain and of the block, for each mode (func, shift) and corner (slow, fast)
-netlist       routed Verilog netlist of each level
-SPEF          parasitics of each level at each corner
-SDC           constraints of each level by mode, with the reasons of every exception
-============  =====================================================================
+============  ====================================================  ==============================================
+View          Content                                               State
+============  ====================================================  ==============================================
+GDS           layout of the chain, and of the block with the        built: ``build/otx_chain/6_final.gds``,
+              chains merged                                         ``build/flinders_otx/6_final.gds``
+LEF           abstract of the chain, pins and obstructions          built: ``build/otx_chain/abstract``
+LEF           abstract of the block                                 not yet written
+Liberty       timing model of the chain, functional mode, slow,     built, one corner to a session, from the
+              typical and fast corners                              constraints without their port driver
+Liberty       timing models in shift mode, and of the block         not yet written; the top's shift-mode timing
+                                                                    uses the chain's functional views
+netlist       routed Verilog netlist of each level                  built: ``6_final.v`` of each level's flow
+SPEF          parasitics of each routed level                       built by the flow's extraction, one set of RC
+                                                                    rules for the slow and fast corners
+SDC           constraints of each level by mode, with the reasons   ``constraints/``
+              of every exception
+============  ====================================================  ==============================================
 
 The SRAM macros have typical Liberty only, and timing near them is derated by
 10%, so figures near a macro are estimates. Figures that still rest on the
