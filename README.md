@@ -71,7 +71,7 @@ flow folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 35 minutes): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks, the early constraint checks of both levels, and the sign-off command's lock, design, bench, coverage and mutation checks |
+| `make ci` | the test command (about 40 minutes: .ci/run took 40 from a clean clone with an empty HOME in R08, on a loaded machine): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks, the early constraint checks of both levels, and the sign-off command's lock, design, bench, coverage and mutation checks |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, scan, placement and pictures of both levels |
 | `make final-otx_chain views-otx_chain` | the chain's clock tree, routing, GDS and timing views |
