@@ -203,7 +203,7 @@ $$($(1)_STAMPS)/4_1_cts.done: $$($(1)_STAMPS)/3_6_place_repair_timing.sha $$($(1
 $$($(1)_STAMPS)/4_1_cts.sha: $$($(1)_STAMPS)/4_1_cts.done ;
 endef
 $(eval $(call tree_stage,otx_chain,flow/otx_chain/clock_roots.tcl flow/otx_chain/clock_windows.tcl \
-  flow/common/modes.tcl $(SHIFT_SDC_otx_chain)))
+  $(MODES_otx_chain) $(SHIFT_SDC_otx_chain)))
 $(eval $(call tree_stage,flinders_otx,flow/flinders_otx/clock_roots.tcl flow/flinders_otx/clock_windows.tcl \
   $(MODES_flinders_otx) $(SHIFT_SDC_flinders_otx)))
 

@@ -46,10 +46,9 @@ set chain_box [$chain getBBox]
 set chain_centre [expr {([$chain_box xMin] + [$chain_box xMax]) / 2.0 / $units}]
 set m7_offset [expr {fmod($chain_centre - 0.512 - $core_left, 10.8)}]
 set m7_offset [expr {round($m7_offset / 0.004) * 0.004}]
+set m7_vss [expr {$core_left + $m7_offset + 10.8 * floor(($chain_centre - $core_left - $m7_offset) / 10.8)}]
 utl::info FLW 972 [format "pdn: M7 pair at %.3f and %.3f um, about the chain centre %.3f um" \
-  [expr {$core_left + $m7_offset + 10.8 * floor(($chain_centre - $core_left - $m7_offset) / 10.8)}] \
-  [expr {$core_left + $m7_offset + 1.024 + 10.8 * floor(($chain_centre - $core_left - $m7_offset) / 10.8)}] \
-  $chain_centre]
+  $m7_vss [expr {$m7_vss + 1.024}] $chain_centre]
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
