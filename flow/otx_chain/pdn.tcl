@@ -28,8 +28,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 # The memories' signal pins sit on M4 at one vertical edge. A strap pair
 # just outside that edge hems them in with its via stacks down to M2, and
-# the router then cannot reach them. The M5 offset is chosen so that every
-# pin edge stands clear of the straps by as much as the pitch allows.
+# the router then cannot reach them; a pair just inside it lands vias on the
+# memory's M4 supply pins beside the signal wires' ends. The M5 offset is
+# chosen so that every pin edge stands clear of the straps on both sides by
+# as much as the pitch allows.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core_left [expr {[[$block getCoreArea] xMin] / double($units)}]
@@ -55,7 +57,7 @@ for {set step 0} {$step < 100} {incr step} {
   set clearance 1e9
   foreach edge $pin_edges {
     lassign $edge x side
-    # distance from the edge to the nearest strap pair on the pin side,
+    # distance from the edge to the nearest strap pair on either side,
     # negative where a pair covers the edge
     set first [expr {int(floor(($x - $core_left - $offset) / $strap_pitch)) - 1}]
     set gap 1e9
@@ -63,11 +65,10 @@ for {set step 0} {$step < 100} {incr step} {
       set centre [expr {$core_left + $offset + $k * $strap_pitch}]
       set west [expr {$centre + [lindex $strap_pair 0]}]
       set east [expr {$centre + [lindex $strap_pair 1]}]
-      if {$side < 0 && $west < $x} {
-        set gap [expr {min($gap, $x - $east)}]
-      } elseif {$side > 0 && $east > $x} {
-        set gap [expr {min($gap, $west - $x)}]
-      }
+      # a pair on either side of the edge counts: outside, its via stacks
+      # hem the pins in; inside, its vias land on the memory's M4 supply
+      # pins beside the signal wires' ends (M4.S.2)
+      set gap [expr {min($gap, max($x - $east, $west - $x))}]
     }
     set clearance [expr {min($clearance, $gap)}]
   }
