@@ -7,6 +7,8 @@
 
 SIGNOFF        ?= signoff
 SIGNOFF_CORES  ?= 8
+# extra options for the whole runs of 'make signoff', such as --record
+SIGNOFF_ARGS   ?=
 CI_DIR         := $(BUILD)/ci
 
 .PHONY: ci-function ci-model ci-reset ci-early
@@ -45,7 +47,7 @@ ci-early: ci-flow synth-flinders_otx
 .PHONY: signoff
 signoff: all bumps-flinders_otx
 	status=0; \
-	$(SIGNOFF) run signoff/otx_chain.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/flinders_otx.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/otx_chain.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/flinders_otx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks clock-report-otx_chain clock-report-flinders_otx || status=1; \
 	exit $$status
