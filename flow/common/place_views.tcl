@@ -101,6 +101,6 @@ close $figures
 if {[info exists ::env(ABSTRACT_DIR)] && $::env(ABSTRACT_DIR) ne ""} {
   file mkdir $::env(ABSTRACT_DIR)
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_slow.lib
+  write_timing_model -scene slow $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_slow.lib
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
 }
