@@ -24,7 +24,7 @@ IMAGE_THREADS  ?= 4
 LEVELS         := otx_chain flinders_otx
 
 .PHONY: all synth place images ci ci-flow ci-floorplan ci-equiv check FORCE
-all: place final-otx_chain views-otx_chain final-flinders_otx
+all: place-otx_chain final-otx_chain views-otx_chain place-flinders_otx final-flinders_otx handoff
 
 # ----------------------------------------------------------------------------
 # Sources and constraints
@@ -132,8 +132,9 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 # its own section of config.mk or its scripts changed.
 # $(call flow_stage,LEVEL,STAGE,PREVIOUS,SECTION,FILES,MORE_TARGETS)
 define flow_stage
-$$($(1)_KEYS)/$(2).key: FORCE
-	STAGE_WORDS='$$(LAYOUT_DONT_USE)' scripts/stage_key.sh $$@ $$($(1)_CONFIG) 'Design,$(4)' $(5)
+$$($(1)_KEYS)/$(2).key: FORCE $$(BLOCK_VIEWS_$(1))
+	STAGE_WORDS='$$(LAYOUT_DONT_USE)' scripts/stage_key.sh $$@ $$($(1)_CONFIG) 'Design,$(4)' $(5) \
+	  $$(BLOCK_VIEWS_$(1))
 
 $$($(1)_STAMPS)/$(2).done: $$($(1)_STAMPS)/$(3).sha $$($(1)_KEYS)/$(2).key \
                            $$(if $$(wildcard $$($(1)_RESULTS)/$(2).odb),,FORCE)
@@ -163,7 +164,15 @@ endef
 
 CHAIN_ABSTRACT := $(BUILD)/otx_chain/abstract
 $(eval $(call flow_entry,otx_chain,))
-$(eval $(call flow_entry,flinders_otx,$(CHAIN_ABSTRACT)/otx_chain.lef $(CHAIN_ABSTRACT)/otx_chain_slow.lib))
+# The top's flow reads the chain's abstract and its slow and fast views, so
+# every stage of the top reruns when their content changes, and its GDS is
+# merged again with each new chain GDS.
+BLOCK_VIEWS_otx_chain    :=
+BLOCK_VIEWS_flinders_otx := $(CHAIN_ABSTRACT)/otx_chain.lef $(CHAIN_ABSTRACT)/otx_chain_slow.lib \
+                            $(CHAIN_ABSTRACT)/otx_chain_fast.lib
+BLOCK_GDS_otx_chain      :=
+BLOCK_GDS_flinders_otx   := $(BUILD)/otx_chain/6_final.gds
+$(eval $(call flow_entry,flinders_otx,$(BLOCK_VIEWS_flinders_otx)))
 
 define flow_stages
 $(call flow_stage,$(1),2_1_floorplan,1_synth,Floorplan,flow/common/scan_swap.tcl flow/common/dont_use.tcl)
@@ -189,9 +198,9 @@ $(foreach level,$(LEVELS),$(eval $(call flow_stages,$(level))))
 MODES_otx_chain       := flow/common/modes.tcl
 MODES_flinders_otx    := flow/common/modes.tcl flow/flinders_otx/modes.tcl
 define tree_stage
-$$($(1)_KEYS)/4_1_cts.key: FORCE
+$$($(1)_KEYS)/4_1_cts.key: FORCE $$(BLOCK_VIEWS_$(1))
 	STAGE_WORDS='$$(LAYOUT_DONT_USE)' scripts/stage_key.sh $$@ $$($(1)_CONFIG) 'Design,Clock tree' \
-	  flow/common/clock_tree.tcl $(2)
+	  flow/common/clock_tree.tcl $(2) $$(BLOCK_VIEWS_$(1))
 
 $$($(1)_STAMPS)/4_1_cts.done: $$($(1)_STAMPS)/3_6_place_repair_timing.sha $$($(1)_KEYS)/4_1_cts.key \
                               $$(if $$(wildcard $$($(1)_RESULTS)/4_1_cts.odb),,FORCE)
@@ -213,8 +222,9 @@ $(call flow_stage,$(1),5_2_route,5_1_grt,Detailed route,)
 $(call flow_stage,$(1),5_3_fillcell,5_2_route,Fill,,do-5_route do-5_route.sdc)
 
 # fill, then the final database, DEF, netlist and parasitics
-$$($(1)_KEYS)/6_final.key: FORCE
-	STAGE_WORDS='$$(LAYOUT_DONT_USE)' scripts/stage_key.sh $$@ $$($(1)_CONFIG) 'Design,Final' $(2)
+$$($(1)_KEYS)/6_final.key: FORCE $$(BLOCK_VIEWS_$(1))
+	STAGE_WORDS='$$(LAYOUT_DONT_USE)' scripts/stage_key.sh $$@ $$($(1)_CONFIG) 'Design,Final' $(2) \
+	  $$(BLOCK_VIEWS_$(1))
 
 $$($(1)_STAMPS)/6_final.done: $$($(1)_STAMPS)/5_3_fillcell.sha $$($(1)_KEYS)/6_final.key \
                               $$(if $$(wildcard $$($(1)_RESULTS)/6_final.odb),,FORCE)
@@ -228,7 +238,7 @@ $$($(1)_STAMPS)/6_final.sha: $$($(1)_STAMPS)/6_final.done ;
 $(BUILD)/$(1)/6_final.def: $$($(1)_STAMPS)/6_final.sha
 	cp $$($(1)_RESULTS)/6_final.def $$@
 
-$(BUILD)/$(1)/6_final.gds: $$($(1)_STAMPS)/6_final.sha
+$(BUILD)/$(1)/6_final.gds: $$($(1)_STAMPS)/6_final.sha $$(BLOCK_GDS_$(1))
 	$$($(1)_FLOW) do-gds
 	cp $$($(1)_RESULTS)/6_final.gds $$@
 
@@ -240,32 +250,89 @@ $(eval $(call route_stages,otx_chain))
 $(eval $(call route_stages,flinders_otx,flow/flinders_otx/final_rc.tcl))
 
 # ----------------------------------------------------------------------------
-# Hand-off views of the chain
+# Hand-off views
 # ----------------------------------------------------------------------------
 
-# Timing views are written one corner to a session, from the constraints
-# without their port driver, which write_timing_model would count into
-# every arc. The abstract is written with the slow view.
+# Timing views are written one corner to a session, in each mode, from the
+# constraints without their port driver, which write_timing_model would
+# count into every arc. Functional views carry the level's plain name, since
+# the top is built and signed off on the chain's; shift views add _shift.
+# The abstract is written with the slow functional view. The top's views
+# read the chain's view of the same mode and corner.
 VIEW_CORNERS   := slow typical fast
-VIEW_SDC       := $(CHAIN_ABSTRACT)/otx_chain.views.sdc
+VIEW_MODES     := func shift
+ABSTRACT_otx_chain    := $(CHAIN_ABSTRACT)
+ABSTRACT_flinders_otx := $(BUILD)/flinders_otx/abstract
+VIEW_SDC_func_otx_chain      := $(SDC_otx_chain)
+VIEW_SDC_shift_otx_chain     := $(SHIFT_SDC_otx_chain)
+VIEW_SDC_func_flinders_otx   := $(SDC_flinders_otx)
+VIEW_SDC_shift_flinders_otx  := $(SHIFT_SDC_flinders_otx)
 
-$(VIEW_SDC): $(SDC_otx_chain)
-	mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
+CELL_LIBS_slow    := $(SLOW_CELL_LIBS)
+CELL_LIBS_typical := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
+CELL_LIBS_fast    := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
+LIB_VARIABLE_slow    := SLOW_LIB_FILES
+LIB_VARIABLE_typical := TYPICAL_LIB_FILES
+LIB_VARIABLE_fast    := FAST_LIB_FILES
 
-define chain_view
-$(CHAIN_ABSTRACT)/otx_chain_$(1).lib: $(otx_chain_STAMPS)/6_final.sha $(VIEW_SDC) flow/common/routed_views.tcl
-	$$(otx_chain_FLOW) run RUN_SCRIPT=$$(abspath flow/common/routed_views.tcl) \
-	  RUN_LOG_NAME_STEM=6_views_$(1) CORNERS=$(1) VIEW_CORNER=$(1) \
-	  VIEW_SDC=$$(abspath $(VIEW_SDC)) VIEW_DIR=$$(abspath $(CHAIN_ABSTRACT)) \
-	  VIEW_LEF=$(if $(filter slow,$(1)),1,0)
+# $(call view_stem,LEVEL,MODE)
+view_stem = $(1)$(if $(filter shift,$(2)),_shift)
+
+# The top's flow names the chain's slow and fast functional views only, so
+# its sessions are given the whole library list of the corner.
+view_libs_otx_chain    =
+view_libs_flinders_otx = $(LIB_VARIABLE_$(2))='$(CELL_LIBS_$(2)) \
+  $(foreach macro,$(MACROS_flinders_otx),$(KIT_LIB_DIR)/$(macro).lib) \
+  $(abspath $(CHAIN_ABSTRACT))/$(call view_stem,otx_chain,$(1))_$(2).lib'
+view_deps_otx_chain    =
+view_deps_flinders_otx = $(CHAIN_ABSTRACT)/$(call view_stem,otx_chain,$(1))_$(2).lib
+
+# $(call level_view_sdc,LEVEL,MODE)
+define level_view_sdc
+$(ABSTRACT_$(1))/$(call view_stem,$(1),$(2)).views.sdc: $(VIEW_SDC_$(2)_$(1))
+	mkdir -p $$(@D)
+	sed '/set_driving_cell/d' $$< > $$@
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call chain_view,$(corner))))
 
-$(CHAIN_ABSTRACT)/otx_chain.lef: $(CHAIN_ABSTRACT)/otx_chain_slow.lib ;
+# $(call level_view,LEVEL,MODE,CORNER)
+define level_view
+$(ABSTRACT_$(1))/$(call view_stem,$(1),$(2))_$(3).lib: $$($(1)_STAMPS)/6_final.sha \
+    $(ABSTRACT_$(1))/$(call view_stem,$(1),$(2)).views.sdc flow/common/routed_views.tcl \
+    $(call view_deps_$(1),$(2),$(3))
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/routed_views.tcl) \
+	  RUN_LOG_NAME_STEM=6_views_$(2)_$(3) CORNERS=$(3) VIEW_NAME=$(call view_stem,$(1),$(2))_$(3) \
+	  VIEW_SDC=$$(abspath $(ABSTRACT_$(1))/$(call view_stem,$(1),$(2)).views.sdc) \
+	  VIEW_DIR=$$(abspath $(ABSTRACT_$(1))) VIEW_LEF=$(if $(filter func-slow,$(2)-$(3)),1,0) \
+	  $(call view_libs_$(1),$(2),$(3))
+endef
 
-views-otx_chain: $(foreach corner,$(VIEW_CORNERS),$(CHAIN_ABSTRACT)/otx_chain_$(corner).lib)
-.PHONY: views-otx_chain
+define level_views
+$(foreach mode,$(VIEW_MODES),$(eval $(call level_view_sdc,$(1),$(mode))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call level_view,$(1),$(mode),$(corner)))))
+
+$(ABSTRACT_$(1))/$(1).lef: $(ABSTRACT_$(1))/$(1)_slow.lib ;
+
+views-$(1): $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(ABSTRACT_$(1))/$(call view_stem,$(1),$(mode))_$(corner).lib))
+.PHONY: views-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
+
+# The views, netlists, parasitics, layouts and constraints of both levels in
+# one folder for chip integration
+HANDOFF        := $(BUILD)/handoff
+
+handoff: views-otx_chain views-flinders_otx final-otx_chain final-flinders_otx
+	rm -rf $(HANDOFF)
+	$(foreach level,$(LEVELS), \
+	  mkdir -p $(HANDOFF)/$(level)/lib && \
+	  cp $(BUILD)/$(level)/6_final.gds $(HANDOFF)/$(level)/$(level).gds && \
+	  cp $(ABSTRACT_$(level))/$(level).lef $(HANDOFF)/$(level)/$(level).lef && \
+	  cp $($(level)_RESULTS)/6_final.v $(HANDOFF)/$(level)/$(level).v && \
+	  cp $($(level)_RESULTS)/6_final.spef $(HANDOFF)/$(level)/$(level).spef && \
+	  cp constraints/$(level).func.sdc constraints/$(level).shift.sdc $(HANDOFF)/$(level)/ && \
+	  cp $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+	       $(ABSTRACT_$(level))/$(call view_stem,$(level),$(mode))_$(corner).lib)) $(HANDOFF)/$(level)/lib/ && ) true
+.PHONY: handoff
 
 # ----------------------------------------------------------------------------
 # Clock report of the routed chain

@@ -18,11 +18,10 @@ set_propagated_clock [all_clocks]
 # latency of its own.
 set_clock_latency -source 0 [all_clocks]
 
-set corner $::env(VIEW_CORNER)
-set name $::env(DESIGN_NAME)
+set view $::env(VIEW_NAME)
 file mkdir $::env(VIEW_DIR)
-write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
+write_timing_model -library_name $view $::env(VIEW_DIR)/$view.lib
 
 if {$::env(VIEW_LEF)} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
 }
