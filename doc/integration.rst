@@ -226,27 +226,37 @@ routing must stay clear of the block's layers and area.
 8 Hand-Off Views
 ================
 
-The views for each level are listed below with their state in run R08.
-Those that exist are built by the repository's Makefile from a clean
-checkout (``make final-otx_chain views-otx_chain final-flinders_otx``).
+The views of both levels are built from a clean checkout by ``make
+handoff``, which ``make all`` and ``make signoff`` end with, and are
+gathered in ``build/handoff/LEVEL``. They are listed below.
 
-============  ====================================================  ==============================================
-View          Content                                               State
-============  ====================================================  ==============================================
-GDS           layout of the chain, and of the block with the        built: ``build/otx_chain/6_final.gds``,
-              chains merged                                         ``build/flinders_otx/6_final.gds``
-LEF           abstract of the chain, pins and obstructions          built: ``build/otx_chain/abstract``
-LEF           abstract of the block                                 not yet written
-Liberty       timing model of the chain, functional mode, slow,     built, one corner to a session, from the
-              typical and fast corners                              constraints without their port driver
-Liberty       timing models in shift mode, and of the block         not yet written; the top's shift-mode timing
-                                                                    uses the chain's functional views
-netlist       routed Verilog netlist of each level                  built: ``6_final.v`` of each level's flow
-SPEF          parasitics of each routed level                       built by the flow's extraction, one set of RC
-                                                                    rules for the slow and fast corners
-SDC           constraints of each level by mode, with the reasons   ``constraints/``
-              of every exception
-============  ====================================================  ==============================================
+============  ======================================================  =====================================
+View          Content                                                 File
+============  ======================================================  =====================================
+GDS           layout; the block's holds the four chains merged        ``LEVEL.gds``
+LEF           abstract with pins, supply pins and obstructions        ``LEVEL.lef``
+Liberty       timing model in functional mode at the slow, typical    ``lib/LEVEL_CORNER.lib``
+              and fast corners
+Liberty       timing model in shift mode at the same corners          ``lib/LEVEL_shift_CORNER.lib``
+netlist       routed Verilog netlist; the block's names the chains    ``LEVEL.v``
+              as cells
+SPEF          parasitics of the routed level, its own nets only       ``LEVEL.spef``
+SDC           constraints by mode, with the reason of every           ``LEVEL.func.sdc``,
+              exception                                               ``LEVEL.shift.sdc``
+============  ======================================================  =====================================
+
+Each timing model is written in a session of its own, with one corner and
+one mode loaded, from the constraints without their port driver, because
+the model would otherwise count the driver into every arc. The block's
+models are written on the chain's models of the same mode and corner. In
+shift mode a model times every pin against the scan clock, which enters the
+block at ``clk_scan`` and a chain at ``clk_sym``. The SPEF holds one set of
+RC values, which the flow's extraction uses at every corner.
+
+The block's own sign-off times the chains by their functional models in
+both modes, since it takes one model of a hardened block for each corner.
+Flat timing across both levels checks the chain boundary in shift mode on
+the true clocks.
 
 The SRAM macros have typical Liberty only, and timing near them is derated by
 10%, so figures near a macro are estimates. Figures that still rest on the

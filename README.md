@@ -74,8 +74,9 @@ flow folder.
 | `make ci` | the test command (about 40 minutes: .ci/run took 40 from a clean clone with an empty HOME in R08, on a loaded machine): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks, the early constraint checks of both levels, and the sign-off command's lock, design, bench, coverage and mutation checks |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, scan, placement and pictures of both levels |
-| `make final-otx_chain views-otx_chain` | the chain's clock tree, routing, GDS and timing views |
-| `make final-flinders_otx bumps-flinders_otx` | the top's clock tree, routing, GDS and bump feed points |
+| `make final-otx_chain views-otx_chain` | the chain's clock tree, routing, GDS, abstract and timing models in both modes |
+| `make final-flinders_otx bumps-flinders_otx views-flinders_otx` | the top's clock tree, routing, GDS, bump feed points, abstract and timing models in both modes |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and constraints of both levels in `build/handoff` |
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, utilization, flat timing |
 | `make checks-demo` | each of the project's own checks once on a bad input, which it must fail |
 | `make clock-report-otx_chain clock-report-flinders_otx` | insertion delay and skew by domain and ratio group at the slow and fast corners |
