@@ -178,14 +178,14 @@ Finding  Test or run                                                 Result
          the model's availability check                              chains equal; model check passes
 2        ``core_reset``, ``fabric_reset``; four-state reset check    pass; pass
 3        top timing with the chain views; flat timing script         pass: sign-off slack of the routed top in
-                                                                     both modes at every corner (R08 b); flat
+                                                                     both modes at every corner (R09); flat
                                                                      timing of both routed levels in func and
                                                                      shift at the slow and fast corners, no
-                                                                     boundary problem, worst hold +0.9 ps
+                                                                     boundary problem, worst hold +7.6 ps
 4        ``prefixes`` (V = 16 back to back at each prefix)           pass
 5        first synthesis and placement (runs R01 to R04)             done: outline recomputed, W = 11
 6        slack of the first stage in the routed chain (runs R05,     met, every chain path has at least
-         R07)                                                        +29.6 ps of setup slack (R07)
+         R07, R09)                                                   +31.5 ps of setup slack (R09)
 7        ``qpsk`` with pairing                                       pass, latency 98
 8        ``core_reset`` and ``sync_offsets`` with the always-on      pass
          phase check

@@ -532,7 +532,9 @@ analysis as power sources. The SRAMs are counted at 3 mW (128x64), 2 mW
 (64x64) and 4 mW (64x256), which is 16 mW for each chain and 20 mW for the
 top's own macros.
 
-As built (run R08), the chain's M5 and M6 straps run at a pitch of 2.7 um.
+As built (run R09), the chain's M5 and M6 straps run at a pitch of 2.7 um.
+The M5 offset keeps every strap pair at least 0.87 um from the pin edge of
+each memory, on both sides of it.
 The top's M7 straps (0.544 um, a VSS and VDD pair every 10.8 um) run north
 to south, M8 and M9 carry 1.9 um straps alternating between the nets every
 3 um, and the bumps are 16 um pads, each joined to the M9 straps of its net
@@ -664,12 +666,12 @@ latency per mode                     94 to 98 half cycles            90 to 98 ha
 symbol interval at P = 192           88 half cycles                  88 half cycles (testbench run workload)
 chain outline                        100 x 113.4 um                  die 130.464 x 137.160 um (R03)
 die outline                          164 x 492 um                    193.860 x 581.580 um (R03)
-clock arrival windows                section 6.1                     met: top sym 565.6 to 583.4 ps, half 594.3 to
-                                                                     610.4 ps, quarter 583.9 to 591.9 ps, chain pins
-                                                                     255.1 to 258.5 ps (R08 b); chain sym 315.7 to
-                                                                     330.2 ps from its pin (R07)
-IR drop                              1.5% per level                  chain 0.66% VDD, 0.62% VSS (R07); top 1.07% VDD,
-                                                                     1.30% VSS (R08 a, the grid of R08 b)
+clock arrival windows                section 6.1                     met: top sym 561.0 to 580.4 ps, half 599.0 to
+                                                                     616.2 ps, quarter 578.2 to 582.2 ps, chain pins
+                                                                     255.9 to 256.5 ps; chain sym 311.1 to 325.6 ps
+                                                                     from its pin (R09)
+IR drop                              1.5% per level                  chain 0.49% VDD, 0.56% VSS; top 1.07% VDD,
+                                                                     1.30% VSS (R09)
 ===================================  ==============================  ==================================================
 
 9.3 RTL Freeze
