@@ -157,9 +157,10 @@ chain clock, slow        sym 311.1 to 325.6 ps, half 331.9 to 344.6 ps from
                          the chain's pin; skew sym-half 33.5 ps
 =======================  ===================================================
 
-6 Not Run
----------
+6 Test Command and What Was Not Run
+-----------------------------------
 
-The test command was not run from a clean clone in this run; its last such
-run is R08's. The chain's DRC covers a draw of 40 of its 196 windows and the
+The test command (``.ci/run``) passed from a clean clone of commit
+``3e26288`` with an empty HOME in 38 minutes, against its aim of 20
+(``ci-time`` in ``signoff/pending``). The chain's DRC covers a draw of 40 of its 196 windows and the
 top's 236 of 1,180, as before (``chain-drc-sample`` in ``signoff/pending``).

@@ -40,7 +40,7 @@ Open items and known weaknesses are listed in `signoff/pending`. Among them:
   models in shift mode too, since it takes one model of a block for each
   corner; flat timing in shift mode stands in (`chain-views-func`, a tool
   limit).
-- The test command took 40 minutes in its last clean-clone run (R08), over
+- The test command took 38 minutes in its last clean-clone run (R09), over
   its 20-minute aim (`ci-time`).
 - Mutation survivors and untested corners of the interface, each with its
   reason.
@@ -76,7 +76,7 @@ flow folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 40 minutes: .ci/run took 40 from a clean clone with an empty HOME in R08, on a loaded machine): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks, the early constraint checks of both levels, and the sign-off command's lock, design, bench, coverage and mutation checks |
+| `make ci` | the test command (about 40 minutes: .ci/run took 38 from a clean clone with an empty HOME in R09): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks, the early constraint checks of both levels, and the sign-off command's lock, design, bench, coverage and mutation checks |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, scan, placement and pictures of both levels |
 | `make final-otx_chain views-otx_chain` | the chain's clock tree, routing, GDS, abstract and timing models in both modes |
