@@ -342,8 +342,8 @@ handoff: views-otx_chain views-flinders_otx final-otx_chain final-flinders_otx
 # session. The windows are the chain's own share of the arrival windows at
 # the slow corner: the top's trunk takes 250 ps to the chain's clock pin.
 CLOCK_REPORT    := $(BUILD)/otx_chain/clock
-CLOCK_LIBS_slow := $(SLOW_CELL_LIBS) $(foreach macro,$(MACROS_otx_chain),$(KIT_LIB_DIR)/$(macro).lib)
-CLOCK_LIBS_fast := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS)) $(foreach macro,$(MACROS_otx_chain),$(KIT_LIB_DIR)/$(macro).lib)
+CLOCK_LIBS_slow := $(CELL_LIBS_slow) $(foreach macro,$(MACROS_otx_chain),$(KIT_LIB_DIR)/$(macro).lib)
+CLOCK_LIBS_fast := $(CELL_LIBS_fast) $(foreach macro,$(MACROS_otx_chain),$(KIT_LIB_DIR)/$(macro).lib)
 CLOCK_SKEW_PS   ?= 100
 CLOCK_WINDOWS_otx_chain ?= sym 295 340; half 310 380
 
