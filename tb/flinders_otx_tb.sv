@@ -443,11 +443,45 @@ module flinders_otx_tb;
   // AHB-Lite master
   // ==========================================================================
 
+  // One process drives the bus, and every caller hands it a request and waits. The
+  // transfer's code then exists once, which keeps the compiled bench small.
+  bit           ahb_busy;
+  bit           ahb_write;
+  logic [15:0]  ahb_address;
+  logic [31:0]  ahb_write_data;
+  logic [2:0]   ahb_size;
+  logic [31:0]  ahb_read_data;
+  bit           ahb_error;
+  event         ahb_start;
+
   task automatic ahb_access(input bit write, input logic [15:0] address, input logic [31:0] write_data,
                             input logic [2:0] size, output logic [31:0] read_data, output bit error);
-    int  waits;
-    bit  error_first;
+    if (ahb_busy) fail($sformatf("bench: AHB access to 0x%04h while another is in flight", address));
+    ahb_write = write;
+    ahb_address = address;
+    ahb_write_data = write_data;
+    ahb_size = size;
+    ahb_busy = 1;
+    -> ahb_start;
+    wait (!ahb_busy);
+    read_data = ahb_read_data;
+    error = ahb_error;
+  endtask
 
+  task automatic ahb_transfer();
+    int           waits;
+    bit           error_first;
+    bit           write;
+    logic [15:0]  address;
+    logic [31:0]  write_data;
+    logic [2:0]   size;
+    logic [31:0]  read_data;
+    bit           error;
+
+    write = ahb_write;
+    address = ahb_address;
+    write_data = ahb_write_data;
+    size = ahb_size;
     read_data = 'x;
     error = 1;
     fabric_align();
@@ -519,7 +553,17 @@ module flinders_otx_tb;
       fabric_drive();
     end
     hwdata = $urandom;
+    ahb_read_data = read_data;
+    ahb_error = error;
   endtask
+
+  initial begin : ahb_master
+    forever begin
+      @(ahb_start);
+      ahb_transfer();
+      ahb_busy = 0;
+    end
+  end
 
   task automatic reg_write(logic [15:0] address, logic [31:0] value);
     logic [31:0] unused;
