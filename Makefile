@@ -495,7 +495,18 @@ $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 ci-flow: check-flow-otx_chain
 ci-equiv: equiv-otx_chain
 ci-floorplan: check-floorplan-otx_chain
-ci: ci-model ci-reset ci-flow ci-equiv ci-floorplan ci-early ci-function
+ci-layout: ci-model ci-reset ci-flow ci-equiv ci-floorplan ci-early
+
+# The function checks need no layout, so they run beside it. Their output is
+# shown once both have ended.
+ci:
+	mkdir -p $(CI_DIR)
+	$(MAKE) ci-function > $(CI_DIR)/function.log 2>&1 & function=$$!; \
+	status=0; $(MAKE) ci-layout || status=1; \
+	wait $$function || status=1; \
+	cat $(CI_DIR)/function.log; exit $$status
+
+.PHONY: ci-layout
 
 CI_CHAIN_DEF   = $(patsubst %.odb,%.def,$(otx_chain_CHECK_DB))
 -include ci.mk
