@@ -51,3 +51,27 @@ signoff: all bumps-flinders_otx
 	$(SIGNOFF) run signoff/flinders_otx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks clock-report-otx_chain clock-report-flinders_otx || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Further DRC draws of the chain
+# ----------------------------------------------------------------------------
+
+# The sign-off command checks a draw of the chain's windows, and --seed draws
+# others. Each seed below is one more draw on the routed chain, and the
+# windows that all draws together covered are counted at the end, the whole
+# run's draw included. Run after 'make signoff'.
+
+DRC_SEEDS      ?= 2 3 4 5 6 7 8
+DRC_DRAWS      := $(BUILD)/drc_draws
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+.PHONY: drc-draws-otx_chain
+drc-draws-otx_chain:
+	status=0; \
+	for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) run signoff/otx_chain.toml --only drc --seed $$seed -j $(SIGNOFF_CORES) \
+	    --out $(DRC_DRAWS)/otx_chain.seed$$seed || status=1; \
+	done; \
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(BUILD)/signoff/otx_chain \
+	  $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS)/otx_chain.seed$(seed)) || status=1; \
+	exit $$status
