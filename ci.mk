@@ -53,25 +53,30 @@ signoff: all bumps-flinders_otx
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Further DRC draws of the chain
+# Further DRC draws
 # ----------------------------------------------------------------------------
 
-# The sign-off command checks a draw of the chain's windows, and --seed draws
-# others. Each seed below is one more draw on the routed chain, and the
+# The sign-off command checks a draw of a level's windows, and --seed draws
+# others. Each seed below is one more draw on the routed level, and the
 # windows that all draws together covered are counted at the end, the whole
-# run's draw included. Run after 'make signoff'.
+# run's draw included. Run after 'make signoff'. The seeds are those of run
+# R10.
 
-DRC_SEEDS      ?= 2 3 4 5 6 7 8
-DRC_DRAWS      := $(BUILD)/drc_draws
-KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+DRC_SEEDS_otx_chain    ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 21 22 23 24 25 26
+DRC_SEEDS_flinders_otx ?= 2
+DRC_DRAWS              := $(BUILD)/drc_draws
+KLAYOUT_PYTHON         ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: drc-draws-otx_chain
-drc-draws-otx_chain:
+define drc_draws
+.PHONY: drc-draws-$(1)
+drc-draws-$(1):
 	status=0; \
-	for seed in $(DRC_SEEDS); do \
-	  $(SIGNOFF) run signoff/otx_chain.toml --only drc --seed $$seed -j $(SIGNOFF_CORES) \
-	    --out $(DRC_DRAWS)/otx_chain.seed$$seed || status=1; \
+	for seed in $$(DRC_SEEDS_$(1)); do \
+	  $$(SIGNOFF) run signoff/$(1).toml --only drc --seed $$$$seed -j $$(SIGNOFF_CORES) \
+	    --out $$(DRC_DRAWS)/$(1).seed$$$$seed || status=1; \
 	done; \
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(BUILD)/signoff/otx_chain \
-	  $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS)/otx_chain.seed$(seed)) || status=1; \
-	exit $$status
+	$$(KLAYOUT_PYTHON) scripts/drc_windows.py $$(BUILD)/signoff/$(1) \
+	  $$(foreach seed,$$(DRC_SEEDS_$(1)),$$(DRC_DRAWS)/$(1).seed$$(seed)) || status=1; \
+	exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call drc_draws,$(level))))
