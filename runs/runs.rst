@@ -23,6 +23,7 @@ R06    top tree and route         top GDS          +28.9       0         +7.3   
 R07    chain grid at 2.7 um       chain GDS        +29.6       0         +9.8    0         0      -
 R08    top grid, scan input hold  both GDS, whole  +22.6       0         +1.5    0         14     top core 107,976
 R09    chain strap offset         make signoff     +32.5       0         +4.8    0         0      top core 107,976
+R10    bench build time           make signoff     +32.5       0         +4.8    0         0      top core 107,976
 =====  =========================  ===============  ==========  ========  ======  ========  =====  ============================
 
 R08 gives the top (R08 b); its DRC count is the top's sign-off, whose
@@ -32,6 +33,10 @@ sign-off runs of both levels.
 R09 gives the top, and is the first ``make signoff`` run as one target,
 with both levels passing; the chain's setup and hold were +31.5 and +9.9 ps.
 Its figures are those recorded in ``signoff.csv`` beside this file.
+
+R10 repeated ``make signoff`` on the R09 layout with a bench that builds in
+about a minute, and gave the same figures. It also ran further DRC draws of
+both levels.
 
 From R05 on, slack and hold are the sign-off command's, on extracted
 parasitics in both modes at every corner. Slack per clock and level is given
