@@ -46,8 +46,8 @@ Open items and known weaknesses are listed in `signoff/pending`. Among them:
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Symbol interval at P = 192, back to back | at most 88 half cycles | 88 | bench run `test=workload` |
-| Latency, last coded bit to first prefix sample | at most 104 half cycles, equal in all chains | 98 (QPSK with pairing), equal in all chains | bench runs, largest over all |
+| Symbol interval at P = 192, back to back | at most 88 half cycles | 88 | bench run `test=workload`, top sign-off, R10 |
+| Latency, last coded bit to first prefix sample | at most 104 half cycles, equal in all chains | 98 (QPSK with pairing), equal in all chains | bench runs, largest over all, top sign-off, R10 |
 | Chain size | plan 28,000 cells (corrected to 51,000), locked setting 56,000 | 50,822 cells at W = 11 | chain sign-off, R10 |
 | Top's own size | plan 13,000 cells, locked setting 26,000 | 10,445 cells (10,435 without buffers and ties) | top sign-off, R10 |
 | SLVT share per level | at most 25% | chain 3.8%, top 0.1% | `make checks`, R10 |
