@@ -501,9 +501,9 @@ ci-layout: ci-model ci-reset ci-flow ci-equiv ci-floorplan ci-early
 # shown once both have ended.
 ci:
 	mkdir -p $(CI_DIR)
-	$(MAKE) ci-function > $(CI_DIR)/function.log 2>&1 & function=$$!; \
+	$(MAKE) ci-function > $(CI_DIR)/function.log 2>&1 & function_job=$$!; \
 	status=0; $(MAKE) ci-layout || status=1; \
-	wait $$function || status=1; \
+	wait $$function_job || status=1; \
 	cat $(CI_DIR)/function.log; exit $$status
 
 .PHONY: ci-layout

@@ -34,15 +34,14 @@ def window_key(path):
 def main(folders):
     if not folders:
         sys.exit("usage: drc_windows.py RUN_FOLDER...")
-    seen = {}
+    seen = set()
     for folder in folders:
         paths = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
         if not paths:
             sys.exit(f"drc_windows.py: no DRC windows under {folder}")
         keys = {window_key(path) for path in paths}
-        new = len(keys - seen.keys())
-        for key in keys:
-            seen.setdefault(key, folder)
+        new = len(keys - seen)
+        seen |= keys
         print(f"{folder}: {len(keys)} windows, {new} not in an earlier draw")
     print(f"distinct windows: {len(seen)}")
 
