@@ -48,7 +48,9 @@ Both clean-clone runs of the test command had an empty HOME and a sign-off
 run of R10 beside them. With the new bench alone (commit ``8279024``) the
 test command took 23 minutes, and with the function checks beside the flow
 (commit ``dad7b87``) 15 minutes. The mutation check (14 minutes) is now its
-longest part. The mutation draw kept the same survivors at both levels.
+longest part. A last clean-clone run of commit ``bddd556``, with the
+machine otherwise idle, took 14 minutes (835 s). The mutation draw kept
+the same survivors at both levels.
 
 3 Sign-off
 ----------

@@ -75,7 +75,7 @@ flow folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (.ci/run took 15 minutes from a clean clone with an empty HOME in R10, beside a sign-off run): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
+| `make ci` | the test command (.ci/run took 14 minutes from a clean clone of commit `bddd556` with an empty HOME, the machine otherwise idle): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, scan, placement and pictures of both levels |
 | `make final-otx_chain views-otx_chain` | the chain's clock tree, routing, GDS, abstract and timing models in both modes |
