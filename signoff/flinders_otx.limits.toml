@@ -86,3 +86,8 @@ max = 88
 [[goal]]
 figure = "bench_max_latency"
 max = 104
+
+# Outline at RTL freeze: 3:1, from 54% chain utilization (193.860 x 581.580 um)
+[[goal]]
+figure = "die_area_um2"
+max = 112746

@@ -31,3 +31,8 @@ name = "scan"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Chain outline at RTL freeze, from 54% utilization (130.464 x 137.160 um)
+[[goal]]
+figure = "die_area_um2"
+max = 17895
