@@ -4,6 +4,7 @@
     "rtl/common/otx_bit_sync.sv",
     "rtl/common/otx_clock_divider.sv",
     "rtl/common/otx_clock_mux.sv",
+    "rtl/common/otx_clock_gate.sv",
     "rtl/common/otx_reset_sync.sv",
     "rtl/common/otx_regfile_128x64.sv",
     "rtl/common/otx_regfile_64x64.sv",

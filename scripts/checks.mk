@@ -148,7 +148,7 @@ check-scan-flinders_otx: $(CHECK_CELL_SIM) | check-tools
 # cells, taken from the kit's models.
 CHECK_RESET    := $(CHECK_BUILD)/reset
 RESET_SECONDS  ?= 300
-RESET_CELLS    := $(CHECK_KIT_SIM)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CHECK_KIT_SIM)/asap7sc7p5t_AO_RVT_TT_201020.v
+RESET_CELLS    := $(CHECK_KIT_SIM)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CHECK_KIT_SIM)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CHECK_KIT_SIM)/asap7sc7p5t_AO_RVT_TT_201020.v
 RESET_MACROS   := sim/macros/fakeregfile_128x64.sv sim/macros/fakeregfile_64x64.sv sim/macros/fakeram7_64x256.sv
 
 # $(call reset_run,LOG,RTL FILES,RUN_CHECK OPTIONS)

@@ -2,6 +2,7 @@
 ../../../sim/macros/fakeregfile_64x64.sv
 ../../../rtl/common/otx_clock_divider.sv
 ../../../rtl/common/otx_clock_mux.sv
+../../../rtl/common/otx_clock_gate.sv
 ../../../rtl/common/otx_regfile_128x64.sv
 ../../../rtl/common/otx_regfile_64x64.sv
 ../../../rtl/chain/otx_chain_clocks.sv
