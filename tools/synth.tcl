@@ -22,9 +22,10 @@ set_thread_count $option(threads)
 # Standard cells come first, so their time unit (ps) holds, and the macros last.
 read_liberty {*}$option(libs)
 
-# DFFHQx4 has no scan twin. Scan flops and clock gates are placed by the
-# layout flow, and the x1p/xp cells are barred as in the platform.
-set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+# DFFHQx4 has no scan twin, scan flops are placed by the layout flow, and
+# the x1p/xp cells are barred as in the platform. The clock gates are the
+# RTL's own instances, and none is inferred.
+set_dont_use {DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # ----------------------------------------------------------------------------
 # Register handling
