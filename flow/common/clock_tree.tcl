@@ -122,6 +122,100 @@ proc clock_mean_arrival {clock_name {exclude {}}} {
   return [expr {$sum / $count}]
 }
 
+# Register clock pins of a branch, from its root net through buffers. Clock
+# gates end a branch, and memories are left out.
+proc clock_branch_pins {root_net} {
+  lassign [clock_tree_walk $root_net] nets cells
+  set pins {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [clock_is_buffer $inst] || [clock_is_gate $inst]
+          || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lappend pins [get_pins -of_objects [get_cells [$inst getName]] \
+                      -filter "name == [[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+# Mean late arrival of the rising clock at a list of pins.
+proc clock_pins_mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || abs($arrival) > 1e6} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 946 "clock_pins_mean_arrival: no timed pins"
+  }
+  return [expr {$sum / $count}]
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+proc clock_is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Clock gates whose clock pin is on a net.
+proc clock_gates_on {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [clock_is_gate [$iterm getInst]]} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  return $gates
+}
+
+# Each gate takes the place of a root buffer: its clock pin goes on the net
+# ahead of the root, it is placed beside the root, and its output net is
+# named as a tree root of its own. Returns the output net names.
+proc clock_gates_to_root {gates source_net x y clock} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set names {}
+  set index 0
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] != $source_net} {
+      $clock_pin disconnect
+      $clock_pin connect $source_net
+    }
+    $gate setLocation [expr {round(($x + 1.0 + 0.6 * $index) * $units)}] [expr {round($y * $units)}]
+    $gate setPlacementStatus PLACED
+    set net [clock_rename_net [clock_output_net $gate] clk_${clock}_gate_$index]
+    lappend names [$net getName]
+    utl::info FLW 947 [format "clock %s: gate %s at the root, %d loads on %s" $clock [$gate getName] \
+                         [expr {[llength [$net getITerms]] - 1}] [$net getName]]
+    incr index
+  }
+  return $names
+}
+
+# The tree builder is given the gates' output nets as roots too, so that
+# each gated branch gets a tree of its own.
+proc clock_tree_args_add_nets {names} {
+  set arguments $::env(CTS_ARGS)
+  set position [lsearch -exact $arguments -clk_nets]
+  if {$position < 0} {
+    utl::error FLW 948 "CTS_ARGS has no -clk_nets list"
+  }
+  incr position
+  lset arguments $position [concat [lindex $arguments $position] $names]
+  set ::env(CTS_ARGS) $arguments
+}
+
 # ----------------------------------------------------------------------------
 # Tuning
 # ----------------------------------------------------------------------------
@@ -144,18 +238,26 @@ proc clock_to_low_vt {insts} {
   return $swapped
 }
 
+# Mean arrival of a whole domain, or of the pins of one branch.
+proc clock_delay_mean {clock_name exclude pins} {
+  if {[llength $pins] > 0} {
+    return [clock_pins_mean_arrival $pins]
+  }
+  return [clock_mean_arrival $clock_name $exclude]
+}
+
 # Delays a tree until its registers' mean arrival reaches the target, by
 # buffers placed right behind the driver of its root net, each new one
 # ahead of the last. Each buffer takes the candidate size that lands
 # nearest the target, and buffers are added while the domain stays early by
 # more than the tolerance.
-proc clock_delay_to {clock_name root_net target tolerance {exclude {}}} {
+proc clock_delay_to {clock_name root_net target tolerance {exclude {}} {pins {}}} {
   set db [ord::get_db]
   set candidates {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
                   BUFx6f_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
                   BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
   estimate_parasitics -placement
-  set mean [clock_mean_arrival $clock_name $exclude]
+  set mean [clock_delay_mean $clock_name $exclude $pins]
   set added 0
   while {$target - $mean > $tolerance && $added < 8} {
     set driver "NULL"
@@ -178,7 +280,7 @@ proc clock_delay_to {clock_name root_net target tolerance {exclude {}}} {
     foreach name $candidates {
       $inst swapMaster [$db findMaster $name]
       estimate_parasitics -placement
-      set error [expr {abs($target - [clock_mean_arrival $clock_name $exclude])}]
+      set error [expr {abs($target - [clock_delay_mean $clock_name $exclude $pins])}]
       if {$error < $best_error} {
         set best $name
         set best_error $error
@@ -186,7 +288,7 @@ proc clock_delay_to {clock_name root_net target tolerance {exclude {}}} {
     }
     $inst swapMaster [$db findMaster $best]
     estimate_parasitics -placement
-    set mean [clock_mean_arrival $clock_name $exclude]
+    set mean [clock_delay_mean $clock_name $exclude $pins]
     incr added
     utl::info FLW 942 [format "clock %s: delay %s at the root, mean arrival %.1f, target %.1f" \
                          $clock_name $best $mean $target]

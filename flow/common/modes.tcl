@@ -17,6 +17,17 @@ set_mode shift
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 read_sdc $::env(SHIFT_SDC_FILE)
+
+# The timer passes no clock edge through a clock gate whose test enable is
+# held at 1, which would leave every gated register untimed in shift. The
+# scan flops' own SE pins take the constant instead of the scan_en port, so
+# the gates stay transparent to the timer and their registers are timed.
+set scan_flop_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
+                         -filter "name == SE"]
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]] > 0 && [llength $scan_flop_enables] > 0} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_flop_enables
+}
 set_propagated_clock [all_clocks]
 
 set_mode func

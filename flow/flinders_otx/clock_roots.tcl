@@ -43,6 +43,7 @@ set mux_y [expr {double($mux_y) / $units}]
 set chain_pins {}
 set divider_loads {}
 set register_loads {}
+set sym_gates {}
 foreach iterm [$sym_net getITerms] {
   if {[$iterm isOutputSignal]} {
     continue
@@ -52,6 +53,8 @@ foreach iterm [$sym_net getITerms] {
     lappend chain_pins $iterm
   } elseif {[regexp {u_(half|quarter)_divider} [$inst getName]]} {
     lappend divider_loads [pin_of $iterm]
+  } elseif {[clock_is_gate $inst]} {
+    lappend sym_gates $inst
   } else {
     lappend register_loads [pin_of $iterm]
   }
@@ -74,6 +77,10 @@ set root [new_buffer BUFx4_ASAP7_75t_R -load_pins $register_loads \
 $root rename clk_sym_root
 clock_rename_net [clock_output_net $root] clk_sym_tree
 utl::info FLW 957 "clock_roots: [llength $register_loads] sym loads behind clk_sym_root"
+
+# Unit gates stay on the multiplexer's net, each beside the root buffer in
+# place of it, as the roots of their own branches.
+set ::clock_gate_nets(sym) [clock_gates_to_root $sym_gates $sym_net [expr {$mux_x + 2.0}] $mux_y sym]
 
 # ----------------------------------------------------------------------------
 # Chain trunk
@@ -163,4 +170,8 @@ foreach {clock mux_name} {half u_clocks/u_half_mux/u_mux quarter u_clocks/u_quar
   $root rename clk_${clock}_root
   set tree [clock_rename_net [clock_output_net $root] clk_${clock}_tree]
   utl::info FLW 954 "clock_roots: [llength [$tree getITerms]] $clock loads behind clk_${clock}_root"
+  set ::clock_gate_nets($clock) [clock_gates_to_root [clock_gates_on $tree] $net \
+                                   [expr {double($x) / $units + 1.0}] [expr {double($y) / $units}] $clock]
 }
+clock_tree_args_add_nets [concat $::clock_gate_nets(sym) $::clock_gate_nets(half) \
+                            $::clock_gate_nets(quarter) $::clock_gate_nets(fabric)]

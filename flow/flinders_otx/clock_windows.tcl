@@ -84,10 +84,20 @@ utl::info FLW 965 "clock trunk: chain pin arrivals [lmap value [chain_pin_arriva
 # The top's own sym tree is about 300 ps shorter than the trunk and a
 # chain's tree together, which takes more delay buffers than one call adds.
 foreach pass {1 2} {
-  clock_delay_to sym [$block findNet clk_sym_tree] $target(sym) $tolerance $dividers
+  clock_delay_to sym [$block findNet clk_sym_tree] $target(sym) $tolerance $dividers \
+    [clock_branch_pins [$block findNet clk_sym_tree]]
 }
 foreach clock {half quarter} {
-  clock_delay_to $clock [$block findNet clk_${clock}_tree] $target($clock) $tolerance
+  clock_delay_to $clock [$block findNet clk_${clock}_tree] $target($clock) $tolerance {} \
+    [clock_branch_pins [$block findNet clk_${clock}_tree]]
+}
+
+# Each gated branch is delayed to its domain's target on its own registers.
+foreach clock {sym half quarter} {
+  foreach name $::clock_gate_nets($clock) {
+    set net [$block findNet $name]
+    clock_delay_to $clock $net $target($clock) $tolerance {} [clock_branch_pins $net]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -189,9 +199,18 @@ foreach iterm [[$block findNet clk_divider] getITerms] {
 
 # Repair leaves the tuned trees as they are.
 set tree_cells $::clock_trunk_cells
-foreach root {clk_sym_tree clk_half_tree clk_quarter_tree clk_fabric_tree} {
+set gate_nets [concat $::clock_gate_nets(sym) $::clock_gate_nets(half) $::clock_gate_nets(quarter) \
+                 $::clock_gate_nets(fabric)]
+foreach root [concat clk_sym_tree clk_half_tree clk_quarter_tree clk_fabric_tree $gate_nets] {
   foreach inst [lindex [clock_tree_walk [$block findNet $root]] 1] {
     lappend tree_cells [$inst getName]
+  }
+}
+foreach root $gate_nets {
+  foreach iterm [[$block findNet $root] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend tree_cells [[$iterm getInst] getName]
+    }
   }
 }
 foreach name {clk_sym_root clk_half_root clk_quarter_root clk_fabric_root clk_divider_tap} {

@@ -34,11 +34,14 @@ set core_left [expr {[[$block getCoreArea] xMin] / double($units)}]
 
 set loads {}
 set divider_loads {}
+set sym_gates {}
 foreach iterm [$pin_net getITerms] {
   set inst [$iterm getInst]
   set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]
   if {[regexp {u_half_divider} [$inst getName]]} {
     lappend divider_loads $pin
+  } elseif {[clock_is_gate $inst]} {
+    lappend sym_gates $inst
   } elseif {![regexp {u_half_mux} [$inst getName]]} {
     lappend loads $pin
   }
@@ -56,6 +59,10 @@ set root_inst [$block findInst [get_full_name $root]]
 $root_inst rename clk_sym_root
 set sym_tree [clock_rename_net [clock_output_net $root_inst] clk_sym_tree]
 utl::info FLW 952 "clock_roots: [llength $loads] sym loads behind [$root_inst getName]"
+
+# The unit gates stay on the pin's net, each beside the root buffer in
+# place of it, as the roots of their own branches.
+set ::clock_gate_nets(sym) [clock_gates_to_root $sym_gates $pin_net [expr {$core_left + 2.0}] $pin_y sym]
 
 # ----------------------------------------------------------------------------
 # half root
@@ -77,3 +84,7 @@ set root_inst [$block findInst [get_full_name $root]]
 $root_inst rename clk_half_root
 set half_tree [clock_rename_net [clock_output_net $root_inst] clk_half_tree]
 utl::info FLW 954 "clock_roots: [llength [$half_tree getITerms]] half loads behind [$root_inst getName]"
+
+set ::clock_gate_nets(half) [clock_gates_to_root [clock_gates_on $half_tree] $half_net \
+                               [expr {double($mux_x) / $units + 1.0}] [expr {double($mux_y) / $units}] half]
+clock_tree_args_add_nets [concat $::clock_gate_nets(sym) $::clock_gate_nets(half)]

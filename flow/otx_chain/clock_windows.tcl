@@ -64,9 +64,17 @@ if {$half_mean > $target(half)} {
                        $swapped $half_mean [clock_mean_arrival half]]
 }
 
+# Each gated branch and the ungated tree of a domain are delayed to the
+# same target on their own registers, so the domain keeps one window.
 set tolerance $::env(CLOCK_TOLERANCE)
-clock_delay_to sym $sym_tree $target(sym) $tolerance $divider
-clock_delay_to half $half_tree $target(half) $tolerance
+foreach clock {sym half} {
+  foreach name $::clock_gate_nets($clock) {
+    set net [$block findNet $name]
+    clock_delay_to $clock $net $target($clock) $tolerance {} [clock_branch_pins $net]
+  }
+}
+clock_delay_to sym $sym_tree $target(sym) $tolerance $divider [clock_branch_pins $sym_tree]
+clock_delay_to half $half_tree $target(half) $tolerance {} [clock_branch_pins $half_tree]
 
 # ----------------------------------------------------------------------------
 # Scan clock of the half multiplexer
@@ -131,9 +139,16 @@ set tree_cells {}
 foreach inst $half_path {
   lappend tree_cells [$inst getName]
 }
-foreach root {clk_sym clk_half_tree} {
+foreach root [concat clk_sym clk_half_tree $::clock_gate_nets(sym) $::clock_gate_nets(half)] {
   foreach inst [lindex [clock_tree_walk [$block findNet $root]] 1] {
     lappend tree_cells [$inst getName]
+  }
+}
+foreach root [concat $::clock_gate_nets(sym) $::clock_gate_nets(half)] {
+  foreach iterm [[$block findNet $root] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend tree_cells [[$iterm getInst] getName]
+    }
   }
 }
 set_dont_touch [get_cells $tree_cells]
