@@ -519,3 +519,5 @@ check:
 FORCE:
 
 -include scripts/checks.mk
+
+include scripts/skew.mk

@@ -1,0 +1,420 @@
+# ============================================================================
+# skew_report.tcl    Flat insertion delay and skew, one corner
+# ============================================================================
+
+# Settings come from the environment, as scripts/skew.mk gives them. Domain,
+# group and divider lists hold entries separated by semicolons.
+#
+# SKEW_DOMAINS  "name clock region kind": region is an instance of
+#               SKEW_BLOCKS or "-" for the cells outside every block, and kind
+#               is "pin" or "divider", which picks the insertion limit
+# SKEW_GROUPS   "name first second direction [capture pattern]": direction
+#               is "both" or "forward" (first launches, second captures)
+#
+# A pin's latency is taken midway between its early and late arrival, which
+# leaves out the OCV derate, as the port budgets count it.
+
+set corner       $::env(SKEW_CORNER)
+set out          $::env(SKEW_OUT)
+set skew_limit   $::env(SKEW_LIMIT_PS)
+set limits       [dict create pin $::env(SKEW_PIN_LIMIT_PS) divider $::env(SKEW_DIVIDER_LIMIT_PS)]
+set blocks       $::env(SKEW_BLOCKS)
+set exclude      $::env(SKEW_EXCLUDE)
+set memory_cells $::env(SKEW_MEMORY_CELLS)
+set started      [clock seconds]
+file mkdir [file dirname $out]
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+foreach library $::env(SKEW_LIBS) {
+  read_liberty $library
+}
+foreach netlist $::env(SKEW_NETLISTS) {
+  read_verilog $netlist
+}
+link_design -hier $::env(SKEW_TOP)
+
+foreach {instance spef} $::env(SKEW_SPEF) {
+  if {$instance eq "-"} {
+    read_spef $spef
+  } else {
+    read_spef -path $instance $spef
+  }
+}
+
+set ::clock_tree_built 1
+foreach sdc $::env(SKEW_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+set loaded [expr {[clock seconds] - $started}]
+
+# ----------------------------------------------------------------------------
+# Sinks by domain
+# ----------------------------------------------------------------------------
+
+proc latency {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq "" || abs($late) > 1e6} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc region_of {cell_name} {
+  foreach block $::blocks {
+    if {[string match $block/* $cell_name]} {
+      return $block
+    }
+  }
+  return -
+}
+
+proc is_memory {cell} {
+  set reference [get_property $cell ref_name]
+  foreach pattern $::memory_cells {
+    if {[string match $pattern $reference]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc entries {text} {
+  set lines {}
+  foreach line [split $text ";"] {
+    if {[string trim $line] ne ""} {
+      lappend lines [string trim $line]
+    }
+  }
+  return $lines
+}
+set domain_lines [entries $::env(SKEW_DOMAINS)]
+set group_lines [entries $::env(SKEW_GROUPS)]
+
+# A divided clock's registers are listed under its master too, so a clock
+# pin belongs to the clock with the fewest pins that lists it.
+set sizes {}
+foreach clock [all_clocks] {
+  set pins [all_registers -clock $clock -clock_pins]
+  lappend sizes [list [llength $pins] [get_name $clock] $pins]
+}
+set owner [dict create]
+foreach entry [lsort -integer -decreasing -index 0 $sizes] {
+  lassign $entry count clock_name pins
+  foreach pin $pins {
+    dict set owner [get_full_name $pin] [list $clock_name $pin]
+  }
+}
+
+# sink: pin name -> {domain latency kind}, kind is register, memory or divider
+set sinks [dict create]
+set members [dict create]
+set memories [dict create]
+set dividers {}
+foreach line $domain_lines {
+  lassign $line name
+  dict set members $name {}
+  dict set memories $name {}
+}
+proc domain_of {clock_name region} {
+  foreach line $::domain_lines {
+    lassign $line name domain_clock domain_region
+    if {$domain_clock eq $clock_name && $domain_region eq $region} {
+      return $name
+    }
+  }
+  return ""
+}
+
+dict for {pin_name entry} $owner {
+  lassign $entry clock_name pin
+  set cell [get_cells -of_objects $pin]
+  if {[is_memory $cell]} {
+    continue
+  }
+  set cell_name [get_full_name $cell]
+  set region [region_of $cell_name]
+  set value [latency $pin]
+  if {$value eq ""} {
+    continue
+  }
+  if {[regexp -- $exclude $cell_name]} {
+    lappend dividers [list $region $clock_name $pin_name $value]
+    continue
+  }
+  set name [domain_of $clock_name $region]
+  if {$name ne ""} {
+    dict set sinks $pin_name [list $name $value register]
+    dict lappend members $name [list $value $pin_name]
+  }
+}
+
+# The register list names one clock pin of a memory, so the memories' clock
+# pins are found from their cells, each with the clock that reaches it.
+foreach pattern $memory_cells {
+  foreach cell [get_cells -hierarchical * -quiet -filter "ref_name =~ $pattern"] {
+    set region [region_of [get_full_name $cell]]
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {![sta::is_clock $pin]} {
+        continue
+      }
+      set value [latency $pin]
+      set clocks [get_property $pin clocks]
+      if {$value eq "" || [llength $clocks] != 1} {
+        continue
+      }
+      set name [domain_of [get_name [lindex $clocks 0]] $region]
+      if {$name ne ""} {
+        dict set sinks [get_full_name $pin] [list $name $value memory]
+        dict lappend memories $name [list $value [get_full_name $pin]]
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Domains
+# ----------------------------------------------------------------------------
+
+set failures {}
+set flags {}
+set table [open $out.tsv.part w]
+set report [open $out.rpt w]
+puts $report "Flat clock insertion and skew, corner $corner, in ps"
+puts $report "Latency is midway between early and late arrival, from the clock's source pin."
+puts $report ""
+puts $report [format "%-14s %-12s %9s %9s %9s %9s %6s %6s  %s" domain clock registers earliest latest skew \
+                insert limit status]
+
+proc judge {value limit} {
+  return [expr {$value > $limit ? "over" : "met"}]
+}
+
+set summary [dict create]
+foreach line $domain_lines {
+  lassign $line name clock_name region kind
+  set entries [dict get $members $name]
+  if {[llength $entries] == 0} {
+    lappend failures "domain $name has no registers"
+    continue
+  }
+  set sorted [lsort -real -index 0 $entries]
+  set earliest [lindex $sorted 0 0]
+  set latest [lindex $sorted end 0]
+  set skew [expr {$latest - $earliest}]
+  set insertion_limit [dict get $limits $kind]
+  set status "[judge $latest $insertion_limit] [judge $skew $skew_limit]"
+  dict set summary $name [list $earliest $latest]
+  puts $report [format "%-14s %-12s %9d %9.1f %9.1f %9.1f %6d %6d  insertion %s, skew %s" $name $clock_name \
+                  [llength $sorted] $earliest $latest $skew $insertion_limit $skew_limit {*}$status]
+  puts $table [join [list domain $name $clock_name $region $kind [llength $sorted] \
+                       [format %.1f $earliest] [format %.1f $latest] [format %.1f $skew] \
+                       $insertion_limit $skew_limit {*}$status] \t]
+  if {$latest > $insertion_limit} {
+    lappend failures [format "insertion of %s is %.1f ps at %s, over %d" $name $latest \
+                        [lindex $sorted end 1] $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    lappend failures [format "skew of %s is %.1f ps (%s to %s), over %d" $name $skew \
+                        [lindex $sorted 0 1] [lindex $sorted end 1] $skew_limit]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Memories and dividers
+# ----------------------------------------------------------------------------
+
+# The limits name registers, so a memory clock pin over its domain's
+# insertion limit is flagged but does not fail the report. Memories stay out
+# of the domain skew, and take part in the group pairs.
+puts $report ""
+puts $report [format "%-14s %-58s %9s %6s  %s" domain "memory clock pin" latency limit status]
+foreach line $domain_lines {
+  lassign $line name clock_name region kind
+  set insertion_limit [dict get $limits $kind]
+  foreach entry [lsort -index 1 [dict get $memories $name]] {
+    lassign $entry value pin_name
+    set status [judge $value $insertion_limit]
+    puts $report [format "%-14s %-58s %9.1f %6d  %s" $name $pin_name $value $insertion_limit \
+                    [expr {$status eq "over" ? "over, flagged only" : $status}]]
+    puts $table [join [list memory $name $pin_name [format %.1f $value] $insertion_limit $status] \t]
+    if {$status eq "over"} {
+      lappend flags [format "insertion of memory pin %s is %.1f ps, over %d" $pin_name $value $insertion_limit]
+    }
+  }
+}
+
+puts $report ""
+puts $report [format "%-14s %-58s %9s" region "divider clock pin" latency]
+foreach entry [lsort -index 2 $dividers] {
+  lassign $entry region clock_name pin_name value
+  puts $report [format "%-14s %-58s %9.1f" [expr {$region eq "-" ? "top" : $region}] $pin_name $value]
+  puts $table [join [list divider $region $pin_name [format %.1f $value]] \t]
+}
+
+# ----------------------------------------------------------------------------
+# Cross-ratio groups
+# ----------------------------------------------------------------------------
+
+# Every timed endpoint from the launch clock to the capture clock is found,
+# and each is paired with every register of the launch domain in its fan-in.
+# The skew of a pair is the capture latency less the launch latency. Across
+# a block boundary the search is held to the block's own pins.
+proc domain_line {name} {
+  foreach line $::domain_lines {
+    if {[lindex $line 0] eq $name} {
+      return $line
+    }
+  }
+  error "unknown domain $name"
+}
+
+proc boundary_pins {launch_region capture_region} {
+  if {$launch_region eq $capture_region} {
+    return {}
+  }
+  if {$capture_region ne "-"} {
+    return [get_pins $capture_region/* -filter "direction == input"]
+  }
+  return [get_pins $launch_region/* -filter "direction == output"]
+}
+
+# returns {endpoints pairs memory_pairs capture_late launch_late worst_pair}
+proc pair_skew {launch capture pattern} {
+  lassign [domain_line $launch] launch_name launch_clock launch_region
+  lassign [domain_line $capture] capture_name capture_clock capture_region
+  set through [boundary_pins $launch_region $capture_region]
+  set options [list -path_delay max -from [get_clocks $launch_clock] -to [get_clocks $capture_clock] \
+                 -group_path_count 10000000 -endpoint_path_count 1]
+  if {[llength $through] > 0} {
+    lappend options -through $through
+  }
+  set endpoints 0
+  set pairs 0
+  set memory_pairs 0
+  set capture_late -1e9
+  set launch_late -1e9
+  set worst {}
+  set worst_value -1
+  foreach path_end [find_timing_paths {*}$options] {
+    set clock_pin [get_full_name [get_property $path_end endpoint_clock_pin]]
+    if {![dict exists $::sinks $clock_pin] || [lindex [dict get $::sinks $clock_pin] 0] ne $capture} {
+      continue
+    }
+    if {$pattern ne "" && ![regexp -- $pattern $clock_pin]} {
+      continue
+    }
+    lassign [dict get $::sinks $clock_pin] - capture_latency capture_kind
+    set paired 0
+    foreach start [get_fanin -to [get_property $path_end endpoint] -startpoints_only -flat] {
+      set start_name [get_full_name $start]
+      if {![dict exists $::sinks $start_name] || [lindex [dict get $::sinks $start_name] 0] ne $launch} {
+        continue
+      }
+      lassign [dict get $::sinks $start_name] - launch_latency launch_kind
+      set difference [expr {$capture_latency - $launch_latency}]
+      if {"memory" in [list $launch_kind $capture_kind]} {
+        incr memory_pairs
+      }
+      set capture_late [expr {max($capture_late, $difference)}]
+      set launch_late [expr {max($launch_late, -$difference)}]
+      if {abs($difference) > $worst_value} {
+        set worst_value [expr {abs($difference)}]
+        set worst [list $start_name $clock_pin]
+      }
+      incr pairs
+      set paired 1
+    }
+    incr endpoints $paired
+  }
+  return [list $endpoints $pairs $memory_pairs $capture_late $launch_late $worst]
+}
+
+puts $report ""
+puts $report [format "%-20s %-12s %-12s %6s %6s %6s %9s %9s %9s %9s  %s" group launch capture ends pairs \
+                memory "cap-late" "lau-late" skew window status]
+foreach line $group_lines {
+  lassign $line name first second direction pattern
+  foreach domain [list $first $second] {
+    if {![dict exists $summary $domain]} {
+      lappend failures "group $name names domain $domain, which has no registers"
+      continue
+    }
+  }
+  if {![dict exists $summary $first] || ![dict exists $summary $second]} {
+    continue
+  }
+  set directions [list [list $first $second]]
+  if {$direction eq "both"} {
+    lappend directions [list $second $first]
+  }
+  set group_pairs 0
+  set group_skew 0.0
+  set group_worst {}
+  foreach pair $directions {
+    lassign $pair launch capture
+    lassign [pair_skew $launch $capture $pattern] endpoints pairs memory_pairs capture_late launch_late worst
+    lassign [dict get $summary $launch] launch_early launch_latest
+    lassign [dict get $summary $capture] capture_early capture_latest
+    set window [expr {max($launch_latest - $capture_early, $capture_latest - $launch_early)}]
+    if {$pairs == 0} {
+      puts $report [format "%-20s %-12s %-12s %6d %6d %6d %9s %9s %9s %9.1f  no timed pairs" $name $launch \
+                      $capture $endpoints 0 0 - - - $window]
+      puts $table [join [list group $name $launch $capture $endpoints 0 0 - - - [format %.1f $window] \
+                           $skew_limit -] \t]
+      continue
+    }
+    set skew [expr {max($capture_late, $launch_late)}]
+    puts $report [format "%-20s %-12s %-12s %6d %6d %6d %9.1f %9.1f %9.1f %9.1f  %s" $name $launch $capture \
+                    $endpoints $pairs $memory_pairs $capture_late $launch_late $skew $window \
+                    [judge $skew $skew_limit]]
+    puts $table [join [list group $name $launch $capture $endpoints $pairs $memory_pairs \
+                         [format %.1f $capture_late] [format %.1f $launch_late] [format %.1f $skew] \
+                         [format %.1f $window] $skew_limit [judge $skew $skew_limit]] \t]
+    incr group_pairs $pairs
+    if {$skew > $group_skew} {
+      set group_skew $skew
+      set group_worst $worst
+    }
+  }
+  if {$group_pairs == 0} {
+    lappend failures "group $name has no timed register pairs"
+  } elseif {$group_skew > $skew_limit} {
+    lappend failures [format "skew of group %s is %.1f ps (%s to %s), over %d" $name $group_skew \
+                        {*}$group_worst $skew_limit]
+  }
+}
+
+puts $report ""
+puts $report "memory:   pairs with a memory clock pin at either end"
+puts $report "cap-late: capture latency less launch latency, largest over the pairs"
+puts $report "lau-late: launch latency less capture latency, largest over the pairs"
+puts $report "window:   launch domain latest less capture domain earliest, or the reverse, the larger"
+puts $report ""
+foreach failure $failures {
+  puts $report "over: $failure"
+}
+foreach flag $flags {
+  puts $report "flagged: $flag"
+}
+set elapsed [expr {[clock seconds] - $started}]
+puts $report "loaded in $loaded s, reported in $elapsed s"
+close $report
+puts $table [join [list end $corner [llength $failures] $elapsed] \t]
+close $table
+file rename -force $out.tsv.part $out.tsv
+
+set handle [open $out.rpt]
+puts [read $handle]
+close $handle
+
+if {[llength $failures] > 0} {
+  puts "FAIL skew_report $corner: [llength $failures] figures over their limits, see $out.rpt"
+  exit 1
+}
+puts "PASS skew_report $corner: insertion and skew within limits in every domain and group,\
+  [llength $flags] memory clock pins flagged"
