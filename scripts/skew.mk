@@ -6,14 +6,14 @@
 # its four places, clocks propagated, one corner to a timer session. The
 # build is a variable, so the report can be made again on any routed build:
 #   make skew-report SKEW_BUILD=/path/to/build
-#   make skew-doc SKEW_BUILD=/path/to/build SKEW_SOURCE='run, commit'
+#   make skew-doc SKEW_NOTE='the routed build of run N'
 # skew-doc fills the tables of doc/skew_report.rst from the last report.
 
-.PHONY: skew-report skew-doc skew-report-demo
+.PHONY: skew-inputs skew-report skew-doc skew-report-demo
 
 SKEW_BUILD     ?= $(BUILD)
 SKEW_DIR       ?= $(BUILD)/skew
-SKEW_SOURCE    ?= $(SKEW_BUILD)
+SKEW_NOTE      ?=
 SKEW_SECONDS   ?= 900
 PYTHON         ?= python3
 SKEW_CORNERS   := slow fast
@@ -26,12 +26,17 @@ SKEW_DIVIDER_LIMIT_PS ?= 714
 # Inputs
 # ----------------------------------------------------------------------------
 
+SKEW_CHAINS        := 0 1 2 3
 SKEW_CHAIN_RESULTS := $(SKEW_BUILD)/otx_chain/orfs/results/asap7/otx_chain/base
 SKEW_TOP_RESULTS   := $(SKEW_BUILD)/flinders_otx/orfs/results/asap7/flinders_otx/base
 SKEW_NETLISTS      := $(SKEW_CHAIN_RESULTS)/6_final.v $(SKEW_TOP_RESULTS)/6_final.v
 SKEW_SPEF          := - $(SKEW_TOP_RESULTS)/6_final.spef \
-                      $(foreach chain,0 1 2 3,u_chain$(chain) $(SKEW_CHAIN_RESULTS)/6_final.spef)
+                      $(foreach chain,$(SKEW_CHAINS),u_chain$(chain) $(SKEW_CHAIN_RESULTS)/6_final.spef)
 SKEW_SDC           ?= constraints/flinders_otx.flat.sdc
+
+# the commit of the script and constraints, marked + when they differ from it
+SKEW_COMMIT         = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- \
+                        scripts/skew_report.tcl scripts/skew.mk constraints || echo +)
 
 # the memories have a typical view only, which serves both corners
 SKEW_MEMORIES      := $(sort $(MACROS_otx_chain) $(MACROS_flinders_otx))
@@ -42,7 +47,6 @@ SKEW_LIBS_fast     := $(CELL_LIBS_fast) $(foreach macro,$(SKEW_MEMORIES),$(KIT_L
 # Domains and groups
 # ----------------------------------------------------------------------------
 
-SKEW_CHAINS    := 0 1 2 3
 SKEW_DOMAINS   := top_sym sym - pin; top_half half - divider; top_quarter quarter - divider; \
                   top_fabric fabric - pin; \
                   $(foreach chain,$(SKEW_CHAINS),chain$(chain)_sym sym u_chain$(chain) pin; \
@@ -61,8 +65,9 @@ SKEW_GROUPS    := top_sym_half top_sym top_half both; top_sym_quarter top_sym to
 # ----------------------------------------------------------------------------
 
 # $(call skew_run,CORNER,SKEW LIMIT,OUT,RUN_CHECK OPTIONS)
-skew_run = SKEW_CORNER=$(1) SKEW_LIBS='$(SKEW_LIBS_$(1))' SKEW_NETLISTS='$(SKEW_NETLISTS)' \
-  SKEW_TOP=flinders_otx SKEW_SPEF='$(SKEW_SPEF)' SKEW_SDC='$(SKEW_SDC)' \
+skew_run = SKEW_CORNER=$(1) SKEW_BUILD_DIR=$(abspath $(SKEW_BUILD)) SKEW_COMMIT='$(SKEW_COMMIT)' \
+  SKEW_LIBS='$(SKEW_LIBS_$(1))' SKEW_NETLISTS='$(SKEW_NETLISTS)' SKEW_TOP=flinders_otx \
+  SKEW_SPEF='$(SKEW_SPEF)' SKEW_SDC='$(SKEW_SDC)' \
   SKEW_BLOCKS='$(foreach chain,$(SKEW_CHAINS),u_chain$(chain))' SKEW_EXCLUDE='_divider/' \
   SKEW_MEMORY_CELLS='$(SKEW_MEMORIES)' SKEW_DOMAINS='$(SKEW_DOMAINS)' SKEW_GROUPS='$(SKEW_GROUPS)' \
   SKEW_LIMIT_PS=$(2) SKEW_PIN_LIMIT_PS=$(SKEW_PIN_LIMIT_PS) SKEW_DIVIDER_LIMIT_PS=$(SKEW_DIVIDER_LIMIT_PS) \
@@ -86,13 +91,10 @@ skew-report: skew-inputs
 	else echo "FAIL skew_report: $$failed of $(words $(SKEW_CORNERS)) corners, see $(SKEW_DIR)"; exit 1; fi
 
 skew-doc: $(foreach corner,$(SKEW_CORNERS),$(SKEW_DIR)/$(corner).tsv)
-	$(PYTHON) scripts/skew_document.py --doc doc/skew_report.rst --build '$(SKEW_BUILD)' \
-	  --source '$(SKEW_SOURCE)' --netlists $(SKEW_NETLISTS) \
+	$(PYTHON) scripts/skew_document.py --doc doc/skew_report.rst --note '$(SKEW_NOTE)' \
 	  $(foreach corner,$(SKEW_CORNERS),--corner $(corner) $(SKEW_DIR)/$(corner).tsv)
 
 # bad input: a skew limit of 5 ps, which every domain exceeds
 skew-report-demo: skew-inputs
 	@mkdir -p $(SKEW_DIR)
 	@$(call skew_run,slow,5,$(SKEW_DIR)/demo,--expect-fail)
-
-.PHONY: skew-inputs

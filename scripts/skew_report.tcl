@@ -183,6 +183,13 @@ foreach pattern $memory_cells {
 set failures {}
 set flags {}
 set table [open $out.tsv.part w]
+puts $table [join [list build $::env(SKEW_BUILD_DIR) $::env(SKEW_COMMIT) \
+                     [clock format $started -gmt 1 -format "%Y-%m-%d %H:%M UTC"]] \t]
+set inputs [concat $::env(SKEW_NETLISTS) [lsort -unique [dict values $::env(SKEW_SPEF)]]]
+foreach line [split [string trim [exec sha256sum {*}$inputs]] \n] {
+  lassign $line sum file
+  puts $table [join [list input $file $sum] \t]
+}
 set report [open $out.rpt w]
 puts $report "Flat clock insertion and skew, corner $corner, in ps"
 puts $report "Latency is midway between early and late arrival, from the clock's source pin."

@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+# ============================================================================
+# skew_document.py    Fill the skew report's tables from a run
+# ============================================================================
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+GROUP_NAMES = {
+    "top_sym_half": "sym-half",
+    "top_sym_quarter": "sym-quarter",
+    "top_half_quarter": "half-quarter",
+    "strobe_quarter_sym": "strobe request",
+    "chain_sym_half": "sym-half in a chain",
+    "top_half_chain": "tone and cfg ports",
+    "chain_half_top": "tx buses",
+    "top_sym_chain": "sync, strobe, rst_sync",
+}
+
+
+def read_run(path):
+    run = {"domain": [], "memory": [], "group": [], "input": [], "build": None, "end": None}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        kind = fields[0]
+        if kind in ("build", "end"):
+            run[kind] = fields[1:]
+        elif kind in run:
+            run[kind].append(fields[1:])
+    if run["build"] is None or run["end"] is None:
+        sys.exit(f"FAIL skew_document: {path} is not a finished run")
+    return run
+
+
+def chain_of(name):
+    match = re.search(r"chain(\d)", name)
+    return match.group(1) if match else "-"
+
+
+def merged(name):
+    return re.sub(r"chain\d", "chain", name)
+
+
+def label(domain):
+    return merged(domain).replace("_", " ")
+
+
+def table(headings, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(headings, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(headings, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(c).ljust(w) for c, w in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def worst(entries, key):
+    ordered = {}
+    for entry in entries:
+        current = ordered.get(entry["merged"])
+        if current is None or key(entry) > key(current):
+            ordered[entry["merged"]] = entry
+    return list(ordered.values())
+
+
+def domain_rows(run):
+    entries = []
+    for name, clock, region, kind, count, early, late, skew, insert_limit, skew_limit, insert_ok, skew_ok in run["domain"]:
+        entries.append({"merged": merged(name), "name": name, "count": count, "early": float(early),
+                        "late": float(late), "skew": float(skew), "insert_limit": insert_limit,
+                        "skew_limit": skew_limit, "insert_ok": insert_ok, "skew_ok": skew_ok})
+    rows = []
+    for entry in worst(entries, lambda e: e["skew"]):
+        same = [e for e in entries if e["merged"] == entry["merged"]]
+        early = min(e["early"] for e in same)
+        late = max(e["late"] for e in same)
+        status = "met" if all(e["insert_ok"] == "met" and e["skew_ok"] == "met" for e in same) else "over"
+        rows.append([label(entry["name"]), chain_of(entry["name"]), entry["count"], f"{early:.1f}",
+                     f"{late:.1f}", f"{entry['skew']:.1f}", entry["insert_limit"], entry["skew_limit"], status])
+    return rows
+
+
+def memory_rows(run):
+    grouped = {}
+    for name, pin, value, limit, status in run["memory"]:
+        entry = grouped.setdefault(merged(name), {"name": name, "values": [], "limit": limit, "over": 0})
+        entry["values"].append(float(value))
+        entry["over"] += status == "over"
+    rows = []
+    for key, entry in grouped.items():
+        status = f"{entry['over']} over" if entry["over"] else "met"
+        rows.append([label(entry["name"]), len(entry["values"]), f"{min(entry['values']):.1f}",
+                     f"{max(entry['values']):.1f}", entry["limit"], status])
+    return rows
+
+
+def group_rows(run):
+    entries = []
+    for name, launch, capture, ends, pairs, memory, capture_late, launch_late, skew, window, limit, status in run["group"]:
+        if pairs == "0":
+            continue
+        entries.append({"merged": merged(name) + merged(launch), "group": merged(name), "name": name,
+                        "launch": launch, "capture": capture, "pairs": pairs, "memory": memory,
+                        "capture_late": capture_late, "launch_late": launch_late, "skew": float(skew),
+                        "window": window, "limit": limit, "status": status})
+    rows = []
+    for entry in worst(entries, lambda e: e["skew"]):
+        same = [e for e in entries if e["merged"] == entry["merged"]]
+        status = "met" if all(e["status"] == "met" for e in same) else "over"
+        rows.append([GROUP_NAMES.get(entry["group"], entry["group"]), label(entry["launch"]),
+                     label(entry["capture"]), chain_of(entry["name"]), entry["pairs"], entry["memory"],
+                     entry["capture_late"], entry["launch_late"], f"{entry['skew']:.1f}", entry["window"],
+                     entry["limit"], status])
+    return rows
+
+
+def untimed(run):
+    names = []
+    for name, launch, capture, ends, pairs, *rest in run["group"]:
+        text = f"{label(launch)} to {label(capture)}"
+        if pairs == "0" and text not in names:
+            names.append(text)
+    return names
+
+
+def section(corner, run, note):
+    build, commit, when = run["build"]
+    _, failures, elapsed = run["end"]
+    inputs = ", ".join(f"{Path(path).name} {digest[:12]}" for path, digest in run["input"])
+    source = f" ({note})" if note else ""
+    verdict = "every register figure within its limit" if failures == "0" else f"{failures} figures over their limits"
+    lines = [
+        f"Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the build in",
+        f"``{build}``{source}, on {when} at script commit {commit}. The session took {elapsed} s and",
+        f"found {verdict}. Inputs by SHA-256 prefix: {inputs}.",
+        "",
+        "The domains at the " + corner + " corner are listed in the table below.",
+        "",
+    ]
+    lines += table(["Domain", "Chain", "Registers", "Earliest", "Latest", "Skew", "Insertion limit",
+                    "Skew limit", "Status"], domain_rows(run))
+    lines += ["", "The memory clock pins at the " + corner + " corner are listed in the table below.", ""]
+    lines += table(["Domain", "Pins", "Earliest", "Latest", "Insertion limit", "Status"], memory_rows(run))
+    lines += ["", "The cross-ratio groups at the " + corner + " corner are listed in the table below.", ""]
+    lines += table(["Group", "Launch", "Capture", "Chain", "Pairs", "Memory", "Capture later",
+                    "Launch later", "Skew", "Window", "Limit", "Status"], group_rows(run))
+    missing = untimed(run)
+    if missing:
+        lines += ["", "No timed register pairs were found from " + " or from ".join(missing) + "."]
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--doc", required=True)
+    parser.add_argument("--note", default="")
+    parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "TSV"))
+    options = parser.parse_args()
+
+    document = Path(options.doc)
+    text = document.read_text()
+    for corner, path in options.corner:
+        begin = f".. begin generated {corner} tables\n"
+        end = f".. end generated {corner} tables\n"
+        if text.count(begin) != 1 or text.count(end) != 1:
+            sys.exit(f"FAIL skew_document: {document} lacks the {corner} markers")
+        head, rest = text.split(begin)
+        _, tail = rest.split(end)
+        body = "\n".join(section(corner, read_run(path), options.note))
+        text = head + begin + "\n" + body + "\n\n" + end + tail
+    document.write_text(text)
+    print(f"PASS skew_document: {document} filled for {', '.join(c for c, _ in options.corner)}")
+
+
+if __name__ == "__main__":
+    main()
