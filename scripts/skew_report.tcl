@@ -2,8 +2,8 @@
 # skew_report.tcl    Flat insertion delay and skew, one corner
 # ============================================================================
 
-# Settings come from the environment, as scripts/skew.mk gives them. Domain,
-# group and divider lists hold entries separated by semicolons.
+# Settings come from the environment, as scripts/skew.mk gives them. The
+# domain and group lists hold entries separated by semicolons.
 #
 # SKEW_DOMAINS  "name clock region kind": region is an instance of
 #               SKEW_BLOCKS or "-" for the cells outside every block, and kind
@@ -216,17 +216,17 @@ foreach line $domain_lines {
   set insertion_limit [dict get $limits $kind]
   set status "[judge $latest $insertion_limit] [judge $skew $skew_limit]"
   dict set summary $name [list $earliest $latest]
-  puts $report [format "%-14s %-12s %9d %9.1f %9.1f %9.1f %6d %6d  insertion %s, skew %s" $name $clock_name \
+  puts $report [format "%-14s %-12s %9d %9.1f %9.1f %9.1f %6s %6s  insertion %s, skew %s" $name $clock_name \
                   [llength $sorted] $earliest $latest $skew $insertion_limit $skew_limit {*}$status]
   puts $table [join [list domain $name $clock_name $region $kind [llength $sorted] \
                        [format %.1f $earliest] [format %.1f $latest] [format %.1f $skew] \
                        $insertion_limit $skew_limit {*}$status] \t]
   if {$latest > $insertion_limit} {
-    lappend failures [format "insertion of %s is %.1f ps at %s, over %d" $name $latest \
+    lappend failures [format "insertion of %s is %.1f ps at %s, over %s" $name $latest \
                         [lindex $sorted end 1] $insertion_limit]
   }
   if {$skew > $skew_limit} {
-    lappend failures [format "skew of %s is %.1f ps (%s to %s), over %d" $name $skew \
+    lappend failures [format "skew of %s is %.1f ps (%s to %s), over %s" $name $skew \
                         [lindex $sorted 0 1] [lindex $sorted end 1] $skew_limit]
   }
 }
@@ -246,11 +246,11 @@ foreach line $domain_lines {
   foreach entry [lsort -index 1 [dict get $memories $name]] {
     lassign $entry value pin_name
     set status [judge $value $insertion_limit]
-    puts $report [format "%-14s %-58s %9.1f %6d  %s" $name $pin_name $value $insertion_limit \
+    puts $report [format "%-14s %-58s %9.1f %6s  %s" $name $pin_name $value $insertion_limit \
                     [expr {$status eq "over" ? "over, flagged only" : $status}]]
     puts $table [join [list memory $name $pin_name [format %.1f $value] $insertion_limit $status] \t]
     if {$status eq "over"} {
-      lappend flags [format "insertion of memory pin %s is %.1f ps, over %d" $pin_name $value $insertion_limit]
+      lappend flags [format "insertion of memory pin %s is %.1f ps, over %s" $pin_name $value $insertion_limit]
     }
   }
 }
@@ -391,7 +391,7 @@ foreach line $group_lines {
   if {$group_pairs == 0} {
     lappend failures "group $name has no timed register pairs"
   } elseif {$group_skew > $skew_limit} {
-    lappend failures [format "skew of group %s is %.1f ps (%s to %s), over %d" $name $group_skew \
+    lappend failures [format "skew of group %s is %.1f ps (%s to %s), over %s" $name $group_skew \
                         {*}$group_worst $skew_limit]
   }
 }
