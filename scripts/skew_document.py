@@ -6,6 +6,7 @@
 import argparse
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 GROUP_NAMES = {
@@ -129,13 +130,14 @@ def untimed(run):
 def section(corner, run, note):
     build, commit, when = run["build"]
     _, failures, elapsed = run["end"]
-    inputs = ", ".join(f"{Path(path).name} {digest[:12]}" for path, digest in run["input"])
+    inputs = ", ".join(f"{Path(path).relative_to(build).parts[0]} {Path(path).name} {digest[:12]}"
+                       for path, digest in run["input"])
     source = f" ({note})" if note else ""
     verdict = "every register figure within its limit" if failures == "0" else f"{failures} figures over their limits"
-    lines = [
-        f"Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the build in",
-        f"``{build}``{source}, on {when} at script commit {commit}. The session took {elapsed} s and",
-        f"found {verdict}. Inputs by SHA-256 prefix: {inputs}.",
+    made = (f"Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the build in "
+            f"``{build}``{source}, on {when} at script commit {commit}. The session took {elapsed} s "
+            f"and found {verdict}. Inputs by SHA-256 prefix: {inputs}.")
+    lines = textwrap.wrap(made, 79, break_long_words=False, break_on_hyphens=False) + [
         "",
         "The domains at the " + corner + " corner are listed in the table below.",
         "",
