@@ -44,10 +44,11 @@ chain half   half_chainN    those of one chain           714
 ===========  =============  ===========================  ===============
 
 Gated and ungated registers are counted together, and a gated register's
-latency runs through its gate, which is not a sink itself. The skew of a domain is
-its latest latency less its earliest. The divider registers
-(``u_half_divider``, ``u_quarter_divider``) tap the tree early by design, so they
-are left out of the domains, and their latency is listed in the report file.
+latency runs through its gate, which is not a sink itself. The skew of a
+domain is its latest latency less its earliest. The divider registers
+(``u_half_divider``, ``u_quarter_divider``) tap the tree early by design, so
+they are left out of the domains, and their latency is listed in the report
+file.
 Memory clock pins are listed apart. They are held to their domain's
 insertion limit and flagged where they exceed it, but they do not fail the
 report, because the limit names registers. They are left out of the domain
@@ -112,8 +113,8 @@ Command                                                Result
 
 Chain rows give the worst of the four chains, named in the Chain column.
 Their earliest and latest latencies span all four chains, and their skew is
-the largest within one chain. The report file lists every chain. Both
-corners take about two minutes together on four threads.
+the largest within one chain. The report file lists every chain. All times
+are in ps. Both corners take about two minutes together on four threads.
 
 2 Slow Corner
 =============
