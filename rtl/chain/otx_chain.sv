@@ -60,11 +60,14 @@ module otx_chain #(
 
   logic [16*W-1:0] tone_data;
   logic            packet_first;
+  logic            tone_busy;
 
   otx_front #(
     .W (W)
   ) u_front (
     .clk_half       (clk_half),
+    .reset_half     (reset_half),
+    .scan_en        (scan_en),
     .cfg_modulation (cfg_modulation),
     .tone_lab0      (tone_lab0),
     .tone_lab1      (tone_lab1),
@@ -74,7 +77,8 @@ module otx_chain #(
     .tone_packet    (tone_packet),
     .tone_pilot     (tone_pilot),
     .tone_data      (tone_data),
-    .packet_first   (packet_first)
+    .packet_first   (packet_first),
+    .tone_busy      (tone_busy)
   );
 
   logic           start;
@@ -85,9 +89,11 @@ module otx_chain #(
   ) u_gear_in (
     .clk_sym    (clk_sym),
     .reset_sym  (reset_sym),
+    .scan_en    (scan_en),
     .half_first (half_first),
     .strobe     (strobe),
     .tone_data  (tone_data),
+    .tone_busy  (tone_busy),
     .start      (start),
     .group_data (group_data)
   );
@@ -99,17 +105,20 @@ module otx_chain #(
   logic           out_first;
   logic           out_valid;
   logic [8*W-1:0] out_data;
+  logic           xform_enable;
 
   otx_xform #(
     .W (W)
   ) u_xform (
-    .clk       (clk_sym),
-    .reset     (reset_sym),
-    .start     (start),
-    .in_data   (group_data),
-    .out_first (out_first),
-    .out_valid (out_valid),
-    .out_data  (out_data)
+    .clk          (clk_sym),
+    .reset        (reset_sym),
+    .scan_en      (scan_en),
+    .start        (start),
+    .in_data      (group_data),
+    .out_first    (out_first),
+    .out_valid    (out_valid),
+    .out_data     (out_data),
+    .clock_enable (xform_enable)
   );
 
   // --------------------------------------------------------------------------
@@ -121,6 +130,7 @@ module otx_chain #(
   logic            word_packet;
   logic [5:0]      word_index;
   logic [16*W-1:0] word_data;
+  logic            gear_enable;
 
   otx_gear_out #(
     .W           (W),
@@ -128,17 +138,20 @@ module otx_chain #(
   ) u_gear_out (
     .clk_sym      (clk_sym),
     .reset_sym    (reset_sym),
+    .scan_en      (scan_en),
     .half_first   (half_first),
     .start        (start),
     .packet_first (packet_first),
     .out_first    (out_first),
     .out_valid    (out_valid),
     .out_data     (out_data),
+    .xform_enable (xform_enable),
     .word_valid   (word_valid),
     .word_first   (word_first),
     .word_packet  (word_packet),
     .word_index   (word_index),
-    .word_data    (word_data)
+    .word_data    (word_data),
+    .clock_enable (gear_enable)
   );
 
   otx_out #(
@@ -146,7 +159,9 @@ module otx_chain #(
   ) u_out (
     .clk_sym     (clk_sym),
     .clk_half    (clk_half),
+    .reset_sym   (reset_sym),
     .reset_half  (reset_half),
+    .scan_en     (scan_en),
     .half_first  (half_first),
     .cfg_prefix  (cfg_prefix),
     .cfg_window  (cfg_window),
@@ -155,6 +170,7 @@ module otx_chain #(
     .word_packet (word_packet),
     .word_index  (word_index),
     .word_data   (word_data),
+    .gear_enable (gear_enable),
     .tx_iq       (tx_iq),
     .tx_valid    (tx_valid)
   );

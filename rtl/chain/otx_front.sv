@@ -6,6 +6,8 @@ module otx_front #(
   parameter int W = 11
 ) (
   input  logic           clk_half,
+  input  logic           reset_half,
+  input  logic           scan_en,
   input  logic [1:0]     cfg_modulation,
   input  logic [63:0]    tone_lab0,
   input  logic [63:0]    tone_lab1,
@@ -15,7 +17,8 @@ module otx_front #(
   input  logic           tone_packet,
   input  logic           tone_pilot,
   output logic [16*W-1:0] tone_data,
-  output logic           packet_first
+  output logic           packet_first,
+  output logic           tone_busy
 );
 
   // --------------------------------------------------------------------------
@@ -50,6 +53,47 @@ module otx_front #(
   end
 
   // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+
+  // valid capture and its delay through the two tone stages
+  logic       valid_capture;
+  logic [2:0] valid_delay;
+  logic [1:0] reset_delay;
+  logic       clock_enable;
+  logic       clk_tone;
+
+  always_ff @(posedge clk_half) begin
+    if (reset_half) begin
+      valid_capture <= 1'b0;
+      valid_delay   <= '0;
+    end else begin
+      valid_capture <= tone_valid;
+      valid_delay   <= {valid_delay[1:0], valid_capture};
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    reset_delay <= {reset_delay[0], reset_half};
+  end
+
+  // The tone stages have no reset of their own, but they are held open
+  // through reset so that they load defined values before the first symbol.
+  assign clock_enable = reset_half || (|reset_delay) || valid_capture || (|valid_delay[1:0]);
+
+  // word w leaves the front two half edges after its capture
+  assign tone_busy = |valid_delay;
+
+  otx_clock_gate u_clock_gate (
+    .clk         (clk_half),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_tone)
+  );
+
+  enable_in_reset : assert property (@(posedge clk_half) reset_half |-> clock_enable);
+
+  // --------------------------------------------------------------------------
   // Coefficient multiples
   // --------------------------------------------------------------------------
 
@@ -81,7 +125,7 @@ module otx_front #(
       .W    (W),
       .LANE (lane)
     ) u_tone (
-      .clk_half   (clk_half),
+      .clk_half   (clk_tone),
       .modulation (modulation),
       .word       (word),
       .polarity   (polarity),

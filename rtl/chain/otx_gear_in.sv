@@ -7,9 +7,11 @@ module otx_gear_in #(
 ) (
   input  logic            clk_sym,
   input  logic            reset_sym,
+  input  logic            scan_en,
   input  logic            half_first,
   input  logic            strobe,
   input  logic [16*W-1:0] tone_data,
+  input  logic            tone_busy,
   output logic            start,
   output logic [8*W-1:0]  group_data
 );
@@ -35,8 +37,28 @@ module otx_gear_in #(
 
   assign start = strobe_delay[START_DELAY-1];
 
-  // group select by half phase
+  // clock gate
+  logic [1:0] reset_delay;
+  logic       clock_enable;
+  logic       clk_group;
+
   always_ff @(posedge clk_sym) begin
+    reset_delay <= {reset_delay[0], reset_sym};
+  end
+
+  assign clock_enable = reset_sym || (|reset_delay) || tone_busy;
+
+  otx_clock_gate u_clock_gate (
+    .clk         (clk_sym),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_group)
+  );
+
+  enable_in_reset : assert property (@(posedge clk_sym) reset_sym |-> clock_enable);
+
+  // group select by half phase
+  always_ff @(posedge clk_group) begin
     if (half_first) begin
       group_data <= tone_data[8*W-1:0];
     end else begin

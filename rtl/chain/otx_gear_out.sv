@@ -8,18 +8,55 @@ module otx_gear_out #(
 ) (
   input  logic            clk_sym,
   input  logic            reset_sym,
+  input  logic            scan_en,
   input  logic            half_first,
   input  logic            start,
   input  logic            packet_first,
   input  logic            out_first,
   input  logic            out_valid,
   input  logic [8*W-1:0]  out_data,
+  input  logic            xform_enable,
   output logic            word_valid,
   output logic            word_first,
   output logic            word_packet,
   output logic [5:0]      word_index,
-  output logic [16*W-1:0] word_data
+  output logic [16*W-1:0] word_data,
+  output logic            clock_enable
 );
+
+  // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+
+  // The transform's enable already covers the start, which loads the packet
+  // flag queue, and its last output. It is held for one more half cycle here
+  // so that the last word and its valid leave before the clock stops.
+  logic [1:0] enable_delay;
+  logic [1:0] reset_delay;
+  logic       clk_gear;
+
+  always_ff @(posedge clk_sym) begin
+    if (reset_sym) begin
+      enable_delay <= 2'b00;
+    end else begin
+      enable_delay <= {enable_delay[0], xform_enable};
+    end
+  end
+
+  always_ff @(posedge clk_sym) begin
+    reset_delay <= {reset_delay[0], reset_sym};
+  end
+
+  assign clock_enable = reset_sym || (|reset_delay) || xform_enable || (|enable_delay);
+
+  otx_clock_gate u_clock_gate (
+    .clk         (clk_sym),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_gear)
+  );
+
+  enable_in_reset : assert property (@(posedge clk_sym) reset_sym |-> clock_enable);
 
   // --------------------------------------------------------------------------
   // Transform output, retimed to the half phase
@@ -34,7 +71,7 @@ module otx_gear_out #(
   logic [8*W-1:0] sample_data;
 
   if (INPUT_STAGE) begin : g_input_stage
-    always_ff @(posedge clk_sym) begin
+    always_ff @(posedge clk_gear) begin
       if (reset_sym) begin
         sample_first <= 1'b0;
         sample_valid <= 1'b0;
@@ -44,7 +81,7 @@ module otx_gear_out #(
       end
     end
 
-    always_ff @(posedge clk_sym) begin
+    always_ff @(posedge clk_gear) begin
       sample_data <= out_data;
     end
   end else begin : g_direct
@@ -63,7 +100,7 @@ module otx_gear_out #(
   logic       queue_write;
   logic       queue_read;
 
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_gear) begin
     if (reset_sym) begin
       queue_write <= 1'b0;
     end else if (start) begin
@@ -71,13 +108,13 @@ module otx_gear_out #(
     end
   end
 
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_gear) begin
     if (start) begin
       packet_queue[queue_write] <= packet_first;
     end
   end
 
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_gear) begin
     if (reset_sym) begin
       queue_read <= 1'b0;
     end else if (sample_first) begin
@@ -94,7 +131,7 @@ module otx_gear_out #(
   logic [8*W-1:0] hold_data;
 
   // even output, taken on the half edge
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_gear) begin
     if (reset_sym) begin
       hold_first <= 1'b0;
     end else if (!half_first) begin
@@ -102,7 +139,7 @@ module otx_gear_out #(
     end
   end
 
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_gear) begin
     if (!half_first) begin
       hold_data   <= sample_data;
       hold_packet <= packet_queue[queue_read];
@@ -110,7 +147,7 @@ module otx_gear_out #(
   end
 
   // odd output completes the four words, between half edges
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_gear) begin
     if (reset_sym) begin
       word_valid <= 1'b0;
       word_first <= 1'b0;
@@ -120,20 +157,20 @@ module otx_gear_out #(
     end
   end
 
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_gear) begin
     if (half_first && sample_valid) begin
       word_index <= hold_first ? 6'd0 : word_index + 6'd1;
     end
   end
 
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_gear) begin
     if (half_first) begin
       word_packet <= hold_packet;
     end
   end
 
   for (genvar q = 0; q < 4; q++) begin : g_word
-    always_ff @(posedge clk_sym) begin
+    always_ff @(posedge clk_gear) begin
       if (half_first) begin
         word_data[4*W*q +: 2*W]       <= hold_data[2*W*q +: 2*W];
         word_data[4*W*q + 2*W +: 2*W] <= sample_data[2*W*q +: 2*W];

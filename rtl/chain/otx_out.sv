@@ -7,7 +7,9 @@ module otx_out #(
 ) (
   input  logic            clk_sym,
   input  logic            clk_half,
+  input  logic            reset_sym,
   input  logic            reset_half,
+  input  logic            scan_en,
   input  logic            half_first,
   input  logic [1:0]      cfg_prefix,
   input  logic [1:0]      cfg_window,
@@ -16,6 +18,7 @@ module otx_out #(
   input  logic            word_packet,
   input  logic [5:0]      word_index,
   input  logic [16*W-1:0] word_data,
+  input  logic            gear_enable,
   output logic [159:0]    tx_iq,
   output logic            tx_valid
 );
@@ -29,6 +32,60 @@ module otx_out #(
     window <= cfg_window;
   end
 
+  // --------------------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------------------
+
+  // Open while the output gearbox is, while a word arrives, and while a
+  // symbol waits in the buffer or is being sent.
+  logic control_busy;
+  logic window_busy;
+  logic busy;
+
+  assign busy = gear_enable || word_valid || control_busy || window_busy;
+
+  logic [1:0] reset_delay_half;
+  logic       enable_half;
+  logic       clk_out_half;
+
+  always_ff @(posedge clk_half) begin
+    reset_delay_half <= {reset_delay_half[0], reset_half};
+  end
+
+  assign enable_half = reset_half || (|reset_delay_half) || busy;
+
+  otx_clock_gate u_clock_gate_half (
+    .clk         (clk_half),
+    .enable      (enable_half),
+    .test_enable (scan_en),
+    .gated_clk   (clk_out_half)
+  );
+
+  enable_half_in_reset : assert property (@(posedge clk_half) reset_half |-> enable_half);
+
+  logic [1:0] reset_delay_sym;
+  logic       enable_sym;
+  logic       clk_out_sym;
+
+  always_ff @(posedge clk_sym) begin
+    reset_delay_sym <= {reset_delay_sym[0], reset_sym};
+  end
+
+  assign enable_sym = reset_sym || (|reset_delay_sym) || busy;
+
+  otx_clock_gate u_clock_gate_sym (
+    .clk         (clk_sym),
+    .enable      (enable_sym),
+    .test_enable (scan_en),
+    .gated_clk   (clk_out_sym)
+  );
+
+  enable_sym_in_reset : assert property (@(posedge clk_sym) reset_sym |-> enable_sym);
+
+  // --------------------------------------------------------------------------
+  // Datapath
+  // --------------------------------------------------------------------------
+
   // sequencing
   logic [6:0] write_address;
   logic [1:0] write_rotate;
@@ -39,7 +96,7 @@ module otx_out #(
   logic       beat_packet;
 
   otx_out_control u_control (
-    .clk_half      (clk_half),
+    .clk_half      (clk_out_half),
     .reset_half    (reset_half),
     .prefix        (prefix),
     .word_valid    (word_valid),
@@ -52,7 +109,8 @@ module otx_out #(
     .beat_base     (beat_base),
     .beat_slot     (beat_slot),
     .beat_lead     (beat_lead),
-    .beat_packet   (beat_packet)
+    .beat_packet   (beat_packet),
+    .busy          (control_busy)
   );
 
   // buffer
@@ -63,6 +121,7 @@ module otx_out #(
   ) u_buffer (
     .clk_sym       (clk_sym),
     .clk_half      (clk_half),
+    .clk_beat      (clk_out_sym),
     .half_first    (half_first),
     .write_enable  (word_valid),
     .write_address (write_address),
@@ -79,6 +138,7 @@ module otx_out #(
     .W (W)
   ) u_window (
     .clk_half    (clk_half),
+    .clk_window  (clk_out_half),
     .reset_half  (reset_half),
     .window      (window),
     .beat_valid  (beat_valid),
@@ -87,7 +147,8 @@ module otx_out #(
     .beat_packet (beat_packet),
     .beat_data   (beat_data),
     .tx_iq       (tx_iq),
-    .tx_valid    (tx_valid)
+    .tx_valid    (tx_valid),
+    .busy        (window_busy)
   );
 
 endmodule

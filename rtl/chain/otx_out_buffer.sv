@@ -7,6 +7,7 @@ module otx_out_buffer #(
 ) (
   input  logic            clk_sym,
   input  logic            clk_half,
+  input  logic            clk_beat,
   input  logic            half_first,
   input  logic            write_enable,
   input  logic [6:0]      write_address,
@@ -50,6 +51,9 @@ module otx_out_buffer #(
 
     assign bank_read_address[bank] = {read_slot, read_base[2:0], !half_first, lane_offset};
 
+    // The macro clock pins stay on the ungated clocks, where the layout
+    // places them beside a leaf of each tree. Both enables are low while the
+    // output is idle, so the banks stop with the gated registers.
     otx_regfile_128x64 u_bank (
       .write_clk     (clk_half),
       .write_enable  (write_enable),
@@ -73,7 +77,7 @@ module otx_out_buffer #(
   logic [8*W-1:0] read_lanes;
   logic [8*W-1:0] read_hold;
 
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_beat) begin
     select <= read_base[5:3];
   end
 
@@ -90,13 +94,13 @@ module otx_out_buffer #(
     assign read_lanes[2*W*lane + W +: W] = sample[16 +: W];
   end
 
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_beat) begin
     if (!half_first) begin
       read_hold <= read_lanes;
     end
   end
 
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_beat) begin
     if (half_first) begin
       beat_data <= {read_lanes, read_hold};
     end

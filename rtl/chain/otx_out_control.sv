@@ -16,7 +16,8 @@ module otx_out_control (
   output logic [5:0] beat_base,
   output logic       beat_slot,
   output logic [1:0] beat_lead,
-  output logic       beat_packet
+  output logic       beat_packet,
+  output logic       busy
 );
 
   // --------------------------------------------------------------------------
@@ -127,6 +128,8 @@ module otx_out_control (
       end
     end
   end
+
+  assign busy = pending || beat_valid;
 
   // symbols never overlap at the port
 `ifndef SYNTHESIS

@@ -6,6 +6,7 @@ module otx_out_window #(
   parameter int W = 11
 ) (
   input  logic            clk_half,
+  input  logic            clk_window,
   input  logic            reset_half,
   input  logic [1:0]      window,
   input  logic            beat_valid,
@@ -14,7 +15,8 @@ module otx_out_window #(
   input  logic            beat_packet,
   input  logic [16*W-1:0] beat_data,
   output logic [159:0]    tx_iq,
-  output logic            tx_valid
+  output logic            tx_valid,
+  output logic            busy
 );
 
   localparam int SUM_WIDTH = W + 11;
@@ -41,7 +43,7 @@ module otx_out_window #(
   logic       control_capture_high;
   logic       control_packet;
 
-  always_ff @(posedge clk_half) begin
+  always_ff @(posedge clk_window) begin
     if (reset_half) begin
       control_valid <= 1'b0;
     end else begin
@@ -49,7 +51,7 @@ module otx_out_window #(
     end
   end
 
-  always_ff @(posedge clk_half) begin
+  always_ff @(posedge clk_window) begin
     if (beat_lead[0] && window == 2'd1) begin
       control_mode <= MODE_8;
     end else if (beat_lead[0] && window[1]) begin
@@ -83,7 +85,7 @@ module otx_out_window #(
   // body samples 0 to 15 of the last symbol, for the next one's window
   logic [32*W-1:0]     tail;
 
-  always_ff @(posedge clk_half) begin
+  always_ff @(posedge clk_window) begin
     if (reset_half) begin
       mix_valid <= 1'b0;
     end else begin
@@ -91,7 +93,7 @@ module otx_out_window #(
     end
   end
 
-  always_ff @(posedge clk_half) begin
+  always_ff @(posedge clk_window) begin
     mix_window        <= control_mode != MODE_NONE;
     mix_previous_high <= control_mode == MODE_16_TAIL;
     mix_packet        <= control_packet;
@@ -100,7 +102,7 @@ module otx_out_window #(
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_mix
-    always_ff @(posedge clk_half) begin
+    always_ff @(posedge clk_window) begin
       case (control_mode)
         MODE_8:       mix_weight[8*lane +: 8] <= WEIGHT_8[lane];
         MODE_16_HEAD: mix_weight[8*lane +: 8] <= WEIGHT_16[lane];
@@ -120,14 +122,14 @@ module otx_out_window #(
                       : control_mode == MODE_16_TAIL ? tail[(16+INDEX)*W +: W]
                       : tail[INDEX*W +: W];
 
-      always_ff @(posedge clk_half) begin
+      always_ff @(posedge clk_window) begin
         mix_difference[INDEX*(W+1) +: W+1] <= (W+1)'(current) - (W+1)'(previous);
       end
     end
   end
 
   // body beats are outside the window, so the differences hold the samples
-  always_ff @(posedge clk_half) begin
+  always_ff @(posedge clk_window) begin
     if (mix_capture) begin
       for (int index = 0; index < 16; index++) begin
         if (mix_capture_high) begin
@@ -146,6 +148,8 @@ module otx_out_window #(
   // out = sat10((y + 2^(W-11)) >>> (W-10)) is taken together with the
   // window's own rounding as one sum and one shift, which gives the same result.
   logic [159:0] iq_next;
+
+  assign busy = control_valid || mix_valid;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     for (genvar part = 0; part < 2; part++) begin : g_part

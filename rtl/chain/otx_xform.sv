@@ -7,11 +7,13 @@ module otx_xform #(
 ) (
   input  logic           clk,
   input  logic           reset,
+  input  logic           scan_en,
   input  logic           start,
   input  logic [8*W-1:0] in_data,
   output logic           out_first,
   output logic           out_valid,
-  output logic [8*W-1:0] out_data
+  output logic [8*W-1:0] out_data,
+  output logic           clock_enable
 );
 
   // ==========================================================================
@@ -30,6 +32,43 @@ module otx_xform #(
 
   localparam int LATENCY  = STAGE1 + STAGE2 + TWIDDLE + STAGE3 + STAGE4 + TWIDDLE
                           + STAGE5 + STAGE6 + TWIDDLE + STAGE7 + TWIDDLE + COMBINE;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+
+  // Open from the start until the last output has left, plus a few cycles so
+  // that out_valid and out_first are seen low before the clock stops.
+  localparam int BUSY_CYCLES = LATENCY + 128 + 8;
+
+  logic [8:0] busy_count;
+  logic [1:0] reset_delay;
+  logic       clk_xform;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy_count <= 9'd0;
+    end else if (start) begin
+      busy_count <= 9'(BUSY_CYCLES);
+    end else if (busy_count != 9'd0) begin
+      busy_count <= busy_count - 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reset_delay <= {reset_delay[0], reset};
+  end
+
+  assign clock_enable = reset || (|reset_delay) || start || (busy_count != 9'd0);
+
+  otx_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_xform)
+  );
+
+  enable_in_reset : assert property (@(posedge clk) reset |-> clock_enable);
 
   // ==========================================================================
   // Sample index at each pipeline point
@@ -70,7 +109,7 @@ module otx_xform #(
   logic       output_start;
 
   otx_xform_control #(.LATENCY(STAGE1), .EARLY(1'b0)) u_control_stage1 (
-    .clk         (clk),
+    .clk         (clk_xform),
     .reset       (reset),
     .start       (start),
     .start_early (1'b0),
@@ -83,7 +122,7 @@ module otx_xform #(
   );
 
   otx_xform_control #(.LATENCY(STAGE2)) u_control_stage2 (
-    .clk         (clk),
+    .clk         (clk_xform),
     .reset       (reset),
     .start       (stage2_start),
     .start_early (stage2_start_early),
@@ -96,7 +135,7 @@ module otx_xform #(
   );
 
   otx_xform_control #(.LATENCY(TWIDDLE + 1)) u_control_twiddle2 (
-    .clk         (clk),
+    .clk         (clk_xform),
     .reset       (reset),
     .start       (twiddle2_start),
     .start_early (1'b0),
@@ -109,7 +148,7 @@ module otx_xform #(
   );
 
   otx_xform_control #(.LATENCY(STAGE3)) u_control_stage3 (
-    .clk         (clk),
+    .clk         (clk_xform),
     .reset       (reset),
     .start       (stage3_start),
     .start_early (1'b0),
@@ -122,7 +161,7 @@ module otx_xform #(
   );
 
   otx_xform_control #(.LATENCY(STAGE4)) u_control_stage4 (
-    .clk         (clk),
+    .clk         (clk_xform),
     .reset       (reset),
     .start       (stage4_start),
     .start_early (stage4_start_early),
@@ -135,7 +174,7 @@ module otx_xform #(
   );
 
   otx_xform_control #(.LATENCY(TWIDDLE + 1)) u_control_twiddle4 (
-    .clk         (clk),
+    .clk         (clk_xform),
     .reset       (reset),
     .start       (twiddle4_start),
     .start_early (1'b0),
@@ -148,7 +187,7 @@ module otx_xform #(
   );
 
   otx_xform_control #(.LATENCY(STAGE5)) u_control_stage5 (
-    .clk         (clk),
+    .clk         (clk_xform),
     .reset       (reset),
     .start       (stage5_start),
     .start_early (1'b0),
@@ -161,7 +200,7 @@ module otx_xform #(
   );
 
   otx_xform_control #(.LATENCY(STAGE6)) u_control_stage6 (
-    .clk         (clk),
+    .clk         (clk_xform),
     .reset       (reset),
     .start       (stage6_start),
     .start_early (stage6_start_early),
@@ -174,7 +213,7 @@ module otx_xform #(
   );
 
   otx_xform_control #(.LATENCY(TWIDDLE + 1)) u_control_twiddle6 (
-    .clk         (clk),
+    .clk         (clk_xform),
     .reset       (reset),
     .start       (twiddle6_start),
     .start_early (1'b0),
@@ -187,7 +226,7 @@ module otx_xform #(
   );
 
   otx_xform_control #(.LATENCY(STAGE7)) u_control_stage7 (
-    .clk         (clk),
+    .clk         (clk_xform),
     .reset       (reset),
     .start       (stage7_start),
     .start_early (1'b0),
@@ -200,7 +239,7 @@ module otx_xform #(
   );
 
   otx_xform_control #(.LATENCY(TWIDDLE + 1)) u_control_lane (
-    .clk         (clk),
+    .clk         (clk_xform),
     .reset       (reset),
     .start       (lane_start),
     .start_early (1'b0),
@@ -213,7 +252,7 @@ module otx_xform #(
   );
 
   otx_xform_control #(.LATENCY(COMBINE)) u_control_combine (
-    .clk         (clk),
+    .clk         (clk_xform),
     .reset       (reset),
     .start       (combine_start),
     .start_early (1'b0),
@@ -226,7 +265,7 @@ module otx_xform #(
   );
 
   otx_xform_control #(.LATENCY(1)) u_control_output (
-    .clk         (clk),
+    .clk         (clk_xform),
     .reset       (reset),
     .start       (output_start),
     .start_early (1'b0),
@@ -238,7 +277,7 @@ module otx_xform #(
     .start_ahead ()
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_xform) begin
     if (reset) begin
       out_first <= 1'b0;
     end else begin
@@ -284,21 +323,21 @@ module otx_xform #(
   logic signed [W+1:0] lane_sine   [1:3];
 
   otx_xform_coefficient #(.W(W), .BLOCK(128), .COPIES(4)) u_coefficient2 (
-    .clk    (clk),
+    .clk    (clk_xform),
     .index  (twiddle2_index),
     .cosine (cosine2),
     .sine   (sine2)
   );
 
   otx_xform_coefficient #(.W(W), .BLOCK(32), .COPIES(4)) u_coefficient4 (
-    .clk    (clk),
+    .clk    (clk_xform),
     .index  (twiddle4_index),
     .cosine (cosine4),
     .sine   (sine4)
   );
 
   // block 8 turns by eighths: t mod 8 = 5, 3, 7 give 1, 2, 3 eighths
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_xform) begin
     case (twiddle6_index[2:0])
       3'd3:    turn6 <= 2'd2;
       3'd5:    turn6 <= 2'd1;
@@ -310,7 +349,7 @@ module otx_xform #(
   generate
     for (genvar lane = 1; lane < 4; lane++) begin : g_lane_coefficient
       otx_xform_coefficient #(.W(W), .BLOCK(0), .LANE(lane)) u_coefficient (
-        .clk    (clk),
+        .clk    (clk_xform),
         .index  (lane_index),
         .cosine (lane_cosine[lane]),
         .sine   (lane_sine[lane])
@@ -325,12 +364,15 @@ module otx_xform #(
   // Written every cycle and read 62 addresses behind, so a word comes back 63
   // cycles after it was written. The feedback register makes up the span of 64.
   // Both addresses are registers, so no adder stands before the macro pins.
+  // The macro clock pins stay on the ungated clock, where the layout places
+  // them beside a sym leaf. Their enables follow the clock gate instead, so
+  // the delay lines stop together with the address counters.
   logic [5:0]  write_address;
   logic [5:0]  read_address;
   logic [63:0] delay_write [2];
   logic [63:0] delay_read  [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_xform) begin
     if (reset) begin
       write_address <= 6'd0;
       read_address  <= 6'd2;
@@ -342,24 +384,24 @@ module otx_xform #(
 
   otx_regfile_64x64 u_delay01 (
     .write_clk     (clk),
-    .write_enable  (1'b1),
+    .write_enable  (clock_enable),
     .write_address (write_address),
     .write_data    (delay_write[0]),
     .write_mask    ({64{1'b1}}),
     .read_clk      (clk),
-    .read_enable   (1'b1),
+    .read_enable   (clock_enable),
     .read_address  (read_address),
     .read_data     (delay_read[0])
   );
 
   otx_regfile_64x64 u_delay23 (
     .write_clk     (clk),
-    .write_enable  (1'b1),
+    .write_enable  (clock_enable),
     .write_address (write_address),
     .write_data    (delay_write[1]),
     .write_mask    ({64{1'b1}}),
     .read_clk      (clk),
-    .read_enable   (1'b1),
+    .read_enable   (clock_enable),
     .read_address  (read_address),
     .read_data     (delay_read[1])
   );
@@ -384,13 +426,13 @@ module otx_xform #(
       logic [7:2] second;
       logic [5:1] rotate;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge clk_xform) begin
         second <= second_next;
         rotate <= rotate_next;
       end
 
       otx_xform_lane #(.W(W)) u_lane (
-        .clk        (clk),
+        .clk        (clk_xform),
         .second     ({second, stage1_index[6]}),
         .rotate     (rotate),
         .cosine2    (cosine2[lane]),
@@ -411,13 +453,13 @@ module otx_xform #(
       // lane twiddle, an exact pass for lane 0
       if (lane == 0) begin : g_pass
         otx_xform_delay #(.WIDTH(2 * W), .DEPTH(TWIDDLE)) u_pass (
-          .clk      (clk),
+          .clk      (clk_xform),
           .in_data  ({lane_im[lane], lane_re[lane]}),
           .out_data ({turned_im[lane], turned_re[lane]})
         );
       end else begin : g_turn
         otx_xform_twiddle #(.W(W)) u_twiddle (
-          .clk    (clk),
+          .clk    (clk_xform),
           .in_re  (lane_re[lane]),
           .in_im  (lane_im[lane]),
           .cosine (lane_cosine[lane]),
@@ -442,7 +484,7 @@ module otx_xform #(
 
   // the sample entering the output register has p = bitrev7(t), odd when t[6]
   otx_xform_combine #(.W(W)) u_combine (
-    .clk      (clk),
+    .clk      (clk_xform),
     .odd      (output_index_next[6]),
     .lane0_re (turned_re[0]),
     .lane0_im (turned_im[0]),
