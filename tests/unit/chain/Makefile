@@ -10,10 +10,11 @@ TOP   := tb_otx_chain
 TESTS := basic gaps reset
 SEEDS := 1 2 3
 
-# kit cells inside the clock multiplexer
+# kit cells inside the clock multiplexer and the clock gates
 CELLS       := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := -v $(CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
-               -v $(CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+               -v $(CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+               -v $(CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # XFORM=standin runs the behavioural transform in place of u_xform
 XFORM   ?= rtl

@@ -7,12 +7,17 @@ module otx_xform #(
 ) (
   input  logic           clk,
   input  logic           reset,
+  input  logic           scan_en,
   input  logic           start,
   input  logic [8*W-1:0] in_data,
   output logic           out_first,
   output logic           out_valid,
-  output logic [8*W-1:0] out_data
+  output logic [8*W-1:0] out_data,
+  output logic           clock_enable
 );
+
+  // no gate in the stand-in, so the units after it stay open
+  assign clock_enable = 1'b1;
 
   import otx_chain_model::*;
 
