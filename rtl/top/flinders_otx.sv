@@ -216,6 +216,7 @@ module flinders_otx #(
   otx_mapper u_mapper (
     .clk_sym            (clk_sym_root),
     .reset_sym          (reset_sym),
+    .scan_en            (scan_en),
     .quarter_rise_now   (quarter_rise_now),
     .half_rise_now      (half_rise_now),
     .packet_modulation  (packet_modulation),
@@ -223,6 +224,7 @@ module flinders_otx #(
     .slot0              (slot0),
     .slot1              (slot1),
     .queue_count        (queue_count),
+    .packet_active      (packet_active),
     .advance_request    (advance_request),
     .started_count      (started_count),
     .pace_offset        (pace_offset),
@@ -350,6 +352,7 @@ module flinders_otx #(
   otx_reader u_reader0 (
     .clk_half          (clk_half),
     .reset_half        (reset_half),
+    .scan_en           (scan_en),
     .strobe_request    (strobe_request),
     .symbol_index      (symbol_index),
     .symbol_first      (symbol_first),
@@ -383,6 +386,7 @@ module flinders_otx #(
   otx_reader u_reader1 (
     .clk_half          (clk_half),
     .reset_half        (reset_half),
+    .scan_en           (scan_en),
     .strobe_request    (strobe_request),
     .symbol_index      (symbol_index),
     .symbol_first      (symbol_first),

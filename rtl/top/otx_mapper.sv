@@ -5,6 +5,7 @@
 module otx_mapper (
   input  logic         clk_sym,
   input  logic         reset_sym,
+  input  logic         scan_en,
   input  logic         quarter_rise_now,
   input  logic         half_rise_now,
   input  logic [1:0]   packet_modulation,
@@ -12,6 +13,7 @@ module otx_mapper (
   input  logic [255:0] slot0,
   input  logic [255:0] slot1,
   input  logic [1:0]   queue_count,
+  input  logic         packet_active,
   output logic         advance_request,
   input  logic [1:0]   started_count,
   input  logic [7:0]   pace_offset,
@@ -41,6 +43,48 @@ module otx_mapper (
   endfunction
 
   localparam logic [511:0] DATA_TONES = data_tones();
+
+  logic [1:0] started_seen;
+  logic [7:0] since_first;
+  logic [7:0] position;
+  logic       finishing;
+  logic       extract_valid;
+  logic [1:0] written_symbol;
+  logic [6:0] written_group;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+
+  // The grids' write clock stays on the free-running sym clock, because the
+  // layout attaches each memory clock pin beside a leaf of the ungated tree.
+  logic [1:0] reset_after;
+  logic       mapper_busy;
+  logic       clock_enable;
+  logic       clk_map;
+
+  always_ff @(posedge clk_sym) begin
+    reset_after <= {reset_after[0], reset_sym};
+  end
+
+  assign mapper_busy = (position != 8'd0) || finishing || advance_request
+                    || extract_valid || grid_write_enable
+                    || (started_count != started_seen) || (since_first != 8'hFF)
+                    || (progress_symbol != written_symbol) || (progress_group != written_group);
+
+  // The link's queue count and packet state are registers of the ungated
+  // stage in front, so the gate is open on the edge after a beat is taken.
+  assign clock_enable = reset_sym || (|reset_after)
+                     || (queue_count != 2'd0) || packet_active || mapper_busy;
+
+  otx_clock_gate u_clock_gate (
+    .clk         (clk_sym),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_map)
+  );
+
+  reset_open: assert property (@(posedge clk_sym) reset_sym |-> clock_enable);
 
   // ==========================================================================
   // Group size
@@ -92,15 +136,13 @@ module otx_mapper (
   // ==========================================================================
 
   logic [1:0] extract_symbol;
-  logic [1:0] started_seen;
   logic [1:0] started_ahead;
-  logic [7:0] since_first;
   logic [8:0] pace_threshold;
   logic       pace_ok;
 
   // since_first is e - A after sym edge e, where A is the quarter edge that
   // accepted the first beat of the latest symbol
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_map) begin
     if (reset_sym) begin
       started_seen <= 2'd0;
       since_first  <= 8'hFF;
@@ -131,12 +173,10 @@ module otx_mapper (
   // Extraction, one group per sym cycle
   // ==========================================================================
 
-  logic [7:0]  position;
   logic [7:0]  position_consumed;
   logic [7:0]  position_adjusted;
   logic [7:0]  available;
   logic        advance_now;
-  logic        finishing;
   logic        fits;
   logic        extract;
 
@@ -160,7 +200,7 @@ module otx_mapper (
   // After the last group the rest of the beat is padding. The next symbol
   // starts at the next beat boundary, so a position inside the second beat
   // waits for the advance before it is rounded up.
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_map) begin
     if (reset_sym) begin
       group           <= GROUP_FIRST;
       group_tones     <= data_count(GROUP_FIRST);
@@ -172,7 +212,7 @@ module otx_mapper (
     end
   end
 
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_map) begin
     if (reset_sym) begin
       position       <= 8'd0;
       finishing      <= 1'b0;
@@ -198,7 +238,7 @@ module otx_mapper (
   end
 
   // request to drop slot0, changed only between quarter edges
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_map) begin
     if (reset_sym) begin
       advance_request <= 1'b0;
     end else if (!quarter_rise_now) begin
@@ -227,12 +267,11 @@ module otx_mapper (
 
   assign slice = shift_stage[6][95:0];
 
-  logic        extract_valid;
   logic [6:0]  extract_group;
   logic        extract_buffer;
   logic [95:0] extract_bits;
 
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_map) begin
     if (reset_sym) begin
       extract_valid <= 1'b0;
     end else begin
@@ -240,7 +279,7 @@ module otx_mapper (
     end
   end
 
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_map) begin
     if (extract) begin
       extract_group  <= group;
       extract_buffer <= extract_symbol[0];
@@ -285,7 +324,7 @@ module otx_mapper (
     end
   end
 
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_map) begin
     if (reset_sym) begin
       grid_write_enable <= 1'b0;
     end else begin
@@ -293,7 +332,7 @@ module otx_mapper (
     end
   end
 
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_map) begin
     if (extract_valid) begin
       grid_write_address <= {extract_buffer, extract_group[6:1]};
       grid_write_upper   <= extract_group[0];
@@ -305,8 +344,6 @@ module otx_mapper (
   // Write progress for the reader's underrun check
   // ==========================================================================
 
-  logic [1:0] written_symbol;
-  logic [6:0] written_group;
   logic [1:0] written_symbol_next;
   logic [6:0] written_group_next;
   logic [6:0] grid_group;
@@ -327,7 +364,7 @@ module otx_mapper (
     end
   end
 
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_map) begin
     if (reset_sym) begin
       written_symbol <= 2'd0;
       written_group  <= GROUP_FIRST;
@@ -338,7 +375,7 @@ module otx_mapper (
   end
 
   // launched between half edges for the reader
-  always_ff @(posedge clk_sym) begin
+  always_ff @(posedge clk_map) begin
     if (reset_sym) begin
       progress_symbol <= 2'd0;
       progress_group  <= GROUP_FIRST;

@@ -5,6 +5,7 @@
 module otx_reader (
   input  logic         clk_half,
   input  logic         reset_half,
+  input  logic         scan_en,
   input  logic         strobe_request,
   input  logic [1:0]   symbol_index,
   input  logic         symbol_first,
@@ -38,10 +39,47 @@ module otx_reader (
   localparam logic [6:0] GROUP_FIRST = 7'd19;
   localparam logic [6:0] GROUP_LAST  = 7'd108;
 
+  logic       request_seen;
+  logic       read_active;
+  logic       lookup_valid;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+
+  // The grid and precoding memories keep their read clock on the free-running
+  // half clock, because the layout attaches each memory clock pin beside a
+  // leaf of the ungated tree.
+  logic [1:0] reset_after;
+  logic       clock_enable;
+  logic       clk_read;
+
+  always_ff @(posedge clk_half) begin
+    reset_after <= {reset_after[0], reset_half};
+  end
+
+  // Resets are synchronous, so the gate stays open through reset and two
+  // edges after it. strobe_request is the wake-up term, because read_active
+  // is set only on a gated edge.
+  assign clock_enable = reset_half || (|reset_after)
+                     || strobe_request || request_seen || read_active
+                     || lookup_valid || tone_valid;
+
+  otx_clock_gate u_clock_gate (
+    .clk         (clk_half),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_read)
+  );
+
+  reset_open: assert property (@(posedge clk_half) reset_half |-> clock_enable);
+
   // ==========================================================================
   // Packet settings towards the chains
   // ==========================================================================
 
+  // Free-running, because the settings change with a packet's first beat,
+  // well before the strobe request opens the gate.
   always_ff @(posedge clk_half) begin
     if (reset_half) begin
       cfg_modulation <= 2'd0;
@@ -61,15 +99,13 @@ module otx_reader (
   // The request is high for one quarter cycle before the strobe edge Es, so
   // its first half edge here is Es - 2. Word w is addressed at Es - 2 + 2w,
   // read at Es + 2w and launched to the chains at Es + 2 + 2w.
-  logic       request_seen;
   logic       start;
-  logic       read_active;
   logic [5:0] read_word;
   logic [1:0] read_symbol;
 
   assign start = strobe_request && !request_seen;
 
-  always_ff @(posedge clk_half) begin
+  always_ff @(posedge clk_read) begin
     if (reset_half) begin
       request_seen <= 1'b0;
       read_active  <= 1'b0;
@@ -108,7 +144,6 @@ module otx_reader (
   logic [6:0] group_odd;
   logic [1:0] group_data;
   logic [1:0] group_written;
-  logic       lookup_valid;
   logic       lookup_first;
   logic [1:0] lookup_null;
   logic [1:0] lookup_guard;
@@ -137,18 +172,26 @@ module otx_reader (
     endcase
   end
 
+  // The null flags follow the mapper's progress on every edge, idle or not,
+  // so they stay on the free-running clock.
   always_ff @(posedge clk_half) begin
+    if (reset_half) begin
+      lookup_null <= 2'b00;
+    end else begin
+      lookup_null <= group_data & ~group_written;
+    end
+  end
+
+  always_ff @(posedge clk_read) begin
     if (reset_half) begin
       lookup_valid    <= 1'b0;
       lookup_first    <= 1'b0;
-      lookup_null     <= 2'b00;
       lookup_guard    <= 2'b11;
       symbol_underrun <= 1'b0;
       underrun_event  <= 1'b0;
     end else begin
       lookup_valid   <= read_active;
       lookup_first   <= read_active && (read_word == 6'd0);
-      lookup_null    <= group_data & ~group_written;
       lookup_guard   <= ~group_data;
       underrun_event <= 1'b0;
       if (start) begin
@@ -181,7 +224,7 @@ module otx_reader (
     return labels;
   endfunction
 
-  always_ff @(posedge clk_half) begin
+  always_ff @(posedge clk_read) begin
     if (reset_half) begin
       tone_valid <= 1'b0;
       tone_first <= 1'b0;
@@ -192,7 +235,7 @@ module otx_reader (
   end
 
   // antenna a takes H[a][0..1] of each group: bits 64a of each 128-bit group
-  always_ff @(posedge clk_half) begin
+  always_ff @(posedge clk_read) begin
     if (lookup_valid) begin
       tone_lab0  <= word_labels(grid_read_data0, lookup_null, lookup_guard);
       tone_lab1  <= word_labels(grid_read_data1, lookup_null, lookup_guard);
