@@ -240,6 +240,10 @@ module flinders_otx #(
   logic [6:0]  grid_read_address [2];
   logic [63:0] grid_read_data    [4];
 
+  // The grid and precoding memories take the ungated sym and half clocks,
+  // not the mapper's or a reader's gated clock, because the layout attaches
+  // each memory clock pin beside a leaf of its domain's ungated tree.
+
   otx_grid u_grid0 (
     .clk_sym       (clk_sym_root),
     .clk_half      (clk_half),

@@ -56,24 +56,25 @@ module otx_mapper (
   // Clock gate
   // ==========================================================================
 
-  // The grids' write clock stays on the free-running sym clock, because the
-  // layout attaches each memory clock pin beside a leaf of the ungated tree.
   logic [1:0] reset_after;
   logic       mapper_busy;
   logic       clock_enable;
   logic       clk_map;
 
+  // Resets are synchronous, so the gate is held open through reset and for
+  // two cycles after it. These two flops stay on the free-running clock.
   always_ff @(posedge clk_sym) begin
     reset_after <= {reset_after[0], reset_sym};
   end
 
+  // pending work of the mapper
   assign mapper_busy = (position != 8'd0) || finishing || advance_request
                     || extract_valid || grid_write_enable
                     || (started_count != started_seen) || (since_first != 8'hFF)
                     || (progress_symbol != written_symbol) || (progress_group != written_group);
 
-  // The link's queue count and packet state are registers of the ungated
-  // stage in front, so the gate is open on the edge after a beat is taken.
+  // The queue count and packet state are ungated link and sequencer
+  // registers, so the gate is already open on the first edge that sees a beat.
   assign clock_enable = reset_sym || (|reset_after)
                      || (queue_count != 2'd0) || packet_active || mapper_busy;
 

@@ -47,20 +47,18 @@ module otx_reader (
   // Clock gate
   // ==========================================================================
 
-  // The grid and precoding memories keep their read clock on the free-running
-  // half clock, because the layout attaches each memory clock pin beside a
-  // leaf of the ungated tree.
   logic [1:0] reset_after;
   logic       clock_enable;
   logic       clk_read;
 
+  // Resets are synchronous, so the gate is held open through reset and for
+  // two cycles after it. These two flops stay on the free-running clock.
   always_ff @(posedge clk_half) begin
     reset_after <= {reset_after[0], reset_half};
   end
 
-  // Resets are synchronous, so the gate stays open through reset and two
-  // edges after it. strobe_request is the wake-up term, because read_active
-  // is set only on a gated edge.
+  // The strobe request is the wake-up term, because read_active is set only
+  // on a gated edge.
   assign clock_enable = reset_half || (|reset_after)
                      || strobe_request || request_seen || read_active
                      || lookup_valid || tone_valid;
