@@ -17,8 +17,10 @@ set band_height [expr {round(5.4 * $units)}]
 # Clock root of each scan flop
 # ----------------------------------------------------------------------------
 
-# Follows the clock net back through buffers and inverters to a port or to
-# the first other cell, which for a divided clock is its scan multiplexer.
+# Follows the clock net back through buffers, inverters and clock gates to
+# a port or to the first other cell, which for a divided clock is its scan
+# multiplexer. A gate passes the clock in shift, so its registers share the
+# domain of its clock input.
 proc clock_root {iterm} {
   set net [$iterm getNet]
   while {$net != "NULL"} {
@@ -36,6 +38,10 @@ proc clock_root {iterm} {
       return "undriven [$net getName]"
     }
     set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       return "cell [$inst getName]"
     }
