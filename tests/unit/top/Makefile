@@ -7,7 +7,8 @@ include $(ROOT)/tools/tools.mk
 
 BUILD   := $(ROOT)/build/top/unit
 CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-LIBRARY := -v $(CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v -v $(CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v
+LIBRARY := -v $(CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v -v $(CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+           -v $(CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TESTS   := link registers errors sync resets
 SEEDS   := 1 2 3
 
