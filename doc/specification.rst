@@ -64,7 +64,8 @@ chain  u_clocks/u_half_mux           otx_clock_mux               chain half or c
 
 Each clock multiplexer contains two kit cells, ``u_select_inv`` (INVx1) and
 ``u_mux`` (AO22x2). The chain's ``clk_sym`` pin is its sym root, already
-multiplexed at the top. No clock gates are used in this version.
+multiplexed at the top. The clock gates behind the roots are given in
+section 2.6.
 
 2.2 Sync Distribution
 ---------------------
@@ -124,6 +125,72 @@ shift both are 1, and every register is clocked by ``clk_scan`` through the
 multiplexers of section 2.1. The design is full scan. Scan chains stay inside
 one level and one clock domain and hold at most 1,000 registers each, so shift
 paths never cross clock trees. The chain has 12 scan chains and the top 8.
+
+2.6 Clock Gates
+---------------
+
+Each busy unit has a clock gate at the root of its branch of the tree. Every
+gate is an instance ``u_clock_gate`` (``u_clock_gate_half`` and
+``u_clock_gate_sym`` in ``u_out``) of the wrapper ``otx_clock_gate`` in
+``rtl/common``, which holds the kit's integrated clock gate (ICGx2). Its test
+enable is ``scan_en``, so every gate passes its clock in shift mode. Gates are
+never cascaded, and no gate sits ahead of a divider, a clock multiplexer or a
+chain's ``clk_sym`` pin, so the dividers keep their phase and the chains stay
+in step.
+
+The gates are listed below. The register counts are those of the RTL at
+W = 11.
+
+=====  ====================  =====  ==========================================================  =========
+Level  Gate                  Clock  Open while                                                  Registers
+=====  ====================  =====  ==========================================================  =========
+chain  u_front               half   registered ``tone_valid``, or a word in either tone stage   528
+chain  u_gear_in             sym    the front's valid pipeline, stages 1 to 3                   88
+chain  u_xform               sym    ``start``, or a count of 280 cycles loaded on each start    all
+chain  u_gear_out            sym    the transform's enable, held 2 sym cycles longer            280
+chain  u_out (half)          half   the output gearbox's enable, a word, beat or mix valid,     642
+                                    or a symbol pending in the buffer
+chain  u_out (sym)           sym    as the half gate of ``u_out``                               267
+top    u_mapper              sym    a beat in the link queue, a packet active, or the           263
+                                    mapper's own work (a beat in use, a grid write, pacing)
+top    u_reader0, u_reader1  half   strobe request, request seen, read active, lookup           404 each
+                                    valid or ``tone_valid``
+=====  ====================  =====  ==========================================================  =========
+
+An enable must be high on every edge at which a register of its unit would
+load a new value without the gate, the first edge of new work included. Port
+and capture registers therefore stay ungated, and each enable is taken from
+registers: the registered valid or start of the ungated stage in front, or the
+enable of the gated unit that feeds it, together with the unit's own busy
+state. No enable term comes straight from a port.
+
+Resets are synchronous, so a gated register sees a reset only while its
+clock runs. Every enable is forced high while its domain's reset is asserted
+and for two cycles of that domain after it ends, and an assertion in each
+gated unit checks that the enable is high in every cycle of reset. A closed
+unit holds its state, and nothing outside it reads a value that changes only
+on a closed clock.
+
+These registers stay ungated: the dividers, clock multiplexers, reset
+synchronizers, sync and reset capture and distribution, the strobe registers
+at both ends, the phase outputs, the settings and port registers, the link's
+beat slots (which capture ``cb_data`` on the accepting edge and are the
+link's port registers), the sequencer, the coefficient memories' access
+logic, the AHB slave and its settings bank, and the enable logic itself. The
+slave's fabric registers load on every address phase, read or write, and its
+settings bank in half is seven flops, too small for a gate. The memories'
+clock pins stay on the ungated clocks, since the layout places each one
+beside a leaf of its domain's tree, and their enables are low while idle.
+
+The mapper's registers are clocked by the sym root and use quarter and half
+phase enables, so its gate is on sym. The output gearbox has only sym
+registers, so it has one gate.
+
+In the layout each gate takes the place of the root buffer of its unit's
+branch, beside the domain's root, and is the root of a tree of its own. Each
+branch is delayed to its domain's arrival target on its own registers, so
+gated and ungated registers of a domain share the windows and skew targets of
+section 6.
 
 3 Units and Pipeline
 ====================
