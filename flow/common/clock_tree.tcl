@@ -178,21 +178,44 @@ proc clock_gates_on {net} {
   return $gates
 }
 
-# Each gate takes the place of a root buffer: its clock pin goes on the net
-# ahead of the root, it is placed beside the root, and its output net is
-# named as a tree root of its own. Returns the output net names.
-proc clock_gates_to_root {gates source_net x y clock} {
+# Each gate takes the place of a root buffer. A feed buffer is put ahead of
+# the root buffer and the gates, so that they share its output and the pin
+# or multiplexer ahead keeps a single load. Each gate is placed beside the
+# root, upsized to the x4 cell, and its output net is named as a tree root
+# of its own. Returns the output net names.
+proc clock_gates_to_root {gates root_inst clock} {
   set block [ord::get_db_block]
+  set db [ord::get_db]
   set units [$block getDbUnitsPerMicron]
-  set names {}
-  set index 0
+  if {[llength $gates] == 0} {
+    return {}
+  }
+  set root_input [$root_inst findITerm A]
+  set source_net [$root_input getNet]
+  set clock_pins [list [get_pins [$root_inst getName]/A]]
   foreach gate $gates {
     set clock_pin [$gate findITerm CLK]
     if {[$clock_pin getNet] != $source_net} {
       $clock_pin disconnect
       $clock_pin connect $source_net
     }
-    $gate setLocation [expr {round(($x + 1.0 + 0.6 * $index) * $units)}] [expr {round($y * $units)}]
+    lappend clock_pins [get_pins [$gate getName]/CLK]
+  }
+  lassign [$root_inst getLocation] root_x root_y
+  set x [expr {double($root_x) / $units}]
+  set y [expr {double($root_y) / $units}]
+  set feed [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $clock_pins \
+              -buffer_name clk_${clock}_feed -net_name clk_${clock}_feed -location [list $x $y]]
+  set feed_inst [$block findInst [get_full_name $feed]]
+  $feed_inst rename clk_${clock}_feed
+  clock_rename_net [clock_output_net $feed_inst] clk_${clock}_feed
+  lappend ::clock_feed_cells clk_${clock}_feed
+
+  set names {}
+  set index 0
+  foreach gate $gates {
+    $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_R]
+    $gate setLocation [expr {round(($x + 1.0 + 0.8 * $index) * $units)}] [expr {round(($y - 1.08) * $units)}]
     $gate setPlacementStatus PLACED
     set net [clock_rename_net [clock_output_net $gate] clk_${clock}_gate_$index]
     lappend names [$net getName]

@@ -78,9 +78,10 @@ $root rename clk_sym_root
 clock_rename_net [clock_output_net $root] clk_sym_tree
 utl::info FLW 957 "clock_roots: [llength $register_loads] sym loads behind clk_sym_root"
 
-# Unit gates stay on the multiplexer's net, each beside the root buffer in
-# place of it, as the roots of their own branches.
-set ::clock_gate_nets(sym) [clock_gates_to_root $sym_gates $sym_net [expr {$mux_x + 2.0}] $mux_y sym]
+# Unit gates are fed beside the root buffer, each in place of it, as the
+# roots of their own branches.
+set ::clock_feed_cells {}
+set ::clock_gate_nets(sym) [clock_gates_to_root $sym_gates $root sym]
 
 # ----------------------------------------------------------------------------
 # Chain trunk
@@ -170,8 +171,7 @@ foreach {clock mux_name} {half u_clocks/u_half_mux/u_mux quarter u_clocks/u_quar
   $root rename clk_${clock}_root
   set tree [clock_rename_net [clock_output_net $root] clk_${clock}_tree]
   utl::info FLW 954 "clock_roots: [llength [$tree getITerms]] $clock loads behind clk_${clock}_root"
-  set ::clock_gate_nets($clock) [clock_gates_to_root [clock_gates_on $tree] $net \
-                                   [expr {double($x) / $units + 1.0}] [expr {double($y) / $units}] $clock]
+  set ::clock_gate_nets($clock) [clock_gates_to_root [clock_gates_on $tree] $root $clock]
 }
 clock_tree_args_add_nets [concat $::clock_gate_nets(sym) $::clock_gate_nets(half) \
                             $::clock_gate_nets(quarter) $::clock_gate_nets(fabric)]

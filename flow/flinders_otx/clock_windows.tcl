@@ -213,7 +213,7 @@ foreach root $gate_nets {
     }
   }
 }
-foreach name {clk_sym_root clk_half_root clk_quarter_root clk_fabric_root clk_divider_tap} {
+foreach name [concat clk_sym_root clk_half_root clk_quarter_root clk_fabric_root clk_divider_tap $::clock_feed_cells] {
   lappend tree_cells $name
 }
 set_dont_touch [get_cells [lsort -unique $tree_cells]]

@@ -60,9 +60,10 @@ $root_inst rename clk_sym_root
 set sym_tree [clock_rename_net [clock_output_net $root_inst] clk_sym_tree]
 utl::info FLW 952 "clock_roots: [llength $loads] sym loads behind [$root_inst getName]"
 
-# The unit gates stay on the pin's net, each beside the root buffer in
-# place of it, as the roots of their own branches.
-set ::clock_gate_nets(sym) [clock_gates_to_root $sym_gates $pin_net [expr {$core_left + 2.0}] $pin_y sym]
+# The unit gates are fed beside the root buffer, each in place of it, as
+# the roots of their own branches.
+set ::clock_feed_cells {}
+set ::clock_gate_nets(sym) [clock_gates_to_root $sym_gates $root_inst sym]
 
 # ----------------------------------------------------------------------------
 # half root
@@ -85,6 +86,5 @@ $root_inst rename clk_half_root
 set half_tree [clock_rename_net [clock_output_net $root_inst] clk_half_tree]
 utl::info FLW 954 "clock_roots: [llength [$half_tree getITerms]] half loads behind [$root_inst getName]"
 
-set ::clock_gate_nets(half) [clock_gates_to_root [clock_gates_on $half_tree] $half_net \
-                               [expr {double($mux_x) / $units + 1.0}] [expr {double($mux_y) / $units}] half]
+set ::clock_gate_nets(half) [clock_gates_to_root [clock_gates_on $half_tree] $root_inst half]
 clock_tree_args_add_nets [concat $::clock_gate_nets(sym) $::clock_gate_nets(half)]

@@ -35,6 +35,9 @@ estimate_parasitics -placement
 # tree go to the low threshold flavor when the half registers land late of
 # their window.
 set half_path [list $mux [$block findInst clk_half_root]]
+foreach name $::clock_feed_cells {
+  lappend half_path [$block findInst $name]
+}
 foreach iterm [[[$mux findITerm A1] getNet] getITerms] {
   if {![$iterm isOutputSignal]} {
     continue
@@ -58,7 +61,12 @@ foreach iterm [[[$mux findITerm A1] getNet] getITerms] {
 
 set half_mean [clock_mean_arrival half]
 if {$half_mean > $target(half)} {
-  set swapped [clock_to_low_vt [concat $half_path [lindex [clock_tree_walk $half_tree] 1]]]
+  set half_cells [concat $half_path [lindex [clock_tree_walk $half_tree] 1]]
+  foreach name $::clock_gate_nets(half) {
+    set gate_net [$block findNet $name]
+    set half_cells [concat $half_cells [lindex [clock_tree_walk $gate_net] 1]]
+  }
+  set swapped [clock_to_low_vt $half_cells]
   estimate_parasitics -placement
   utl::info FLW 961 [format "clock half: %d cells to low threshold, mean arrival %.1f to %.1f" \
                        $swapped $half_mean [clock_mean_arrival half]]

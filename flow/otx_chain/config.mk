@@ -121,11 +121,14 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/dont_use.tcl
 # (clock_windows.tcl). The targets are mean arrivals in ps as the placement
 # estimate reads them. That estimate reads the routed trees later than
 # extraction does, by about 41 ps on sym and 26 ps on half, so the targets
-# stand that much above the window centres.
+# stand that much above the window centres. The gated sym branches are small
+# trees behind delay lines, which the estimate reads closer to extraction,
+# so they land up to 20 ps later than the large ones. The sym target stands
+# 10 ps lower to keep them inside the window.
 export PRE_CTS_TCL            = $(FLOW_DIR)clock_roots.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)clock_windows.tcl
 export CTS_ARGS               = -clk_nets {clk_sym_tree clk_half_tree} -max_skew 25
-export CLOCK_TARGETS          = sym 358 half 371
+export CLOCK_TARGETS          = sym 348 half 371
 export CLOCK_TOLERANCE        = 5
 
 # Timing is repaired in the hook, once the constraints have been read again
