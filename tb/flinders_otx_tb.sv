@@ -43,6 +43,9 @@ module flinders_otx_tb;
   localparam logic [15:0] FULL_SCALE_COEF     = 16'h7FFF;
   localparam logic [15:0] LANE1_COEF          = 16'd29842;
 
+  localparam int          WAKE_IDLE           = 800;    // sym cycles, over four symbol intervals at P = 192
+  localparam int          WAKE_SYMBOLS        = 3;
+
   localparam realtime     FABRIC_HALF         = 2.5;
   localparam realtime     FABRIC_DRIVE        = 1.0;
   localparam realtime     FABRIC_SAMPLE       = 2.4;    // after the falling edge, 0.1 ns before the rising edge
@@ -78,6 +81,7 @@ module flinders_otx_tb;
     int           null_from;
     longint       last_edge;    // quarter edge accepting the last beat by count
     longint       start_edge;   // half edge of the first tx beat
+    int           latency;      // half cycles from last_edge to start_edge
   } symbol_record_t;
 
   typedef link_beat_t     link_queue_t[$];
@@ -224,6 +228,15 @@ module flinders_otx_tb;
   bit             half_running;
   longint         cb_phase_change;
   longint         tx_phase_change;
+  longint         tx_change [4];
+  longint         valid_rise [4];
+  longint         first_rise [4];
+
+  // running hash of every output, sym side and fabric side
+  bit             gates_open;
+  bit             digesting;
+  longint unsigned sym_digest;
+  longint unsigned fabric_digest;
 
   // link
   link_queue_t    link_queue;
@@ -268,6 +281,9 @@ module flinders_otx_tb;
   int             expect_packets;
   bit             coef_race_pending;
 
+  // latency of each setting in the wake run
+  int             wake_latency [int];
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -283,6 +299,7 @@ module flinders_otx_tb;
   function automatic void finish_run();
     if (finished) return;
     finished = 1;
+    $display("DIGEST %016h", digest_step(sym_digest, fabric_digest));
     if (errors == 0) begin
       $display("checked %0d symbols, %0d tx beats on every chain", symbols_checked, beats_checked);
       $display("BENCH PASS");
@@ -292,6 +309,18 @@ module flinders_otx_tb;
     $finish;
   endfunction
 
+  // FNV-1a over 32-bit words, with a word's unknown bits folded in as a second word
+  localparam longint unsigned DIGEST_BASIS = 64'hCBF2_9CE4_8422_2325;
+  localparam longint unsigned DIGEST_PRIME = 64'h0000_0100_0000_01B3;
+
+  function automatic longint unsigned digest_step(longint unsigned digest, logic [63:0] word);
+    bit [63:0] known;
+    known = word;
+    digest = (digest ^ known) * DIGEST_PRIME;
+    if ($isunknown(word)) digest = (digest ^ 64'hFFFF_FFFF_0000_0000) * DIGEST_PRIME;
+    return digest;
+  endfunction
+
   function automatic string modulation_name(int modulation);
     case (modulation)
       0: return "QPSK";
@@ -299,6 +328,11 @@ module flinders_otx_tb;
       2: return "64-QAM";
       default: return "reserved";
     endcase
+  endfunction
+
+  function automatic string pad(string text, int width);
+    while (text.len() < width) text = {text, " "};
+    return text;
   endfunction
 
   function automatic int field(logic [31:0] value, int low, int width);
@@ -443,87 +477,120 @@ module flinders_otx_tb;
   // AHB-Lite master
   // ==========================================================================
 
-  // One process drives the bus, and every caller hands it a request and waits. The
-  // transfer's code then exists once, which keeps the compiled bench small.
+  // One process drives the bus, and every caller hands it a list of transfers and waits. The
+  // transfer's code then exists once, which keeps the compiled bench small. The transfers of a
+  // list follow back to back, each address phase in the data phase of the one before.
+  typedef struct {
+    bit           write;
+    logic [15:0]  address;
+    logic [31:0]  data;
+    logic [2:0]   size;
+  } ahb_request_t;
+
   bit           ahb_busy;
-  bit           ahb_write;
-  logic [15:0]  ahb_address;
-  logic [31:0]  ahb_write_data;
-  logic [2:0]   ahb_size;
-  logic [31:0]  ahb_read_data;
-  bit           ahb_error;
+  ahb_request_t ahb_requests[$];
+  logic [31:0]  ahb_read_data[$];
+  bit           ahb_error[$];
   event         ahb_start;
 
-  task automatic ahb_access(input bit write, input logic [15:0] address, input logic [31:0] write_data,
-                            input logic [2:0] size, output logic [31:0] read_data, output bit error);
-    if (ahb_busy) fail($sformatf("bench: AHB access to 0x%04h while another is in flight", address));
-    ahb_write = write;
-    ahb_address = address;
-    ahb_write_data = write_data;
-    ahb_size = size;
+  task automatic ahb_run(ahb_request_t requests[$]);
+    if (ahb_busy) fail($sformatf("bench: AHB access to 0x%04h while another is in flight", requests[0].address));
+    ahb_requests = requests;
     ahb_busy = 1;
     -> ahb_start;
     wait (!ahb_busy);
-    read_data = ahb_read_data;
-    error = ahb_error;
+  endtask
+
+  task automatic ahb_access(input bit write, input logic [15:0] address, input logic [31:0] write_data,
+                            input logic [2:0] size, output logic [31:0] read_data, output bit error);
+    ahb_request_t requests[$];
+    requests.push_back('{write, address, write_data, size});
+    ahb_run(requests);
+    read_data = ahb_read_data[0];
+    error = ahb_error[0];
+  endtask
+
+  task automatic ahb_address_phase(int index);
+    if (index < ahb_requests.size()) begin
+      hsel = 1'b1;
+      htrans = TRANS_NONSEQ;
+      haddr = ahb_requests[index].address;
+      hwrite = ahb_requests[index].write;
+      hsize = ahb_requests[index].size;
+    end else begin
+      hsel = 1'b0;
+      htrans = TRANS_IDLE;
+      haddr = 16'($urandom);
+      hwrite = 1'($urandom);
+      hsize = 3'($urandom);
+    end
   endtask
 
   task automatic ahb_transfer();
     int           waits;
+    int           offered;
+    int           in_data;
     bit           error_first;
-    bit           write;
-    logic [15:0]  address;
-    logic [31:0]  write_data;
-    logic [2:0]   size;
-    logic [31:0]  read_data;
     bit           error;
+    logic [15:0]  address;
 
-    write = ahb_write;
-    address = ahb_address;
-    write_data = ahb_write_data;
-    size = ahb_size;
-    read_data = 'x;
-    error = 1;
-    fabric_align();
-
-    // address phase
-    hsel = 1'b1;
-    htrans = TRANS_NONSEQ;
-    haddr = address;
-    hwrite = write;
-    hsize = size;
-    // With no transfer before it in flight, the slave must not stretch the address phase,
-    // except in the two fabric cycles after rst_fabric_n rises, when its reset synchronizer
-    // still holds it and hreadyout is 0 so that the transfer waits instead of being lost.
-    waits = 0;
-    fabric_sample();
-    while (hready !== 1'b1 && waits < AHB_WAIT_LIMIT) begin
-      if (waits >= fabric_release_waits) fail($sformatf("AHB: hready %b at the address phase of 0x%04h", hready, address));
-      waits++;
-      fabric_drive();
-      fabric_sample();
+    ahb_read_data.delete();
+    ahb_error.delete();
+    foreach (ahb_requests[index]) begin
+      ahb_read_data.push_back('x);
+      ahb_error.push_back(1);
     end
-    fabric_release_waits = 0;
-    fabric_drive();
-
-    // data phase, with the next address phase idle and its fields scrambled
-    hsel = 1'b0;
-    htrans = TRANS_IDLE;
-    haddr = 16'($urandom);
-    hwrite = 1'($urandom);
-    hsize = 3'($urandom);
-    hwdata = write ? write_data : $urandom;
+    fabric_align();
+    ahb_address_phase(0);
+    offered = 0;
+    in_data = -1;
     waits = 0;
     error_first = 0;
+
     forever begin
       fabric_sample();
-      if (abort_ahb) begin
-        fabric_drive();
-        break;
-      end
-      if (hreadyout === 1'b1) begin
-        read_data = hrdata;
+
+      // With no transfer before it in flight, the slave must not stretch the address phase,
+      // except in the two fabric cycles after rst_fabric_n rises, when its reset synchronizer
+      // still holds it and hreadyout is 0 so that the transfer waits instead of being lost.
+      if (in_data < 0) begin
+        address = ahb_requests[offered].address;
+        if (hready !== 1'b1 && waits < AHB_WAIT_LIMIT) begin
+          if (waits >= fabric_release_waits) fail($sformatf("AHB: hready %b at the address phase of 0x%04h", hready, address));
+          waits++;
+          fabric_drive();
+          continue;
+        end
+        fabric_release_waits = 0;
+      end else begin
+        address = ahb_requests[in_data].address;
+        if (abort_ahb) begin
+          fabric_drive();
+          break;
+        end
+        if (hreadyout !== 1'b1) begin
+          if (hreadyout !== 1'b0) begin
+            fail($sformatf("AHB: hreadyout unknown during 0x%04h", address));
+          end
+          if (hresp === 1'b1) begin
+            error_first = 1;
+          end else if (error_first) begin
+            fail($sformatf("AHB: ERROR to 0x%04h lost its second cycle", address));
+          end
+          waits++;
+          if (waits > AHB_WAIT_LIMIT) begin
+            fail($sformatf("AHB: no response from 0x%04h in %0d cycles", address, AHB_WAIT_LIMIT));
+            fabric_drive();
+            break;
+          end
+          fabric_drive();
+          continue;
+        end
+
+        // data phase ends
+        ahb_read_data[in_data] = hrdata;
         error = (hresp === 1'b1);
+        ahb_error[in_data] = error;
         if (hresp !== 1'b0 && hresp !== 1'b1) begin
           fail($sformatf("AHB: hresp unknown at the end of 0x%04h", address));
         end
@@ -533,28 +600,19 @@ module flinders_otx_tb;
         if (!error && error_first) begin
           fail($sformatf("AHB: ERROR to 0x%04h ended as OKAY", address));
         end
-        fabric_drive();
-        break;
       end
-      if (hreadyout !== 1'b0) begin
-        fail($sformatf("AHB: hreadyout unknown during 0x%04h", address));
-      end
-      if (hresp === 1'b1) begin
-        error_first = 1;
-      end else if (error_first) begin
-        fail($sformatf("AHB: ERROR to 0x%04h lost its second cycle", address));
-      end
-      waits++;
-      if (waits > AHB_WAIT_LIMIT) begin
-        fail($sformatf("AHB: no response from 0x%04h in %0d cycles", address, AHB_WAIT_LIMIT));
-        fabric_drive();
-        break;
-      end
+
+      // hready is high, so the address phase on the bus is taken at this edge
+      in_data = offered < ahb_requests.size() ? offered : -1;
+      if (in_data >= 0) offered++;
       fabric_drive();
+      if (in_data < 0) break;
+      ahb_address_phase(offered);
+      hwdata = ahb_requests[in_data].write ? ahb_requests[in_data].data : $urandom;
+      waits = 0;
+      error_first = 0;
     end
     hwdata = $urandom;
-    ahb_read_data = read_data;
-    ahb_error = error;
   endtask
 
   initial begin : ahb_master
@@ -720,6 +778,38 @@ module flinders_otx_tb;
     end
   endtask
 
+  // Back-to-back transfers, built up and then run as one list. Only the reads given an
+  // expected value are compared.
+  ahb_request_t   burst_requests[$];
+  logic [31:0]    burst_expected[$];
+  bit             burst_compared[$];
+  bit             burst_refused[$];
+
+  function automatic void burst_add(bit write, logic [15:0] address, logic [31:0] data, bit compared,
+                                    logic [31:0] expected_value, bit refused);
+    burst_requests.push_back('{write, address, data, SIZE_WORD});
+    burst_expected.push_back(expected_value);
+    burst_compared.push_back(compared);
+    burst_refused.push_back(refused);
+  endfunction
+
+  task automatic burst_run(string what);
+    ahb_run(burst_requests);
+    foreach (burst_requests[index]) begin
+      if (ahb_error[index] != burst_refused[index]) begin
+        fail($sformatf("AHB: transfer %0d of the %s, to 0x%04h, %s", index, what, burst_requests[index].address,
+                       burst_refused[index] ? "was not refused" : "got ERROR"));
+      end else if (burst_compared[index] && ahb_read_data[index] !== burst_expected[index]) begin
+        fail($sformatf("AHB: transfer %0d of the %s reads 0x%08h from 0x%04h, expected 0x%08h", index, what,
+                       ahb_read_data[index], burst_requests[index].address, burst_expected[index]));
+      end
+    end
+    burst_requests.delete();
+    burst_expected.delete();
+    burst_compared.delete();
+    burst_refused.delete();
+  endtask
+
   task automatic check_counters();
     reg_expect(ADDR_UNDERRUNS, 32'(expect_underruns), "UNDERRUNS");
     reg_expect(ADDR_FRAMING_ERRORS, 32'(expect_framing), "FRAMING_ERRORS");
@@ -838,6 +928,7 @@ module flinders_otx_tb;
     record.null_from = null_from;
     record.last_edge = -1;
     record.start_edge = -1;
+    record.latency = -1;
     symbols.push_back(record);
 
     for (int chain = 0; chain < 4; chain++) begin
@@ -941,6 +1032,7 @@ module flinders_otx_tb;
     symbols[id].start_edge = edge_index;
     record = symbols[id];
     latency = int'((edge_index - record.last_edge) / 2);
+    symbols[id].latency = latency;
     if (!record.underrun) begin
       if (latency > run_max_latency) run_max_latency = latency;
       if (latency > max_latency) max_latency = latency;
@@ -1136,6 +1228,29 @@ module flinders_otx_tb;
       end
     end
 
+    for (int chain = 0; chain < 4; chain++) begin
+      if ({tx_valid[chain], tx_iq[chain]} !== previous_tx[chain]) tx_change[chain] = now;
+      if (tx_valid[chain] === 1'b1 && previous_tx[chain][160] !== 1'b1) begin
+        valid_rise[chain] = now;
+        if (first_rise[chain] < 0) first_rise[chain] = now;
+      end
+    end
+
+    if (digesting) begin
+      sym_digest = digest_step(sym_digest, {tx0_iq[63:0]});
+      sym_digest = digest_step(sym_digest, {tx0_iq[127:64]});
+      sym_digest = digest_step(sym_digest, {tx1_iq[31:0], tx0_iq[159:128]});
+      sym_digest = digest_step(sym_digest, {tx1_iq[95:32]});
+      sym_digest = digest_step(sym_digest, {tx1_iq[159:96]});
+      sym_digest = digest_step(sym_digest, {tx2_iq[63:0]});
+      sym_digest = digest_step(sym_digest, {tx2_iq[127:64]});
+      sym_digest = digest_step(sym_digest, {tx3_iq[31:0], tx2_iq[159:128]});
+      sym_digest = digest_step(sym_digest, {tx3_iq[95:32]});
+      sym_digest = digest_step(sym_digest, {tx3_iq[159:96]});
+      sym_digest = digest_step(sym_digest, {57'd0, tx0_valid, tx1_valid, tx2_valid, tx3_valid, cb_ready, cb_phase,
+                                            tx_phase});
+    end
+
     previous_cb_phase = cb_phase;
     previous_tx_phase = tx_phase;
     for (int chain = 0; chain < 4; chain++) previous_tx[chain] = {tx_valid[chain], tx_iq[chain]};
@@ -1144,6 +1259,7 @@ module flinders_otx_tb;
   // AHB outputs while rst_fabric_n holds the slave
   always @(negedge clk_fabric) begin : fabric_monitor
     #(FABRIC_SAMPLE);
+    if (digesting) fabric_digest = digest_step(fabric_digest, {30'd0, hreadyout, hresp, hrdata});
     if (judging && !finished) begin
       if ($isunknown({hreadyout, hresp})) fail($sformatf("AHB: hreadyout %b hresp %b", hreadyout, hresp));
       if (fabric_reset_held) begin
@@ -1484,6 +1600,66 @@ module flinders_otx_tb;
     wait_quiet(8000);
     check_coef_word(1, 40);
     check_counters();
+
+    // Back-to-back transfers to different addresses, each address phase in the data phase of
+    // the one before, around a SETTINGS write and a counter clear.
+    burst_add(1, ADDR_SETTINGS, settings_word(1, 1, 2, 1), 0, 0, 0);
+    burst_add(0, ADDR_UNDERRUNS, 0, 1, 32'(expect_underruns), 0);
+    burst_add(0, ADDR_SETTINGS, 0, 1, settings_word(1, 1, 2, 1), 0);
+    burst_add(1, ADDR_PACKETS, 32'hFFFF_FFFF, 0, 0, 0);
+    burst_add(0, ADDR_PACKETS, 0, 1, 32'h0, 0);
+    burst_add(0, ADDR_ID, 0, 1, ID_VALUE, 0);
+    burst_add(0, ADDR_STATUS, 0, 1, 32'h2, 0);
+    burst_add(1, ADDR_SETTINGS, settings_word(0, 0, 1, 2), 0, 0, 0);
+    burst_add(0, ADDR_FRAMING_ERRORS, 0, 1, 32'(expect_framing), 0);
+    burst_run("register burst");
+    expect_packets = 0;
+    settings_value = settings_word(0, 0, 1, 2);
+
+    // A refused write followed at once by a read, and precoding lanes of both channels
+    // written and read back to back.
+    word_value = coef_image[0][20];
+    word_value[63:0] = random_beat();
+    burst_add(1, ADDR_SETTINGS, settings_word(3, 0, 0, 0), 0, 0, 1);
+    burst_add(0, ADDR_SETTINGS, 0, 1, settings_word(0, 0, 1, 2), 0);
+    burst_add(1, coef_address(0, 20, 0), word_value[31:0], 0, 0, 0);
+    burst_add(1, coef_address(0, 20, 1), word_value[63:32], 0, 0, 0);
+    burst_add(0, coef_address(1, 20, 0), 0, 1, coef_image[1][20][31:0], 0);
+    burst_add(0, coef_address(0, 20, 0), 0, 1, word_value[31:0], 0);
+    burst_add(0, ADDR_UNDERRUNS, 0, 1, 32'(expect_underruns), 0);
+    burst_add(0, coef_address(0, 20, 1), 0, 1, word_value[63:32], 0);
+    burst_run("precoding burst");
+    coef_image[0][20] = word_value;
+    model.write_coef(0, 20, word_value);
+
+    // whole words loaded back to back, then a packet that uses them
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int word = COEF_DATA_FIRST; word <= COEF_DATA_LAST; word += 3) begin
+        word_value = random_beat();
+        for (int lane = 0; lane < 8; lane++) begin
+          burst_add(1, coef_address(channel, word, lane), word_value[32 * lane +: 32], 0, 0, 0);
+        end
+        burst_run("precoding word");
+        coef_image[channel][word] = word_value;
+        model.write_coef(channel, word, word_value);
+      end
+    end
+    queue_packet(0, 0, 3);
+    wait_symbols(symbols_checked + 1);
+
+    // during the packet, COEF refused between register accesses
+    burst_add(0, ADDR_STATUS, 0, 1, 32'h3, 0);
+    burst_add(1, ADDR_SETTINGS, settings_word(2, 1, 0, 1), 0, 0, 0);
+    burst_add(0, coef_address(1, 30, 4), 0, 0, 0, 1);
+    burst_add(0, ADDR_SETTINGS, 0, 1, settings_word(2, 1, 0, 1), 0);
+    burst_add(0, ADDR_SYNCS_IGNORED, 0, 1, 32'(expect_syncs_ignored), 0);
+    burst_run("burst during a packet");
+    settings_value = settings_word(2, 1, 0, 1);
+    wait_quiet(8000);
+    queue_packet(2, 1, 2);
+    wait_quiet(8000);
+    for (int word = COEF_DATA_FIRST; word <= COEF_DATA_LAST; word += 9) check_coef_word(1, word);
+    check_counters();
   endtask
 
   // rst_n alone in mid-traffic, then the first access and packet after it.
@@ -1591,6 +1767,10 @@ module flinders_otx_tb;
     int offset;
     int shift;
     longint base_edge;
+    int first;
+    int half_phase [4];
+    int first_beat [4];
+    int latency [4];
 
     load_coefficients(COEF_DATA_FIRST, COEF_DATA_LAST);
     write_settings(0, 1, 0, 1);
@@ -1598,6 +1778,9 @@ module flinders_otx_tb;
     wait_quiet(8000);
     reference_low = min_latency;
     reference_high = max_latency;
+    $display("SYNC  e0 is the sym edge that captures sync. Each phase is the sym edge of the last change,");
+    $display("SYNC  counted from e0 modulo 4 (cb_phase) or 2 (tx_phase, tx0 to tx3), and must be 0.");
+    $display("SYNC  reset  offset  moved  cb_phase  tx_phase  tx0 tx1 tx2 tx3   first beat after e0 (half)   latency");
 
     for (int index = 0; index < 8; index++) begin
       if (index % 2 == 1) begin
@@ -1617,10 +1800,23 @@ module flinders_otx_tb;
       write_settings(0, 1, 0, 1);
       min_latency = 1 << 30;
       max_latency = -(1 << 30);
+      for (int chain = 0; chain < 4; chain++) first_rise[chain] = -1;
+      first = symbols.size();
       queue_packet(0, 1, 2);
       wait_quiet(8000);
-      $display("%t: reset %0d, sync %0d sym cycles after a quarter edge, phase moved %0d, latency %0d to %0d",
-               $realtime, index, offset, shift, min_latency, max_latency);
+      for (int chain = 0; chain < 4; chain++) begin
+        half_phase[chain] = phase_of(tx_change[chain]) % 2;
+        first_beat[chain] = int'((first_rise[chain] - sync_edge) / 2);
+        latency[chain] = first < symbols.size() ? int'((first_rise[chain] - symbols[first].last_edge) / 2) : -1;
+        if (half_phase[chain] != 0 || first_rise[chain] < 0 || first_rise[chain] != first_rise[0]) begin
+          fail($sformatf("sync: tx%0d after reset %0d changed at phase %0d, first beat at sym edge %0d, tx0's at %0d",
+                         chain, index, half_phase[chain], first_rise[chain], first_rise[0]));
+        end
+      end
+      $display("SYNC  %5d  %6d  %5d  %8d  %8d  %3d %3d %3d %3d   %6d %6d %6d %6d   %3d %3d %3d %3d", index, offset,
+               shift, phase_of(cb_phase_change), phase_of(tx_phase_change) % 2, half_phase[0], half_phase[1],
+               half_phase[2], half_phase[3], first_beat[0], first_beat[1], first_beat[2], first_beat[3],
+               latency[0], latency[1], latency[2], latency[3]);
       if (min_latency != reference_low || max_latency != reference_high) begin
         fail($sformatf("sync: latency %0d to %0d after reset %0d, %0d to %0d before", min_latency, max_latency,
                        index, reference_low, reference_high));
@@ -1747,6 +1943,95 @@ module flinders_otx_tb;
     check_counters();
   endtask
 
+  // Packets that meet every clock gate closed: after a long idle time at each prefix, and as
+  // the first packet after each reset. Every beat is compared with the model, and all symbols
+  // of one setting must leave all four chains on one half edge at one latency.
+  task automatic wake_packet(string after, int modulation, bit pairing, int prefix_code, int window_code,
+                             bit write);
+    int first;
+    int count;
+    int key;
+    int reference;
+    int latency [4];
+    longint rise;
+
+    if (write) write_settings(modulation, pairing, prefix_code, window_code);
+    if (settings_value !== settings_word(modulation, pairing, prefix_code, window_code)) begin
+      fail($sformatf("bench: SETTINGS 0x%08h before the packet after %s", settings_value, after));
+    end
+    first = symbols.size();
+    count = symbols_checked;
+    queue_packet(modulation, pairing, WAKE_SYMBOLS);
+    wait_quiet(8000);
+    count = symbols_checked - count;
+    if (count != WAKE_SYMBOLS || symbols.size() != first + WAKE_SYMBOLS) begin
+      fail($sformatf("wake: %0d of %0d symbols checked after %s", count, WAKE_SYMBOLS, after));
+      return;
+    end
+
+    // the later symbols of the packet leave while every unit is busy, and set the reference
+    key = settings_word(modulation, pairing, prefix_code, window_code);
+    if (!wake_latency.exists(key)) wake_latency[key] = symbols[first + 1].latency;
+    reference = wake_latency[key];
+    for (int id = first; id < first + WAKE_SYMBOLS; id++) begin
+      if (symbols[id].latency != reference) begin
+        fail($sformatf("wake: symbol %0d after %s left at latency %0d, not %0d", id - first, after,
+                       symbols[id].latency, reference));
+      end
+    end
+    rise = symbols[first].start_edge;
+    for (int chain = 0; chain < 4; chain++) begin
+      latency[chain] = int'((valid_rise[chain] - symbols[first].last_edge) / 2);
+      if (valid_rise[chain] != rise || latency[chain] != reference) begin
+        fail($sformatf("wake: tx%0d_valid rose at sym edge %0d (latency %0d) after %s, expected %0d (latency %0d)",
+                       chain, valid_rise[chain], latency[chain], after, rise, reference));
+      end
+    end
+    $display("WAKE  %s  %s  %0d  %3d  %2d  %3d %3d %3d %3d", pad(after, 12), pad(modulation_name(modulation), 6),
+             pairing, prefix_samples(prefix_code), window_samples(window_code), latency[0], latency[1], latency[2],
+             latency[3]);
+  endtask
+
+  task automatic test_wake();
+    load_coefficients(COEF_DATA_FIRST, COEF_DATA_LAST);
+    $display("WAKE  after         mode    pairing  P   V   latency of tx0 to tx3 (half cycles)");
+
+    // a long idle time, then a packet at once, at each prefix
+    for (int prefix_code = 0; prefix_code < 3; prefix_code++) begin
+      write_settings(prefix_code, 1'(prefix_code == 1), prefix_code, 2 - prefix_code);
+      sym_step(WAKE_IDLE);
+      wake_packet("idle", prefix_code, 1'(prefix_code == 1), prefix_code, 2 - prefix_code, 0);
+    end
+
+    // the first packet after each reset, at the shortest prefix
+    for (int index = 0; index < 4; index++) begin
+      sym_step(WAKE_IDLE);
+      if (index % 2 == 0) begin
+        core_reset_assert();
+        sym_step(RESET_RESPONSE + 20);
+        core_reset_release();
+        if (index == 0) begin
+          wake_packet("rst_n", 0, 0, 0, 0, 0);
+          continue;
+        end
+        sym_step(PHASE_RESTART);
+      end else begin
+        fabric_reset_assert();
+        repeat (8) fabric_drive();
+        fabric_reset_release();
+      end
+      wake_packet(index % 2 == 0 ? "rst_n" : "rst_fabric_n", index % 3, 1'(index == 3), 0, index == 2 ? 1 : 2, 1);
+    end
+
+    // and after a long idle time at the shortest prefix, with both overlaps
+    for (int window_code = 1; window_code < 3; window_code++) begin
+      write_settings(2 * window_code - 2, 1'(window_code == 2), 0, window_code);
+      sym_step(WAKE_IDLE);
+      wake_packet("idle", 2 * window_code - 2, 1'(window_code == 2), 0, window_code, 0);
+    end
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Start-up and run selection
   // ==========================================================================
@@ -1779,6 +2064,14 @@ module flinders_otx_tb;
     half_running = 0;
     cb_phase_change = 0;
     tx_phase_change = 0;
+    for (int chain = 0; chain < 4; chain++) begin
+      tx_change[chain] = 0;
+      valid_rise[chain] = 0;
+      first_rise[chain] = -1;
+    end
+    digesting = 0;
+    sym_digest = DIGEST_BASIS;
+    fabric_digest = DIGEST_BASIS;
     link_queue.delete();
     presenting = 0;
     gap_left = -1;
@@ -1839,6 +2132,11 @@ module flinders_otx_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+
+    // Every clock gate takes scan_en on its test enable, and the RTL has no other use for it,
+    // so +gates_open runs the RTL with every gate open. Netlists shift their scan flops on it.
+    gates_open = $test$plusargs("gates_open");
+    scan_en = gates_open;
     void'($urandom(seed));
     sym_high = period_ns / 2.0;
     sym_low = period_ns - sym_high;
@@ -1849,7 +2147,8 @@ module flinders_otx_tb;
       for (int word = 0; word < 64; word++) coef_image[channel][word] = '0;
     end
     $timeformat(-9, 1, " ns", 0);
-    $display("test %s, seed %0d, sym period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, sym period %0.3f ns%s", test_name, seed, period_ns,
+             gates_open ? ", clock gates held open" : "");
 
     fork
       forever begin
@@ -1887,6 +2186,7 @@ module flinders_otx_tb;
     fabric_reset_held = 0;
     #(reset_offset);
     core_reset_release();
+    digesting = 1;
     sym_step(8);
 
     case (test_name)
@@ -1904,6 +2204,7 @@ module flinders_otx_tb;
       "sync_offsets": test_sync_offsets();
       "link_gaps":    test_link_gaps();
       "framing":      test_framing();
+      "wake":         test_wake();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
