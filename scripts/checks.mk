@@ -160,6 +160,50 @@ check-reset: | check-tools
 	@$(call reset_run,$(CHECK_RESET)/reset_x.log,$(CHECK_RTL_FILES))
 
 # ============================================================================
+# Clock gates
+# ============================================================================
+
+# Every bench run on the RTL twice, as built and with +gates_open, which holds
+# scan_en high so that every gate's test enable opens it. Both must pass with
+# equal output digests. Then each otx_clock_gate instance in turn has its
+# enable tied low, where some run must fail, and tied high, where every run
+# must pass, since a gate held open costs only power. The clock gate and the
+# clock multiplexers are kit cells, taken from the kit's models.
+CHECK_GATES    := $(CHECK_BUILD)/gates
+GATES_SECONDS  ?= 3600
+GATES_JOBS     ?= 4
+GATES_SIM       = $(call sim_run,flinders_otx_tb,$(RESET_CELLS) $(RESET_MACROS))
+GATES_FIRST    ?= test=wake test=registers
+
+# one simulator thread for each of the parallel runs
+check-gates-open check-gate-stuck demo-gates-open demo-gate-stuck: SIM_THREADS = 1
+
+.PHONY: checks-gates check-gates-open check-gate-stuck demo-gates-open demo-gate-stuck
+checks-gates: check-gates-open check-gate-stuck demo-gates-open demo-gate-stuck
+
+check-gates-open: | check-tools
+	@$(RUN_CHECK) gates_open $(CHECK_GATES)/open.log $(GATES_SECONDS) \
+	  $(PYTHON) scripts/gate_runs.py open --sim '$(GATES_SIM)' --jobs $(GATES_JOBS) --out $(CHECK_GATES)/open
+
+check-gate-stuck: | check-tools
+	@$(RUN_CHECK) gate_stuck $(CHECK_GATES)/stuck.log $(GATES_SECONDS) \
+	  $(PYTHON) scripts/gate_runs.py stuck --sim '$(GATES_SIM)' --jobs $(GATES_JOBS) --first $(GATES_FIRST) \
+	    --out $(CHECK_GATES)/stuck
+
+# The open copy of the wake run gets another seed, so its digest must differ.
+# The stuck check gets one more gate whose clock drives nothing, which no
+# run can catch.
+demo-gates-open: | check-tools
+	@$(RUN_CHECK) --expect-fail gates_open $(CHECK_DEMO)/gates_open.log $(GATES_SECONDS) \
+	  $(PYTHON) scripts/gate_runs.py open --sim '$(GATES_SIM)' --jobs 2 --only test=wake --open-extra +seed=2 \
+	    --out $(CHECK_DEMO)/gates_open
+
+demo-gate-stuck: | check-tools
+	@$(RUN_CHECK) --expect-fail gate_stuck $(CHECK_DEMO)/gate_stuck.log $(GATES_SECONDS) \
+	  $(PYTHON) scripts/gate_runs.py stuck --sim '$(GATES_SIM)' --jobs 2 --first $(GATES_FIRST) \
+	    --decoy rtl/top/flinders_otx.sv:clk_sym --only u_decoy_gate --out $(CHECK_DEMO)/gate_stuck
+
+# ============================================================================
 # SLVT share and chain utilization
 # ============================================================================
 
