@@ -132,6 +132,10 @@ INSTANCE = re.compile(r"(?<!module\s)\b" + GATE_MODULE +
                       r"\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*(?:\[[^\]]*\]\s*)?\(")
 
 
+def gate_label(path, instance):
+    return f"{os.path.splitext(os.path.basename(path))[0]}.{instance}"
+
+
 # (file, instance, start, end) of the text inside each instance's .enable( )
 def find_gates(rtl_files):
     gates = []
@@ -144,7 +148,7 @@ def find_gates(rtl_files):
             ports_end = closing_paren(masked, match.end() - 1)
             ports = masked[match.end():ports_end]
             enable = re.search(r"\.enable\s*\(", ports)
-            name = f"{os.path.basename(path)}:{match.group(1)}"
+            name = gate_label(path, match.group(1))
             if not enable:
                 problems.append(f"{name} has no named .enable connection")
                 continue
@@ -188,11 +192,11 @@ def gates_stuck(args):
         path, clock = args.decoy.split(":")
         copy = decoy_copy(path, clock, os.path.join(args.out, "decoy"))
         rtl_files = [copy if file == path else file for file in rtl_files]
-    runs.sort(key=lambda run: run_name(run) not in args.first)
+    runs.sort(key=lambda run: args.first.index(run_name(run)) if run_name(run) in args.first else len(args.first))
 
     gates, problems = find_gates(rtl_files)
     if args.only:
-        gates = [gate for gate in gates if gate[1] in args.only]
+        gates = [gate for gate in gates if gate[1] in args.only or gate_label(gate[0], gate[1]) in args.only]
     for problem in problems:
         print(f"gate {problem}")
     if problems or not gates:
@@ -204,7 +208,7 @@ def gates_stuck(args):
     # run must still pass.
     def mutant(gate, value):
         path, instance, start, end = gate
-        folder = os.path.join(args.out, f"{instance}.{value}")
+        folder = os.path.join(args.out, f"{gate_label(path, instance)}.{value}")
         copy = gate_copy(path, start, end, f"1'b{value}", folder)
         files = [copy if file == path else file for file in rtl_files]
         results = []
@@ -229,7 +233,7 @@ def gates_stuck(args):
         high_text = f"{len(high) - len(high_failed)} of {len(high)} runs pass"
         good = bool(caught) and not high_failed
         failures += not good
-        print(f"{os.path.basename(gate[0]) + ':' + gate[1]:<40} {low_text:<34} {high_text}"
+        print(f"{gate_label(gate[0], gate[1]):<40} {low_text:<34} {high_text}"
               f"{'' if good else '  <-'}")
         for name in high_failed:
             print(f"    stuck at 1 fails {name}, see {dict(high)[name]['log']}")
