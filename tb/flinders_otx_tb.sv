@@ -309,7 +309,7 @@ module flinders_otx_tb;
     $finish;
   endfunction
 
-  // FNV-1a over 32-bit words, with a word's unknown bits folded in as a second word
+  // FNV-1a over 64-bit words, a word with unknown bits followed by one marker word
   localparam longint unsigned DIGEST_BASIS = 64'hCBF2_9CE4_8422_2325;
   localparam longint unsigned DIGEST_PRIME = 64'h0000_0100_0000_01B3;
 
