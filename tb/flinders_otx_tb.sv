@@ -2036,6 +2036,123 @@ module flinders_otx_tb;
   // Start-up and run selection
   // ==========================================================================
 
+  // Each test runs in a process of its own, seeded from +seed. Called from one process, every
+  // test would be compiled into one function of several megabytes, which took minutes to build.
+  localparam string TEST_NAMES [12] = '{"workload", "qpsk", "qam16", "qam64", "prefixes", "registers", "core_reset",
+                                        "fabric_reset", "sync_offsets", "link_gaps", "framing", "wake"};
+
+  bit             test_go;
+  bit             test_done;
+
+  initial begin : run_workload
+    wait (test_go);
+    if (test_name == "workload") begin
+      void'($urandom(seed));
+      test_workload();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_qpsk
+    wait (test_go);
+    if (test_name == "qpsk") begin
+      void'($urandom(seed));
+      test_modulation(0);
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_qam16
+    wait (test_go);
+    if (test_name == "qam16") begin
+      void'($urandom(seed));
+      test_modulation(1);
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_qam64
+    wait (test_go);
+    if (test_name == "qam64") begin
+      void'($urandom(seed));
+      test_modulation(2);
+      test_full_scale();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_prefixes
+    wait (test_go);
+    if (test_name == "prefixes") begin
+      void'($urandom(seed));
+      test_prefixes();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_registers
+    wait (test_go);
+    if (test_name == "registers") begin
+      void'($urandom(seed));
+      test_registers();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_core_reset
+    wait (test_go);
+    if (test_name == "core_reset") begin
+      void'($urandom(seed));
+      test_core_reset();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_fabric_reset
+    wait (test_go);
+    if (test_name == "fabric_reset") begin
+      void'($urandom(seed));
+      test_fabric_reset();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_sync_offsets
+    wait (test_go);
+    if (test_name == "sync_offsets") begin
+      void'($urandom(seed));
+      test_sync_offsets();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_link_gaps
+    wait (test_go);
+    if (test_name == "link_gaps") begin
+      void'($urandom(seed));
+      test_link_gaps();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_framing
+    wait (test_go);
+    if (test_name == "framing") begin
+      void'($urandom(seed));
+      test_framing();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_wake
+    wait (test_go);
+    if (test_name == "wake") begin
+      void'($urandom(seed));
+      test_wake();
+      test_done = 1;
+    end
+  end
+
   initial begin : main
     int watchdog_us;
 
@@ -2130,6 +2247,12 @@ module flinders_otx_tb;
     hwdata = '0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    test_go = 0;
+    test_done = 1;
+    foreach (TEST_NAMES[index]) begin
+      if (test_name == TEST_NAMES[index]) test_done = 0;
+    end
+    if (test_done) fail($sformatf("unknown test %s", test_name));
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
 
@@ -2189,24 +2312,8 @@ module flinders_otx_tb;
     digesting = 1;
     sym_step(8);
 
-    case (test_name)
-      "workload":     test_workload();
-      "qpsk":         test_modulation(0);
-      "qam16":        test_modulation(1);
-      "qam64": begin
-        test_modulation(2);
-        test_full_scale();
-      end
-      "prefixes":     test_prefixes();
-      "registers":    test_registers();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "sync_offsets": test_sync_offsets();
-      "link_gaps":    test_link_gaps();
-      "framing":      test_framing();
-      "wake":         test_wake();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    test_go = 1;
+    wait (test_done);
 
     if (run_max_latency > -(1 << 30)) $display("FIGURE latency %0d", run_max_latency);
     finish_run();
