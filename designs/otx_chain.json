@@ -75,7 +75,8 @@
       "+test=fabric_reset",
       "+test=sync_offsets",
       "+test=link_gaps",
-      "+test=framing"
+      "+test=framing",
+      "+test=wake"
     ],
     "timescale": "1ns/1ps"
   },

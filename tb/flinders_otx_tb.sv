@@ -2038,8 +2038,8 @@ module flinders_otx_tb;
 
   // Each test runs in a process of its own, seeded from +seed. Called from one process, every
   // test would be compiled into one function of several megabytes, which took minutes to build.
-  localparam string TEST_NAMES [12] = '{"workload", "qpsk", "qam16", "qam64", "prefixes", "registers", "core_reset",
-                                        "fabric_reset", "sync_offsets", "link_gaps", "framing", "wake"};
+  localparam string TEST_NAMES [13] = '{"workload", "qpsk", "qam16", "qam64", "prefixes", "registers", "core_reset",
+                                        "fabric_reset", "sync_offsets", "link_gaps", "framing", "wake", "idle"};
 
   bit             test_go;
   bit             test_done;
@@ -2149,6 +2149,16 @@ module flinders_otx_tb;
     if (test_name == "wake") begin
       void'($urandom(seed));
       test_wake();
+      test_done = 1;
+    end
+  end
+
+  // Clocks running with no packet and no access, for the idle power figure.
+  // It is not one of the bench's sign-off runs.
+  initial begin : run_idle
+    wait (test_go);
+    if (test_name == "idle") begin
+      sym_step(20000);
       test_done = 1;
     end
   end
