@@ -164,6 +164,78 @@ skew targets, the reach of the sync and the strobe across the die in one sym
 cycle, the separate read and write clocks and write mask of the register
 files, and the 88-beat symbol at the longest prefix to be sound.
 
+1.1 Clock Gating
+----------------
+
+The design was first signed off without clock gates. The clock gates of the
+Specification, section 2.6, were reviewed as a change to the architecture,
+by working cases through the built design, before they went into the RTL.
+Three faults were found, all in the enable rules, and are listed below with
+their fixes. Findings 12 to 14 come from this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A registered enable loses the first word behind a port. Between
+       symbols at P = 192, ``tone_valid`` is low for 24 half cycles and the
+       front end drains in about 4, so its gate closes. An enable register
+       clocked by the front's own half clock first sees ``tone_valid`` on the
+       edge that must take word 0, so the gate opens one edge late. Word 1
+       then carries word 0's index, the pilots and DC nulls move by eight
+       tones, and guard tones carry data. The link's beat buffer loses the
+       first beat of each packet after an idle gap in the same way.
+     - high
+     - Port and capture registers stay ungated, and each gate sits behind
+       them. Its enable takes the registered valid of the stage in front, so
+       the gate is open on the edge at which the first word arrives. No enable
+       term comes straight from a port.
+     - ``wake`` run: the block idles for 800 sym cycles, so that every gate
+       is closed, then a packet is sent at once at P = 48, 96 and 192 and
+       every symbol, the first included, is compared with the model
+   * - 13
+     - Output and reader gates have no wake-up term. After reset the output
+       buffer is empty and the output gearbox's gate closes, so the
+       transform's first output never passes the gearbox and ``tx_valid``
+       stays 0. With the output valid added, the packet flag, which is
+       queued on ``start`` about 144 sym cycles before any output, still
+       misses the first symbol of each packet. The reader sets its read
+       state only on its own edge, which is gated, so no word is read.
+     - high
+     - The output gearbox takes the transform's enable, held longer, and the
+       output datapath takes the gearbox's enable or its own busy state. The
+       reader's enable includes the strobe request from the ungated
+       sequencer. A unit's enable covers every edge on which one of its
+       registers would load without the gate.
+     - ``wake`` run: the first packet after ``rst_n`` and after
+       ``rst_fabric_n``, and after a long gap, at P = 48 back to back with
+       window overlap 0, 8 and 16; ``tx*_valid`` rises on the same edge in
+       all four chains and at the same latency for each setting
+   * - 14
+     - A gate on the AHB slave does not fit it. The slave's fabric registers
+       load on every address phase, read or write, and its read data register
+       loads on reads. A gate opened by an accepted write stays closed for a
+       read, so a read of UNDERRUNS after a write of SETTINGS returns
+       SETTINGS, and a one-cycle enable misses the address or the data phase
+       of a write.
+     - high
+     - The AHB slave is not gated. The settings bank in half is seven flops,
+       below the size that a gate is worth.
+     - ``registers`` run with back-to-back reads and writes to different
+       addresses (a SETTINGS write and at once an UNDERRUNS read) and
+       back-to-back precoding loads
+
+The same review found the enable timing of the gates, the insertion delay
+with a gate in place of a root buffer, the forced enable in reset, the test
+enable on ``scan_en`` in shift and the equal latency of all chains to be
+sound.
+
 2 Status of the Covering Tests and Runs
 =======================================
 
@@ -192,4 +264,9 @@ Finding  Test or run                                                 Result
 9        ``qpsk``, ``qam16``, ``qam64``                              pass, largest latency 98
 10       ``framing`` (prefix 192, then 48, then 192 after cb_end)    pass
 11       ``registers`` (precoding access during a packet)            pass
+12       ``wake`` (idle until every gate is closed, then P = 48,     pass, every symbol equal to the model
+         96 and 192)
+13       ``wake`` (first packet after each reset and after a gap,    pass, all four ``tx*_valid`` rise on one
+         overlap 0, 8 and 16)                                        edge, latency equal within each setting
+14       ``registers`` (back-to-back reads and writes)               pass
 =======  ==========================================================  ===========================================
