@@ -93,10 +93,14 @@ foreach clock {half quarter} {
 }
 
 # Each gated branch is delayed to its domain's target on its own registers.
+# The mapper's branch is a small tree some 300 ps shorter than the target,
+# which takes more delay buffers than one call adds.
 foreach clock {sym half quarter} {
   foreach name $::clock_gate_nets($clock) {
     set net [$block findNet $name]
-    clock_delay_to $clock $net $target($clock) $tolerance {} [clock_branch_pins $net]
+    foreach pass {1 2} {
+      clock_delay_to $clock $net $target($clock) $tolerance {} [clock_branch_pins $net]
+    }
   }
 }
 
