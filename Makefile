@@ -329,7 +329,7 @@ handoff: views-otx_chain views-flinders_otx final-otx_chain final-flinders_otx
 	  cp $(ABSTRACT_$(level))/$(level).lef $(HANDOFF)/$(level)/$(level).lef && \
 	  cp $($(level)_RESULTS)/6_final.v $(HANDOFF)/$(level)/$(level).v && \
 	  cp $($(level)_RESULTS)/6_final.spef $(HANDOFF)/$(level)/$(level).spef && \
-	  cp constraints/$(level).func.sdc constraints/$(level).shift.sdc $(HANDOFF)/$(level)/ && \
+	  cp $(foreach mode,$(VIEW_MODES),constraints/handoff/$(level).$(mode).sdc) $(HANDOFF_EXCEPTIONS_$(level)) $(HANDOFF)/$(level)/ && \
 	  cp $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
 	       $(ABSTRACT_$(level))/$(call view_stem,$(level),$(mode))_$(corner).lib)) $(HANDOFF)/$(level)/lib/ && ) true
 .PHONY: handoff
@@ -519,3 +519,4 @@ check:
 FORCE:
 
 -include scripts/checks.mk
+include scripts/handoff.mk
