@@ -73,3 +73,67 @@ $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),$(eval $(call handoff_sdc
 handoff-sdc: $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),handoff-sdc-$(level)-$(mode)))
 
 .PHONY: handoff-sdc
+
+# ----------------------------------------------------------------------------
+# Timing of the hand-off views
+# ----------------------------------------------------------------------------
+
+# Each level is read as a chip team receives it, netlist, SPEF, macro and
+# chain views, with its hand-off SDC, in a session that never sources the
+# sign-off helper. Both modes are timed at the slow and fast corners against
+# the sign-off figures in HANDOFF_BUILD/signoff/LEVEL/report.json, first with
+# the hand-off SPEF and then with the sign-off's own parasitics.
+HANDOFF_FOLDER       := $(HANDOFF_BUILD)/handoff
+HANDOFF_CORNERS      := slow fast
+
+# The hand-off SDC holds one reference register for all corners, where the
+# sign-off picks one at each corner, which moved port paths by up to 5.6 ps
+# on the R09 layout. The hand-off SPEF is the flow's extraction, not the
+# sign-off's own, which moved the top's worst setup slack by 9.6 ps.
+HANDOFF_SIGNOFF_TOLERANCE_PS ?= 6
+HANDOFF_TOLERANCE_PS         ?= 10
+
+# $(call handoff_run,LEVEL,MODE,CORNER,SDC,OUT,RUN_CHECK OPTIONS)
+handoff_run = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(4) HANDOFF_OUT=$(5) \
+  HANDOFF_SIGNOFF=$(HANDOFF_BUILD)/signoff/$(1)/report.json \
+  HANDOFF_SIGNOFF_CORNER=$(HANDOFF_SIGNOFF_CORNER_$(3)) HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+  HANDOFF_SIGNOFF_SPEF=$(HANDOFF_BUILD)/signoff/$(1)/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(3)).spef \
+  HANDOFF_SIGNOFF_TOLERANCE_PS=$(HANDOFF_SIGNOFF_TOLERANCE_PS) \
+  HANDOFF_LEFS='$(call handoff_lefs,$(1),$(HANDOFF_FOLDER)/otx_chain/otx_chain.lef)' \
+  HANDOFF_LIBS='$(call handoff_libs,$(1),$(3),$(HANDOFF_FOLDER)/otx_chain/lib)' \
+  HANDOFF_NETLIST=$(HANDOFF_FOLDER)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF_FOLDER)/$(1)/$(1).spef \
+  scripts/run_check.sh $(6) handoff_timing $(5).log $(HANDOFF_SECONDS) \
+  $(HANDOFF_TIMER) scripts/handoff_timing.tcl
+
+# $(call handoff_level_timing,LEVEL)
+define handoff_level_timing
+handoff-timing-$(1):
+	@mkdir -p $(HANDOFF_WORK)/timing
+	@failed=0; \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  ( $(call handoff_run,$(1),$(mode),$(corner),$(HANDOFF_SDC_DIR)/$(1).$(mode).sdc,$(HANDOFF_WORK)/timing/$(1)_$(mode)_$(corner)) ) \
+	    || failed=$$$$((failed + 1));)) \
+	if [ $$$$failed -eq 0 ]; then echo "PASS handoff_timing: $(1), 4 mode and corner runs"; \
+	else echo "FAIL handoff_timing: $(1), $$$$failed of 4 mode and corner runs"; exit 1; fi
+
+.PHONY: handoff-timing-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level_timing,$(level))))
+
+handoff-timing: $(foreach level,$(LEVELS),handoff-timing-$(level))
+
+# Bad inputs: the chain's sign-off SDC, which still sources the helper, a
+# hand-off SDC whose reference register is renamed, so that get_pins finds
+# nothing, and the top's functional SDC without the bound on its scan
+# inputs, which leaves their paths untimed. Each must fail.
+handoff-timing-demo:
+	@mkdir -p $(HANDOFF_WORK)/demo
+	@$(call handoff_run,otx_chain,func,slow,$(SDC_otx_chain),$(HANDOFF_WORK)/demo/helper,--expect-fail)
+	@sed 's|/CLK}\]\]|/CLK_MISSING}]]|' $(HANDOFF_SDC_DIR)/otx_chain.func.sdc > $(HANDOFF_WORK)/demo/otx_chain.func.sdc
+	@grep -q CLK_MISSING $(HANDOFF_WORK)/demo/otx_chain.func.sdc
+	@$(call handoff_run,otx_chain,func,slow,$(HANDOFF_WORK)/demo/otx_chain.func.sdc,$(HANDOFF_WORK)/demo/missing,--expect-fail)
+	@grep -v 'set_max_delay .* scan_in' $(HANDOFF_SDC_DIR)/flinders_otx.func.sdc > $(HANDOFF_WORK)/demo/flinders_otx.func.sdc
+	@! cmp -s $(HANDOFF_SDC_DIR)/flinders_otx.func.sdc $(HANDOFF_WORK)/demo/flinders_otx.func.sdc
+	@$(call handoff_run,flinders_otx,func,slow,$(HANDOFF_WORK)/demo/flinders_otx.func.sdc,$(HANDOFF_WORK)/demo/unbounded,--expect-fail)
+
+.PHONY: handoff-timing handoff-timing-demo
