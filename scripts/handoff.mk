@@ -137,3 +137,31 @@ handoff-timing-demo:
 	@$(call handoff_run,flinders_otx,func,slow,$(HANDOFF_WORK)/demo/flinders_otx.func.sdc,$(HANDOFF_WORK)/demo/unbounded,--expect-fail)
 
 .PHONY: handoff-timing handoff-timing-demo
+
+# ----------------------------------------------------------------------------
+# Block exceptions for the chip
+# ----------------------------------------------------------------------------
+
+# The exceptions fragment is read in a stand-in chip that holds the block by
+# its slow functional view. Its bad input leaves out the hold multicycles.
+HANDOFF_EXCEPTIONS_flinders_otx := constraints/handoff/flinders_otx.chip_exceptions.sdc
+HANDOFF_EXCEPTIONS_otx_chain    :=
+
+# $(call handoff_exceptions,SDC,OUT,RUN_CHECK OPTIONS)
+handoff_exceptions = EXCEPTIONS_SDC=$(1) EXCEPTIONS_OUT=$(2) \
+  EXCEPTIONS_LEFS='$(HANDOFF_KIT_LEF)/asap7_tech_1x_201209.lef $(HANDOFF_FOLDER)/flinders_otx/flinders_otx.lef' \
+  EXCEPTIONS_LIBS=$(HANDOFF_FOLDER)/flinders_otx/lib/flinders_otx_slow.lib \
+  EXCEPTIONS_NETLIST=$(HANDOFF_FOLDER)/flinders_otx/flinders_otx.v \
+  scripts/run_check.sh $(3) handoff_exceptions $(2).log $(HANDOFF_SECONDS) \
+  $(HANDOFF_TIMER) scripts/handoff_exceptions.tcl
+
+handoff-exceptions:
+	@mkdir -p $(HANDOFF_WORK)/exceptions
+	@$(call handoff_exceptions,$(HANDOFF_EXCEPTIONS_flinders_otx),$(HANDOFF_WORK)/exceptions/flinders_otx)
+
+handoff-exceptions-demo:
+	@mkdir -p $(HANDOFF_WORK)/demo
+	@grep -v 'set_multicycle_path -hold' $(HANDOFF_EXCEPTIONS_flinders_otx) > $(HANDOFF_WORK)/demo/no_hold.sdc
+	@$(call handoff_exceptions,$(HANDOFF_WORK)/demo/no_hold.sdc,$(HANDOFF_WORK)/demo/no_hold,--expect-fail)
+
+.PHONY: handoff-exceptions handoff-exceptions-demo
