@@ -10,13 +10,13 @@ Flinders-OTX Integration Notes
 =======
 
 Flinders-OTX is delivered as one hardened block, ``flinders_otx``, that
-contains four placed copies of the hardened chain ``otx_chain``. The block is a
-rectangle three times as tall as wide, planned at 164 x 492 um until the first
-synthesis fixes it (Flinders-OTX Specification, section 5). It routes signals
-on M1 to M7 and carries its supply grid up to M9. The encoder connects on the
-west edge, the converter interface on the east edge and the AHB-Lite fabric
-on the north edge. Ports, registers and behaviour are defined in the
-Flinders-OTX Interface.
+contains four placed copies of the hardened chain ``otx_chain``. The block is
+193.860 x 581.580 um, three times as tall as wide, and each chain is
+130.464 x 137.160 um (Flinders-OTX Specification, section 9.3). The block
+routes signals on M1 to M7 and carries its supply grid up to M9. The encoder
+connects on the west edge, the converter interface on the east edge and the
+AHB-Lite fabric on the north edge. Ports, registers and behaviour are defined
+in the Flinders-OTX Interface.
 
 2 Clocks and Start-Up
 =====================
@@ -24,11 +24,11 @@ Flinders-OTX Interface.
 2.1 Clock Inputs
 ----------------
 
-The block needs three clocks. ``clk_sym`` (1.1 GHz) comes from the modem PLL and
-is the source of the block's half and quarter clocks. ``clk_fabric`` (200 MHz) is
-asynchronous to it. ``clk_scan`` (100 MHz) is used in shift mode only, with
-``scan_mode`` held at 1. In functional mode ``scan_mode`` and ``scan_en`` must be
-0.
+The block needs three clocks. ``clk_sym`` (1.1 GHz) comes from the modem PLL
+and is the source of the block's half and quarter clocks. ``clk_fabric``
+(200 MHz) is asynchronous to it. ``clk_scan`` (100 MHz) is used in shift mode
+only. In functional mode ``scan_mode`` and ``scan_en`` must be 0, and in shift
+mode both must be 1.
 
 2.2 Sync
 --------
@@ -109,10 +109,10 @@ integration are these:
 5.1 Block Ports
 ---------------
 
-The block's port budgets are listed below. Each delay counts from the mean
-clock arrival at the block's port registers. Every port is driven by a
-BUFx2_ASAP7_75t_R and loaded with 4 fF. Setup uncertainty is 3% of each
-period, and hold uncertainty 8 ps.
+The block's port budgets in functional mode are listed below. Every input is
+driven by a BUFx2_ASAP7_75t_R and every output is loaded with 4 fF. Setup
+uncertainty is 3% of each period, and hold uncertainty 8 ps. All minimum
+delays are 0.
 
 ======  =======  ==========  ===========  ====================================================
 Edge    Clock    Input (ns)  Output (ns)  Ports
@@ -123,37 +123,57 @@ north   fabric   2.0         2.0          AHB-Lite (hsel to hresp)
 east    half                 0.91         tx0 to tx3 buses, tx_phase
 ======  =======  ==========  ===========  ====================================================
 
-``rst_n`` and ``rst_fabric_n`` are asynchronous. The scan ports are timed in
-shift mode only.
+``rst_n`` and ``rst_fabric_n`` are asynchronous. Their wire delay is bounded
+to one cycle of the clock they reset, 0.909 ns and 5.0 ns, with no hold
+check. The scan ports carry no data in functional mode and are bounded to
+0.909 ns in the same way. In shift mode every data port, the scan ports
+included, has a budget of 4.0 ns in and out against the scan clock.
 
 5.2 Chain Pins
 --------------
 
-The chain's pin budgets split each path between the top and the chain. They
-are listed below, against the chain's own clocks.
+The chain's pin budgets split each path between the top and the chain. The
+external share is the chain's port delay, and the chain keeps what is left of
+the period after the setup uncertainty of the capturing clock. The split that
+was signed off is listed below, against the chain's own clocks.
 
-=======  ==========  ===========  =============  ===========================
-Clock    Input (ns)  Output (ns)  Chain's share  Pins
-=======  ==========  ===========  =============  ===========================
-half     1.00                     0.76 ns        tone and cfg pins
-sym      0.60                     0.28 ns        sync, strobe, rst_sync
-half                 1.00         0.76 ns        tx_iq, tx_valid
-scan     3.00        3.00                        scan_in, scan_out, shift only
-=======  ==========  ===========  =============  ===========================
+==============================  =====  ===========  =============  ==================
+Pins                            Clock  Period (ns)  External (ns)  Chain's share (ns)
+==============================  =====  ===========  =============  ==================
+tone_*, cfg_* (input)           half   1.818        0.90           0.863
+sync, strobe, rst_sync (input)  sym    0.909        0.45           0.432
+tx_iq, tx_valid (output)        half   1.818        1.00           0.763
+scan_in, scan_out (functional)  sym    0.909        0.45           0.432
+every data pin (shift)          scan   10.0         4.5            5.2
+==============================  =====  ===========  =============  ==================
 
-The tone path runs from a reader register in the top to a chain port
-register in one half cycle (1.818 ns). The top's part covers clock to output
-and a route of up to one chain height plus the top column, about 170 um. The
-chain's share is what is left after 55 ps of setup uncertainty.
+Both levels clock their registers inside the same arrival windows
+(Specification, section 6.1), so the split needs no term for clock skew
+between them. The tone and configuration pins are driven by the readers and
+settings registers, which sit level with the boundary between two chains.
+No route from them is longer than one chain height plus the top column,
+about 190 um, so the top keeps half of the half cycle. The sync, strobe and
+reset pins are driven by the distribution registers at mid-height of the
+west edge. The longest route, to the middle of u_chain0 or u_chain3, is
+about 260 um, and the top again keeps half of the sym cycle. The tx output
+delay of 1.00 ns is the block's 0.91 ns plus 0.09 ns for the port buffer and
+the route across the 7.7 um between the chains' east edges and the block's.
+The chain's scan chains start and end on sym or half registers, which both
+meet a sym budget, so the scan pins take the sym controls' 0.45 ns. In shift
+mode the top's 4.0 ns tester budget grows by 0.5 ns across the top.
 
-The sync, strobe and reset paths run from the top's distribution registers
-to capture registers beside the chain's clock pin in one sym cycle (0.909 ns).
-The longest route, to u_chain0 or u_chain3, is about 210 um, so the top takes
-0.60 ns. The chain's capture registers sit at the pin.
+5.3 Port References
+-------------------
 
-The tx output delay of 1.00 ns is the block's 0.91 ns plus 0.09 ns for the
-port buffer and the short route across the 4 um east margin. The chain keeps
-0.76 ns for clock to output and its own route to the east edge.
+Every budget of both levels counts from the clock's arrival at one reference
+register of the level, the register whose arrival lies nearest the mean
+arrival of that clock's registers at the slow, typical and fast corners.
+Memories, dividers and clock gates are not counted. The hand-off SDC names
+that register with ``-reference_pin``, and gives the mean arrival and the
+register's distance from it beside each. A chip timer then needs no script
+beyond the SDC, and a budget still counts from the same register when the
+chip's clock tree lies ahead of the block's. The reference registers are
+measured again on every layout.
 
 6 Multicycle Paths
 ==================
@@ -189,9 +209,10 @@ levels checks these paths with the true clocks in every mode and corner.
 -------------------------
 
 The block makes its half and quarter clocks inside, so its timing views time
-the link and converter ports against its clock input ``clk_sym``. A chip that times the block by its
-views needs the same kind of exception on those paths, as listed below. A
-chip that times the block flat, with the generated clocks, needs none.
+the link and converter ports against its clock input ``clk_sym``. A chip that
+times the block by its views needs the same kind of exception on those paths,
+as listed below. A chip that times the block flat, with the generated clocks,
+needs none.
 
 =====  ====  ==================  =====================================================
 Setup  Hold  Counted in          Path
@@ -201,30 +222,47 @@ Setup  Hold  Counted in          Path
 2      1     launch clock, sym   tx buses and tx_phase to converter half registers
 =====  ====  ==================  =====================================================
 
+The exceptions are delivered as ``flinders_otx.chip_exceptions.sdc``, for
+functional mode. It is sourced after the chip's clocks, with the Tcl variable
+``otx_instance`` set to the block's instance path and ``otx_sym_clock`` to the
+chip clock at its ``clk_sym`` pin. In shift mode the views time every pin
+against the scan clock, and these paths need no exception. The encoder's
+quarter clock and the converter's half clock must follow the divider phase
+rule of section 2.2.
+
 7 Floorplan Constraints
 =======================
 
-The block's floorplan places the chains and pins as follows. Chip-level
-routing must stay clear of the block's layers and area.
+The block's floorplan places the chains and pins as follows. The block's
+abstract obstructs M1 to M9 over its whole outline, so chip-level signal
+routing must go around it.
 
 * The four chains stand in a column on the east side, north to south u_chain0
-  to u_chain3, all in R0, with 8 um channels between them (the limit is 10 um).
-  The top column is 55 um wide on the west side.
-* The coded-bit, clock, sync, reset and scan pins sit at mid-height on the west
-  edge. The AHB pins sit on the north edge. Each east bus leaves in front of
-  its chain, and ``tx_phase`` at mid-height of the east edge.
+  to u_chain3, all in R0, at a pitch of 145.2 um, which leaves channels of
+  8.04 um between them (the floorplan allows 8 to 10 um). Their west edges
+  stand 55.728 um from the block's west edge, and the top's own logic and
+  macros fill the column west of them.
+* The clock, sync and reset pins, ``clk_fabric`` and ``rst_fabric_n``
+  included, sit within 4 um of mid-height on the west edge. The coded-bit and
+  scan pins sit within 80 um of mid-height on the same edge. The AHB pins sit
+  on the north edge above the top column. Each east bus leaves in front of
+  its chain, and ``tx_phase`` leaves at mid-height of the east edge. Pins are
+  on M4 at the west and east edges and on M5 at the north edge.
 * Chains use M1 to M6 inside their outlines. The top may cross a chain only
   on M7. The block uses no signal layer above M7.
-* Chain supply pins are M6 straps, joined by the top's M7 straps. The top's
-  grid reaches M9 and expects bumps at 50 um pitch. The static drop budget is
-  1.5% for the block's top level and 1.5% for the chains (Specification,
-  section 7).
+* Chain supply pins are M6 straps, joined by the top's M7 straps. The block's
+  supply pins are M9 straps, and the top's grid expects bumps at 50 um pitch.
+  The static drop budget is 1.5% for the block's top level and 1.5% for the
+  chains (Specification, section 7.2).
 * The sym trunk reaches the four chain clock pins with equal delay, 250 ps of
   the insertion budget. ``clk_sym`` enters at mid-height of the west edge and
   must not be moved without rebalancing the trunk.
 
 8 Hand-Off Views
 ================
+
+8.1 Files
+---------
 
 The views of both levels are built from a clean checkout by ``make
 handoff``, which ``make all`` and ``make signoff`` end with, and are
@@ -242,7 +280,9 @@ netlist       routed Verilog netlist; the block's names the chains    ``LEVEL.v`
               as cells
 SPEF          parasitics of the routed level, its own nets only       ``LEVEL.spef``
 SDC           constraints by mode, with the reason of every           ``LEVEL.func.sdc``,
-              exception                                               ``LEVEL.shift.sdc``
+              exception and the reference registers written out       ``LEVEL.shift.sdc``
+SDC           block boundary exceptions for chip timing by the        ``flinders_otx.chip_exceptions.sdc``
+              views (section 6.2), block only
 ============  ======================================================  =====================================
 
 Each timing model is written in a session of its own, with one corner and
@@ -250,8 +290,7 @@ one mode loaded, from the constraints without their port driver, because
 the model would otherwise count the driver into every arc. The block's
 models are written on the chain's models of the same mode and corner. In
 shift mode a model times every pin against the scan clock, which enters the
-block at ``clk_scan`` and a chain at ``clk_sym``. The SPEF holds one set of
-RC values, which the flow's extraction uses at every corner.
+block at ``clk_scan`` and a chain at ``clk_sym``.
 
 The block's own sign-off times the chains by their functional models in
 both modes, since it takes one model of a hardened block for each corner.
@@ -261,3 +300,75 @@ the true clocks.
 The SRAM macros have typical Liberty only, and timing near them is derated by
 10%, so figures near a macro are estimates. Figures that still rest on the
 plan rather than on a run are listed in the Specification, section 9.
+
+8.2 Constraints
+---------------
+
+The hand-off SDC of each level and mode is generated from the sign-off SDC
+by ``make handoff-sdc``, which measures the reference registers of section
+5.3 on the final layout and writes them into ``constraints/handoff``. The
+sign-off SDC finds them itself through a helper of the sign-off installation,
+which a chip team does not have. Every other line, exceptions and reasons
+included, is copied unchanged. The files are generated again after each
+layout, before ``make handoff`` copies them.
+
+``make handoff-timing`` reads each level as it is handed off (netlist, SPEF,
+macro views, the chain's views at the top and the hand-off SDC) in OpenROAD's
+timer, in a session that never loads the helper. It times both modes at the
+slow and fast corners and fails on an SDC that still names the helper, on a
+warning while the SDC is read (an object that matches nothing), on an endpoint
+or port that is neither timed nor bounded by ``set_max_delay``, and on
+negative slack. The worst setup and hold slack must lie within 10 ps of the
+sign-off figures. Where the sign-off's own parasitics are at hand, the session
+is timed again with them, and the slack must then lie within 6 ps. ``make
+handoff-timing-demo`` shows that the sign-off SDC, a renamed reference
+register and the top's functional SDC without its scan input bound each fail.
+``HANDOFF_BUILD=DIR`` points these targets at another build folder, which they
+only read.
+
+The worst slack of the R09 layout, signed off in run R10, is compared below
+in ps. The hand-off column is timed with the hand-off SPEF and the next
+column with the sign-off's parasitics, both with the hand-off SDC.
+
+============  =====  ======  =========  ========  =========  =========  ========  =========
+Level         Mode   Corner  Setup,     Setup,    Setup,     Hold,      Hold,     Hold,
+                             sign-off   hand-off  sign-off   sign-off   hand-off  sign-off
+                                                  RC                              RC
+============  =====  ======  =========  ========  =========  =========  ========  =========
+otx_chain     func   slow    31.5       26.7      31.5       29.5       30.0      29.5
+otx_chain     func   fast    288.3      287.2     287.4      9.9        10.0      9.9
+otx_chain     shift  slow    4860.0     4858.7    4861.8     29.5       30.0      29.5
+otx_chain     shift  fast    5042.6     5041.6    5043.4     9.9        10.1      9.9
+flinders_otx  func   slow    32.5       22.9      32.5       26.7       29.1      26.7
+flinders_otx  func   fast    397.2      395.1     398.1      4.8        7.1       4.0
+flinders_otx  shift  slow    626.3      622.9     626.3      26.7       29.1      26.7
+flinders_otx  shift  fast    806.8      809.7     806.8      5.2        10.8      10.8
+============  =====  ======  =========  ========  =========  =========  ========  =========
+
+With the sign-off's parasitics, the internal paths agree exactly. Port paths
+differ by up to 5.6 ps, because the hand-off SDC holds one reference
+register for all corners, while the sign-off picks one at each corner. The
+largest difference is the hold check from ``haddr`` in shift mode at the
+fast corner, where the hand-off SDC gives 5.6 ps more slack. The hand-off
+SPEF comes from the flow's extraction, not from the sign-off's own, and
+moves the block's worst setup slack at the slow corner by 9.6 ps. Unloaded
+driver pins, such as unused memory outputs and tie cells, carry no
+parasitics in it.
+
+9 Clock Gates
+=============
+
+This section is to be completed with the clock gates, which the signed-off
+design of these notes does not hold yet. Each gate will be an instance of
+``otx_clock_gate`` around the kit's integrated clock gate, with ``scan_en`` as
+its test enable, so that every gate passes its clock in shift mode. The chip
+must therefore hold ``scan_en`` at 0 in functional mode, where each gate
+follows its own enable, and at 1 throughout shift. No gate will sit ahead of
+a divider, a clock multiplexer or a chain's ``clk_sym`` pin, so the dividers
+keep their phase and the chains stay in lockstep.
+
+10 Power
+========
+
+The block's power at the workload and when idle is given here once it has
+been measured with the clock gates.
