@@ -307,15 +307,15 @@ plan rather than on a run are listed in the Specification, section 9.
 The hand-off SDC of each level and mode is generated from the sign-off SDC
 by ``make handoff-sdc``, which measures the reference registers of section
 5.3 on the final layout and writes them into ``constraints/handoff``. The
-sign-off SDC finds them itself through a helper of the sign-off installation,
+sign-off SDC finds them itself through a script of the sign-off installation,
 which a chip team does not have. Every other line, exceptions and reasons
 included, is copied unchanged. The files are generated again after each
 layout, before ``make handoff`` copies them.
 
 ``make handoff-timing`` reads each level as it is handed off (netlist, SPEF,
 macro views, the chain's views at the top and the hand-off SDC) in OpenROAD's
-timer, in a session that never loads the helper. It times both modes at the
-slow and fast corners and fails on an SDC that still names the helper, on a
+timer, in a session that never loads that script. It times both modes at the
+slow and fast corners and fails on an SDC that still names that script, on a
 warning while the SDC is read (an object that matches nothing), on an endpoint
 or port that is neither timed nor bounded by ``set_max_delay``, and on
 negative slack. The worst setup and hold slack must lie within 10 ps of the

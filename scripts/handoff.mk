@@ -41,8 +41,8 @@ HANDOFF_SIGNOFF_CORNER_fast := FF
 # ----------------------------------------------------------------------------
 
 # The reference registers are measured on the final layout at every corner,
-# from the sign-off SDC, which sources the sign-off helper. The hand-off SDC
-# then names them and no longer needs the helper.
+# from the sign-off SDC, which sources the sign-off arrival script. The hand-off SDC
+# then names them and no longer needs it.
 HANDOFF_RESULTS_otx_chain    := $(HANDOFF_BUILD)/otx_chain/orfs/results/asap7/otx_chain/base
 HANDOFF_RESULTS_flinders_otx := $(HANDOFF_BUILD)/flinders_otx/orfs/results/asap7/flinders_otx/base
 HANDOFF_CLOCKS_func_otx_chain     := sym half
@@ -80,7 +80,7 @@ handoff-sdc: $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),handoff-sdc-
 
 # Each level is read as a chip team receives it, netlist, SPEF, macro and
 # chain views, with its hand-off SDC, in a session that never sources the
-# sign-off helper. Both modes are timed at the slow and fast corners against
+# sign-off arrival script. Both modes are timed at the slow and fast corners against
 # the sign-off figures in HANDOFF_BUILD/signoff/LEVEL/report.json, first with
 # the hand-off SPEF and then with the sign-off's own parasitics.
 HANDOFF_FOLDER       := $(HANDOFF_BUILD)/handoff
@@ -122,13 +122,13 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level_timing,$(level))))
 
 handoff-timing: $(foreach level,$(LEVELS),handoff-timing-$(level))
 
-# Bad inputs: the chain's sign-off SDC, which still sources the helper, a
+# Bad inputs: the chain's sign-off SDC, which still sources the arrival script, a
 # hand-off SDC whose reference register is renamed, so that get_pins finds
 # nothing, and the top's functional SDC without the bound on its scan
 # inputs, which leaves their paths untimed. Each must fail.
 handoff-timing-demo:
 	@mkdir -p $(HANDOFF_WORK)/demo
-	@$(call handoff_run,otx_chain,func,slow,$(SDC_otx_chain),$(HANDOFF_WORK)/demo/helper,--expect-fail)
+	@$(call handoff_run,otx_chain,func,slow,$(SDC_otx_chain),$(HANDOFF_WORK)/demo/arrival_script,--expect-fail)
 	@sed 's|/CLK}\]\]|/CLK_MISSING}]]|' $(HANDOFF_SDC_DIR)/otx_chain.func.sdc > $(HANDOFF_WORK)/demo/otx_chain.func.sdc
 	@grep -q CLK_MISSING $(HANDOFF_WORK)/demo/otx_chain.func.sdc
 	@$(call handoff_run,otx_chain,func,slow,$(HANDOFF_WORK)/demo/otx_chain.func.sdc,$(HANDOFF_WORK)/demo/missing,--expect-fail)

@@ -4,8 +4,8 @@
 
 # Settings come from the environment, as scripts/handoff.mk gives them. The
 # routed level is read at the slow, typical and fast corners at once with
-# the sign-off SDC, which sources the sign-off helper. For every clock that
-# the SDC budgets ports against, the helper's choice of reference register
+# the sign-off SDC, which sources the sign-off arrival script. For every
+# clock that the SDC budgets ports against, the register that script picks
 # is written out with the mean arrival and that register's arrival at each
 # corner, in ps.
 
@@ -40,7 +40,7 @@ read_spef $::env(REFERENCE_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(REFERENCE_SDC)
 if {[info commands at_mean_arrival] eq ""} {
-  puts "FAIL handoff_reference: $::env(REFERENCE_SDC) did not load the sign-off helper"
+  puts "FAIL handoff_reference: $::env(REFERENCE_SDC) did not load the sign-off arrival script"
   exit 1
 }
 
@@ -53,7 +53,7 @@ puts $handle [join {clock pin corner mean_ps pin_ps} \t]
 foreach clock $::env(REFERENCE_CLOCKS) {
   set words [at_mean_arrival $clock]
   if {[llength $words] != 4} {
-    puts "FAIL handoff_reference: no reference register for $clock, the helper gave '$words'"
+    puts "FAIL handoff_reference: no reference register for $clock, the arrival script gave '$words'"
     exit 1
   }
   set pin [lindex $words 3]

@@ -7,10 +7,10 @@
 
 Usage: handoff_sdc.py SIGNOFF_SDC REFERENCES OUT
 
-The sign-off SDC takes its port references from the sign-off helper. The
-hand-off copy names the reference register instead, as measured on the final
-layout by scripts/handoff_reference.tcl (REFERENCES), and keeps every other
-line, comments and exceptions included.
+The sign-off SDC takes its port references from the sign-off arrival
+script. The hand-off copy names the reference register instead, as measured
+on the final layout by scripts/handoff_reference.tcl (REFERENCES), and keeps
+every other line, comments and exceptions included.
 """
 
 import csv
@@ -21,7 +21,7 @@ import textwrap
 
 RULE = "# " + "=" * 76
 BANNER_TITLE = re.compile(r"^# (\S+\.sdc)\s+(.*)$")
-HELPER_SOURCE = re.compile(r"^\s*source\s+\S*/sdc\.tcl\s*$")
+ARRIVAL_SOURCE = re.compile(r"^\s*source\s+\S*/sdc\.tcl\s*$")
 REFERENCE = re.compile(r"^(\s*)set outside \[(?:at_mean_arrival|otx_port_reference) (\w+)\]\s*$")
 REFERENCE_NOTE = (
     "Each budget counts from the clock's arrival at one reference register, "
@@ -30,7 +30,7 @@ REFERENCE_NOTE = (
     "dividers and clock gates are not counted. Arrivals are given at the "
     "{corners} corners."
 )
-HELPER_WORDS = ("at_mean_arrival", "mean_clock_arrival", "otx_port_reference", "sdc.tcl")
+ARRIVAL_WORDS = ("at_mean_arrival", "mean_clock_arrival", "otx_port_reference", "sdc.tcl")
 
 
 def read_references(path):
@@ -101,7 +101,7 @@ def main():
     first = next(iter(references.values()))["corners"]
     corners = ", ".join(corner for corner, _, _ in first[:-1]) + " and " + first[-1][0]
     for line in body:
-        if HELPER_SOURCE.match(line):
+        if ARRIVAL_SOURCE.match(line):
             continue
         found = REFERENCE.match(line)
         if found:
@@ -122,7 +122,7 @@ def main():
         result.append(line)
 
     text = "\n".join(result) + "\n"
-    for word in HELPER_WORDS:
+    for word in ARRIVAL_WORDS:
         if word in text.replace(os.path.basename(source), ""):
             sys.exit(f"{source}: '{word}' is left in the hand-off copy")
     unused = set(references) - used

@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Settings come from the environment, as scripts/handoff.mk gives them. The
-# session reads only what a chip team receives, so the sign-off helper must
-# never be sourced here: an SDC that still needs it fails.
+# session reads only what a chip team receives, so the sign-off arrival
+# script must never be sourced here, and an SDC that still needs it fails.
 
 set level     $::env(HANDOFF_LEVEL)
 set mode      $::env(HANDOFF_MODE)
@@ -38,7 +38,7 @@ set text [read $handle]
 close $handle
 foreach word {/opt/signoff sdc.tcl at_mean_arrival mean_clock_arrival otx_port_reference} {
   if {[string first $word $text] >= 0} {
-    fail "$sdc still names $word of the sign-off helper"
+    fail "$sdc still names $word of the sign-off arrival script"
   }
 }
 if {[llength $failures]} {
@@ -100,7 +100,7 @@ rename ::sta::sta_warn {}
 rename ::sta::handoff_sta_warn ::sta::sta_warn
 
 if {[namespace exists ::clock_arrival] || [info commands at_mean_arrival] ne ""} {
-  fail "$sdc loaded the sign-off helper"
+  fail "$sdc loaded the sign-off arrival script"
 }
 if {[llength $failures]} {
   verdict
