@@ -41,8 +41,8 @@ HANDOFF_SIGNOFF_CORNER_fast := FF
 # ----------------------------------------------------------------------------
 
 # The reference registers are measured on the final layout at every corner,
-# from the sign-off SDC, which sources the sign-off arrival script. The hand-off SDC
-# then names them and no longer needs it.
+# from the sign-off SDC, which sources the sign-off arrival script. The
+# hand-off SDC then names them and no longer needs that script.
 HANDOFF_RESULTS_otx_chain    := $(HANDOFF_BUILD)/otx_chain/orfs/results/asap7/otx_chain/base
 HANDOFF_RESULTS_flinders_otx := $(HANDOFF_BUILD)/flinders_otx/orfs/results/asap7/flinders_otx/base
 HANDOFF_CLOCKS_func_otx_chain     := sym half
