@@ -514,7 +514,7 @@ The top's placement follows the data flow:
   travels more than one chain height.
 * The AHB pins and u_ahb sit at the north end.
 * The east buses leave each chain's east edge, and the top's port buffers
-  sit in the 4 um east margin.
+  sit in the east margin (7.7 um in the implemented floorplan).
 
 5.3 Chain Column
 ----------------
@@ -540,8 +540,8 @@ Edge                   Pins   Length  Content
 =====================  =====  ======  ====================================================
 chain west             296    113 um  tone and cfg pins, clk_sym, sync, rst_sync, strobe, scan
 chain east             161    113 um  tx_iq, tx_valid
-die west               379    492 um  coded-bit link, cb_phase, clocks, sync, resets, scan
-die north              99     164 um  AHB-Lite, clk_fabric, rst_fabric_n
+die west               381    492 um  coded-bit link, cb_phase, clocks, sync, resets, scan
+die north              97     164 um  AHB-Lite
 die east               645    492 um  four buses of 161 pins, each in front of its chain, and tx_phase
 =====================  =====  ======  ====================================================
 
