@@ -358,14 +358,21 @@ parasitics in it.
 9 Clock Gates
 =============
 
-This section is to be completed with the clock gates, which the signed-off
-design of these notes does not hold yet. Each gate will be an instance of
-``otx_clock_gate`` around the kit's integrated clock gate, with ``scan_en`` as
-its test enable, so that every gate passes its clock in shift mode. The chip
-must therefore hold ``scan_en`` at 0 in functional mode, where each gate
-follows its own enable, and at 1 throughout shift. No gate will sit ahead of
-a divider, a clock multiplexer or a chain's ``clk_sym`` pin, so the dividers
-keep their phase and the chains stay in lockstep.
+The block gates the clocks of its busy units: the mapper, the two readers,
+and in each chain the front end, both gearboxes, the transform and the
+output datapath (Specification, section 2.6). Each gate is an instance of
+``otx_clock_gate`` around the kit's integrated clock gate, with ``scan_en``
+as its test enable, so that every gate passes its clock in shift mode. The
+chip must hold ``scan_en`` at 0 in functional mode, where each gate follows
+its own enable, and at 1 throughout shift. No gate sits ahead of a divider,
+a clock multiplexer or a chain's ``clk_sym`` pin, so the dividers keep their
+phase and the chains stay in step.
+
+The gates are internal to the block, and their enable timing (clock-gating
+setup and hold) is signed off with the block in both modes at every corner.
+A chip that times the block by its views needs nothing more for them. Each
+gate sits at the root of its unit's branch, and the clock arrival windows of
+the Specification, section 6.1, hold for gated and ungated registers alike.
 
 10 Power
 ========
