@@ -8,4 +8,4 @@ include = ["signoff/flinders_otx.toml"]
 name = "flinders_otx_idle"
 
 [power]
-workload = "test=idle"
+workload = "+test=idle"

@@ -8,4 +8,4 @@ include = ["signoff/otx_chain.toml"]
 name = "otx_chain_idle"
 
 [power]
-workload = "test=idle"
+workload = "+test=idle"
