@@ -269,12 +269,25 @@ proc clock_delay_mean {clock_name exclude pins} {
   return [clock_mean_arrival $clock_name $exclude]
 }
 
+# A gated branch takes its delay ahead of the gate, so that the gate sees
+# its clock late and the enable, launched by the branch's own registers,
+# has the time that it needs to reach the gate.
+proc clock_delay_gate {clock_name gate_net target tolerance} {
+  set gate "NULL"
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  return [clock_delay_to $clock_name $gate_net $target $tolerance {} [clock_branch_pins $gate_net] $gate]
+}
+
 # Delays a tree until its registers' mean arrival reaches the target, by
 # buffers placed right behind the driver of its root net, each new one
 # ahead of the last. Each buffer takes the candidate size that lands
 # nearest the target, and buffers are added while the domain stays early by
 # more than the tolerance.
-proc clock_delay_to {clock_name root_net target tolerance {exclude {}} {pins {}}} {
+proc clock_delay_to {clock_name root_net target tolerance {exclude {}} {pins {}} {gate "NULL"}} {
   set db [ord::get_db]
   set candidates {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
                   BUFx6f_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
@@ -295,8 +308,16 @@ proc clock_delay_to {clock_name root_net target tolerance {exclude {}} {pins {}}
       set units [[ord::get_db_block] getDbUnitsPerMicron]
       set location [list -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]]
     }
-    set buffer [insert_buffer -buffer_cell [lindex $candidates 0] -net [$root_net getName] \
-                  -buffer_name ${clock_name}_delay -net_name ${clock_name}_delayed {*}$location]
+    if {$gate != "NULL"} {
+      lassign [$gate getLocation] x y
+      set units [[ord::get_db_block] getDbUnitsPerMicron]
+      set buffer [insert_buffer -buffer_cell [lindex $candidates 0] -load_pins [get_pins [$gate getName]/CLK] \
+                    -buffer_name ${clock_name}_gate_delay -net_name ${clock_name}_gate_delayed \
+                    -location [list [expr {double($x) / $units}] [expr {double($y) / $units + 1.08}]]]
+    } else {
+      set buffer [insert_buffer -buffer_cell [lindex $candidates 0] -net [$root_net getName] \
+                    -buffer_name ${clock_name}_delay -net_name ${clock_name}_delayed {*}$location]
+    }
     set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
     set best ""
     set best_error 1e9
@@ -394,8 +415,39 @@ proc clock_attach_macros {detached domains} {
     set box [$inst getBBox]
     set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1.5 : 1.5}]
     set location [list [expr {double($x) / $units + $side}] [expr {double($y) / $units}]]
-    insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [list $pin] \
-      -buffer_name macro_clock -net_name macro_clock -location $location
+    set copy [insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [list $pin] \
+                -buffer_name macro_clock -net_name macro_clock -location $location]
     utl::info FLW 945 "clock pin $inst_name/$pin_name fed beside leaf [$nearest getName]"
+
+    # A leaf far from the pin, as on a tree of few registers, gets repeaters
+    # every 50 um along the way beyond 160 um, so the slew at the copy stays
+    # in its limit.
+    set source "NULL"
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source == "NULL"} {
+      continue
+    }
+    lassign [$source getLocation] source_x source_y
+    lassign $location pin_x pin_y
+    set source_x [expr {double($source_x) / $units}]
+    set source_y [expr {double($source_y) / $units}]
+    set distance [expr {abs($source_x - $pin_x) + abs($source_y - $pin_y)}]
+    set hops [expr {$distance > 160.0 ? int($distance / 50.0) : 0}]
+    set load [get_full_name $copy]
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+      set fraction [expr {double($hop) / ($hops + 1)}]
+      set repeater [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [get_pins $load/A] \
+                      -buffer_name macro_repeater -net_name macro_repeater \
+                      -location [list [expr {$pin_x + $fraction * ($source_x - $pin_x)}] \
+                                      [expr {$pin_y + $fraction * ($source_y - $pin_y)}]]]
+      set load [get_full_name $repeater]
+    }
+    if {$hops > 0} {
+      utl::info FLW 949 [format "clock pin %s/%s: %d repeaters over %.0f um" $inst_name $pin_name $hops $distance]
+    }
   }
 }

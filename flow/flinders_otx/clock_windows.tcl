@@ -92,14 +92,13 @@ foreach clock {half quarter} {
     [clock_branch_pins [$block findNet clk_${clock}_tree]]
 }
 
-# Each gated branch is delayed to its domain's target on its own registers.
-# The mapper's branch is a small tree some 300 ps shorter than the target,
-# which takes more delay buffers than one call adds.
+# Each gated branch is delayed to its domain's target on its own registers,
+# ahead of its gate. The mapper's branch is a small tree some 300 ps shorter
+# than the target, which takes more delay buffers than one call adds.
 foreach clock {sym half quarter} {
   foreach name $::clock_gate_nets($clock) {
-    set net [$block findNet $name]
     foreach pass {1 2} {
-      clock_delay_to $clock $net $target($clock) $tolerance {} [clock_branch_pins $net]
+      clock_delay_gate $clock [$block findNet $name] $target($clock) $tolerance
     }
   }
 }
@@ -205,7 +204,7 @@ foreach iterm [[$block findNet clk_divider] getITerms] {
 set tree_cells $::clock_trunk_cells
 set gate_nets [concat $::clock_gate_nets(sym) $::clock_gate_nets(half) $::clock_gate_nets(quarter) \
                  $::clock_gate_nets(fabric)]
-foreach root [concat clk_sym_tree clk_half_tree clk_quarter_tree clk_fabric_tree $gate_nets] {
+foreach root [concat clk_sym_tree clk_half_tree clk_quarter_tree clk_fabric_tree $::clock_feed_cells $gate_nets] {
   foreach inst [lindex [clock_tree_walk [$block findNet $root]] 1] {
     lappend tree_cells [$inst getName]
   }

@@ -130,11 +130,15 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/dont_use.tcl
 # from the window centres of 250 ps (trunk) and 595 ps (half, quarter).
 # The scan inputs of the divided multiplexers load the sym delay line after
 # it is tuned and undo its 24 ps, so the sym target is the centre, 567 ps.
+# With the readers' gates the ungated half tree keeps only 249 registers,
+# and the coefficient memories' read registers on it land some 33 ps after
+# the domain's mean, so the half target stands 15 ps lower to keep them
+# inside the window.
 export PRE_CTS_TCL            = $(FLOW_DIR)clock_roots.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)clock_windows.tcl
 export CTS_ARGS               = -clk_nets {clk_sym_tree clk_half_tree clk_quarter_tree clk_fabric_tree} \
                                 -max_skew 25
-export CLOCK_TARGETS          = trunk 315 sym 568 half 615 quarter 585
+export CLOCK_TARGETS          = trunk 315 sym 568 half 600 quarter 585
 export CLOCK_TOLERANCE        = 5
 
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -77,8 +77,9 @@ if {$half_mean > $target(half)} {
 set tolerance $::env(CLOCK_TOLERANCE)
 foreach clock {sym half} {
   foreach name $::clock_gate_nets($clock) {
-    set net [$block findNet $name]
-    clock_delay_to $clock $net $target($clock) $tolerance {} [clock_branch_pins $net]
+    foreach pass {1 2} {
+      clock_delay_gate $clock [$block findNet $name] $target($clock) $tolerance
+    }
   }
 }
 clock_delay_to sym $sym_tree $target(sym) $tolerance $divider [clock_branch_pins $sym_tree]
@@ -147,7 +148,7 @@ set tree_cells {}
 foreach inst $half_path {
   lappend tree_cells [$inst getName]
 }
-foreach root [concat clk_sym clk_half_tree $::clock_gate_nets(sym) $::clock_gate_nets(half)] {
+foreach root [concat clk_sym clk_half_tree $::clock_feed_cells $::clock_gate_nets(sym) $::clock_gate_nets(half)] {
   foreach inst [lindex [clock_tree_walk [$block findNet $root]] 1] {
     lappend tree_cells [$inst getName]
   }
