@@ -373,7 +373,7 @@ proc clock_detach_macros {pin_names} {
 # leaf buffer of its domain's register tree, fed from the same net and
 # placed at the pin. The memory is then clocked with the registers around
 # it, and its pin load stays off the registers' leaf.
-proc clock_attach_macros {detached domains} {
+proc clock_attach_macros {detached domains {repeat_beyond 160.0}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set leaves_of [dict create]
@@ -420,8 +420,8 @@ proc clock_attach_macros {detached domains} {
     utl::info FLW 945 "clock pin $inst_name/$pin_name fed beside leaf [$nearest getName]"
 
     # A leaf far from the pin, as on a tree of few registers, gets repeaters
-    # every 50 um along the way beyond 160 um, so the slew at the copy stays
-    # in its limit.
+    # every 50 um along the way beyond the given distance, so the slew at the
+    # copy stays in its limit.
     set source "NULL"
     foreach iterm [$feed getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -436,7 +436,7 @@ proc clock_attach_macros {detached domains} {
     set source_x [expr {double($source_x) / $units}]
     set source_y [expr {double($source_y) / $units}]
     set distance [expr {abs($source_x - $pin_x) + abs($source_y - $pin_y)}]
-    set hops [expr {$distance > 160.0 ? int($distance / 50.0) : 0}]
+    set hops [expr {$distance > $repeat_beyond ? int($distance / 50.0) : 0}]
     set load [get_full_name $copy]
     for {set hop 1} {$hop <= $hops} {incr hop} {
       set fraction [expr {double($hop) / ($hops + 1)}]

@@ -17,9 +17,12 @@ set dividers {u_(half|quarter)_divider}
 # Memories onto the register trees
 # ----------------------------------------------------------------------------
 
+# The top's own sym tree keeps only 26 registers once the mapper is gated,
+# and its delay line ends in a small buffer, so the grid memories' write
+# clocks, 100 to 200 um from its leaves, take repeaters beyond 60 um.
 clock_attach_macros $::macro_clock_pins \
   [dict create $::clock_mux_net(sym) clk_sym_tree \
-     $::clock_mux_net(half) clk_half_tree $::clock_mux_net(quarter) clk_quarter_tree]
+     $::clock_mux_net(half) clk_half_tree $::clock_mux_net(quarter) clk_quarter_tree] 60.0
 
 # ----------------------------------------------------------------------------
 # Windows at the slow corner
