@@ -38,7 +38,7 @@ PYTHON         ?= python3
 
 .PHONY: checks checks-demo check-scan check-reset check-slvt check-utilization check-flat
 
-checks: check-scan check-reset check-slvt check-utilization check-flat
+checks: check-scan check-reset check-slvt check-utilization check-flat check-gates-open check-gate-stuck
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -308,7 +308,7 @@ check-flat: | check-tools
 CHECK_DEMO     := $(CHECK_BUILD)/demo
 
 .PHONY: demo-scan demo-reset demo-slvt demo-utilization demo-flat
-checks-demo: demo-scan demo-reset demo-slvt demo-utilization demo-flat
+checks-demo: demo-scan demo-reset demo-slvt demo-utilization demo-flat demo-gates-open demo-gate-stuck
 
 demo-scan: $(CHECK_CELL_SIM) | check-tools
 	@mkdir -p $(CHECK_DEMO)/scan
