@@ -80,24 +80,24 @@ set_load 4.0 [all_outputs]
 # West: coded-bit link on quarter
 set link_inputs [get_ports {cb_data* cb_valid cb_last cb_end}]
 set link_outputs [get_ports {cb_ready cb_phase}]
-# mean quarter arrival 519.0 / 415.3 / 355.5 ps, this register within 0.1 ps
-set outside [list -clock quarter -reference_pin [get_pins {u_cb_rx/slot1[40]$_DFFE_PP_/CLK}]]
+# mean quarter arrival 516.7 / 416.0 / 357.9 ps, this register within 0.1 ps
+set outside [list -clock quarter -reference_pin [get_pins {u_cb_rx/slot1[66]$_DFFE_PP_/CLK}]]
 set_input_delay  {*}$outside -max 1640 $link_inputs
 set_input_delay  {*}$outside -min 0    $link_inputs
 set_output_delay {*}$outside -max 1640 $link_outputs
 set_output_delay {*}$outside -min 0    $link_outputs
 
 # West: sync from the clock controller on sym
-# mean sym arrival 556.9 / 378.9 / 276.8 ps, this register within 4.2 ps
-set outside [list -clock sym -reference_pin [get_pins {u_mapper/extract_bits[75]$_DFFE_PP_/CLK}]]
+# mean sym arrival 547.7 / 374.4 / 275.8 ps, this register within 9.9 ps
+set outside [list -clock sym -reference_pin [get_pins {u_mapper/since_first[0]$_DFFE_PP_/CLK}]]
 set_input_delay {*}$outside -max 360 [get_ports sync]
 set_input_delay {*}$outside -min 0   [get_ports sync]
 
 # North: AHB-Lite on fabric
 set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
 set bus_outputs [get_ports {hrdata* hreadyout hresp}]
-# mean fabric arrival 252.7 / 182.0 / 140.1 ps, this register within 0.1 ps
-set outside [list -clock fabric -reference_pin [get_pins {u_ahb/request_write_data[28]$_DFFE_PP_/CLK}]]
+# mean fabric arrival 251.7 / 173.3 / 129.0 ps, this register within 0.2 ps
+set outside [list -clock fabric -reference_pin [get_pins {u_ahb/request_address[12]$_DFFE_PP_/CLK}]]
 set_input_delay  {*}$outside -max 2000 $bus_inputs
 set_input_delay  {*}$outside -min 0    $bus_inputs
 set_output_delay {*}$outside -max 2000 $bus_outputs
@@ -105,8 +105,8 @@ set_output_delay {*}$outside -min 0    $bus_outputs
 
 # East: converter buses and their phase on half
 set east_outputs [get_ports {tx*_iq* tx*_valid tx_phase}]
-# mean half arrival 541.9 / 438.2 / 378.1 ps, this register within 0.1 ps
-set outside [list -clock half -reference_pin [get_pins {u_coef0/access_read_data[22]$_DFFE_PP_/CLK}]]
+# mean half arrival 521.5 / 425.6 / 370.6 ps, this register within 0.7 ps
+set outside [list -clock half -reference_pin [get_pins {u_reader0/tone_coef1[78]$_DFFE_PP_/CLK}]]
 set_output_delay {*}$outside -max 910 $east_outputs
 set_output_delay {*}$outside -min 0   $east_outputs
 

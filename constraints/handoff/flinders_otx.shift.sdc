@@ -56,8 +56,8 @@ set_load 4.0 [all_outputs]
 # chains and the functional ones because the tester holds them during shift.
 set shift_inputs [get_ports {sync cb_data* cb_valid cb_last cb_end hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_in*}]
 set shift_outputs [all_outputs]
-# mean scan arrival 603.9 / 412.8 / 302.4 ps, this register within 2.2 ps
-set outside [list -clock scan -reference_pin [get_pins {u_clocks/rst_distribute$_DFF_P_/CLK}]]
+# mean scan arrival 579.8 / 396.9 / 291.9 ps, this register within 1.1 ps
+set outside [list -clock scan -reference_pin [get_pins {u_cb_rx/slot2[212]$_DFFE_PP_/CLK}]]
 set_input_delay  {*}$outside -max 4000 $shift_inputs
 set_input_delay  {*}$outside -min 0    $shift_inputs
 set_output_delay {*}$outside -max 4000 $shift_outputs

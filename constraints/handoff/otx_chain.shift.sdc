@@ -55,8 +55,8 @@ set_load 4.0 [all_outputs]
 # chains and the functional ones because the tester holds them during shift.
 set shift_inputs [get_ports {sync rst_sync strobe cfg_* tone_* scan_in*}]
 set shift_outputs [get_ports {tx_iq* tx_valid scan_out*}]
-# mean scan arrival 323.4 / 223.8 / 166.6 ps, this register within 0.9 ps
-set outside [list -clock scan -reference_pin [get_pins {u_xform/g_lane[2].g_turn.u_twiddle/upper_re_q[1]$_DFF_P_/CLK}]]
+# mean scan arrival 339.9 / 242.7 / 186.8 ps, this register within 0.7 ps
+set outside [list -clock scan -reference_pin [get_pins {u_front/label0[12]$_DFF_P_/CLK}]]
 set_input_delay  {*}$outside -max 4500 $shift_inputs
 set_input_delay  {*}$outside -min 0    $shift_inputs
 set_output_delay {*}$outside -max 4500 $shift_outputs
