@@ -55,3 +55,7 @@ pnr_batch      = $(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit $(1)
 equiv_job = $(TOOLS_DIR)/equiv_job.sh $(1) $(2) '$(3)' '$(4)' '$(5)' $(6) $(EQUIV_THREADS)
 # $(call equiv_run,FOLDER): only exit 0 is a proof
 equiv_run = cd $$(realpath $(1)) && $(EQUIV) --config job.yaml
+
+# $(call sim_random_start,SEED,SCOPE): the instance under SCOPE started from
+# a random two-state value, as a netlist needs for registers never reset
+sim_random_start = --two-state=random:$(1) --two-state-scope $(2)
