@@ -141,6 +141,35 @@ check-scan-flinders_otx: $(CHECK_CELL_SIM) | check-tools
 	    +lengths=$(CHECK_SCAN)/flinders_otx.lengths)'
 
 # ============================================================================
+# Eight-reset record on the routed netlists
+# ============================================================================
+
+# The bench's sync_offsets run on the routed top netlist with the routed
+# chain netlist in its four places, scan held off. The netlists run without
+# delays, so the record shows each divider's phase and the first samples as
+# the RTL gives them; flat timing covers the divider insertion across the
+# height. The dividers are never reset, so the netlist starts from a random
+# two-state value. The run takes about 40 minutes, and is not one of make
+# checks. Its SYNC lines are kept beside its log.
+CHECK_SYNC     := $(CHECK_BUILD)/sync
+SYNC_SECONDS   ?= 3600
+
+check-sync-netlist: $(CHECK_CELL_SIM) | check-tools
+	@mkdir -p $(CHECK_SYNC)
+	@$(RUN_CHECK) sync_netlist $(CHECK_SYNC)/netlist.log $(SYNC_SECONDS) bash -c ' \
+	  $(call sim_run,flinders_otx_tb,$(SIM_NETLIST) $(call sim_random_start,1,flinders_otx_tb.dut) \
+	    $(CHECK_CELL_SIM) sim/macros/fakeregfile_128x64.sv \
+	    sim/macros/fakeregfile_64x64.sv sim/macros/fakeram7_64x256.sv $(CHECK_CHAIN_NETLIST) \
+	    $(CHECK_TOP_NETLIST) model/otx_model_pkg.sv tb/flinders_otx_tb.sv +test=sync_offsets) \
+	    > $(CHECK_SYNC)/netlist.sim.log 2>&1; \
+	  grep "^SYNC" $(CHECK_SYNC)/netlist.sim.log > $(CHECK_SYNC)/netlist.sync.txt; \
+	  if tail -n 1 $(CHECK_SYNC)/netlist.sim.log | grep -q "^BENCH PASS"; then \
+	    echo "PASS sync_netlist: the eight-reset run passes on the routed netlists, record in $(CHECK_SYNC)/netlist.sync.txt"; \
+	  else echo "FAIL sync_netlist: see $(CHECK_SYNC)/netlist.sim.log"; fi'
+
+.PHONY: check-sync-netlist
+
+# ============================================================================
 # Reset from unknown
 # ============================================================================
 
