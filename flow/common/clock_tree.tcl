@@ -204,12 +204,14 @@ proc clock_gates_to_root {gates root_inst clock} {
   lassign [$root_inst getLocation] root_x root_y
   set x [expr {double($root_x) / $units}]
   set y [expr {double($root_y) / $units}]
+  # A net and a cell never share a name, which netlist readers refuse.
   set feed [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $clock_pins \
-              -buffer_name clk_${clock}_feed -net_name clk_${clock}_feed -location [list $x $y]]
+              -buffer_name clk_${clock}_feed -net_name clk_${clock}_branches -location [list $x $y]]
   set feed_inst [$block findInst [get_full_name $feed]]
   $feed_inst rename clk_${clock}_feed
-  clock_rename_net [clock_output_net $feed_inst] clk_${clock}_feed
+  clock_rename_net [clock_output_net $feed_inst] clk_${clock}_branches
   lappend ::clock_feed_cells clk_${clock}_feed
+  lappend ::clock_feed_nets clk_${clock}_branches
 
   set names {}
   set index 0

@@ -81,6 +81,7 @@ utl::info FLW 957 "clock_roots: [llength $register_loads] sym loads behind clk_s
 # Unit gates are fed beside the root buffer, each in place of it, as the
 # roots of their own branches.
 set ::clock_feed_cells {}
+set ::clock_feed_nets {}
 set ::clock_gate_nets(sym) [clock_gates_to_root $sym_gates $root sym]
 
 # ----------------------------------------------------------------------------

@@ -207,7 +207,7 @@ foreach iterm [[$block findNet clk_divider] getITerms] {
 set tree_cells $::clock_trunk_cells
 set gate_nets [concat $::clock_gate_nets(sym) $::clock_gate_nets(half) $::clock_gate_nets(quarter) \
                  $::clock_gate_nets(fabric)]
-foreach root [concat clk_sym_tree clk_half_tree clk_quarter_tree clk_fabric_tree $::clock_feed_cells $gate_nets] {
+foreach root [concat clk_sym_tree clk_half_tree clk_quarter_tree clk_fabric_tree $::clock_feed_nets $gate_nets] {
   foreach inst [lindex [clock_tree_walk [$block findNet $root]] 1] {
     lappend tree_cells [$inst getName]
   }

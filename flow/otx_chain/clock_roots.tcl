@@ -63,6 +63,7 @@ utl::info FLW 952 "clock_roots: [llength $loads] sym loads behind [$root_inst ge
 # The unit gates are fed beside the root buffer, each in place of it, as
 # the roots of their own branches.
 set ::clock_feed_cells {}
+set ::clock_feed_nets {}
 set ::clock_gate_nets(sym) [clock_gates_to_root $sym_gates $root_inst sym]
 
 # ----------------------------------------------------------------------------

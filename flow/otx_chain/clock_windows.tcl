@@ -148,7 +148,7 @@ set tree_cells {}
 foreach inst $half_path {
   lappend tree_cells [$inst getName]
 }
-foreach root [concat clk_sym clk_half_tree $::clock_feed_cells $::clock_gate_nets(sym) $::clock_gate_nets(half)] {
+foreach root [concat clk_sym clk_half_tree $::clock_feed_nets $::clock_gate_nets(sym) $::clock_gate_nets(half)] {
   foreach inst [lindex [clock_tree_walk [$block findNet $root]] 1] {
     lappend tree_cells [$inst getName]
   }
