@@ -670,7 +670,14 @@ sync                eight resets with the sync at different offsets, then a pack
 ahb                 register map, sizes, alignment, reserved codes, counter clears, COEF access during a packet, COEF access before a first beat
 settings            a new packet right after the cb_end symbol, with other settings
 link errors         a gap inside a symbol, a gap between symbols, cb_last early and missing, cb_end off its beat
+wake                packets after every gate has closed at each prefix, and the first packet after each reset and after a gap, at P = 48 with overlaps 0, 8 and 16
 ==================  ==============================================================================
+
+Every run ends with a digest of all output ports over the run. With
+``+gates_open`` the RTL runs with ``scan_en`` at 1, which opens every clock
+gate, and the digests of each run with and without the gates must be equal.
+The ``idle`` run, which is not a sign-off run, leaves the block idle with its
+clocks running, for the idle power.
 
 8.3 Project Scripts
 -------------------
@@ -685,6 +692,10 @@ measure:
 * a scan shift simulation through every chain,
 * a short four-state simulation in which no control output is unknown after
   reset,
+* every bench run on the RTL with the clock gates held open, with the
+  output digests compared, and every gate's enable stuck at 0 (which a run
+  must catch) and at 1 (which changes only power),
+* the eight-reset run on the routed netlists of both levels,
 * the floorplan and scan targets of the placed design (utilization,
   keep-outs, pin sides, macro orientation, scan chains, routing layers).
 
