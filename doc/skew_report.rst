@@ -122,53 +122,53 @@ are in ps. Both corners take about two minutes together on four threads.
 .. begin generated slow tables
 
 Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the
-build in ``/var/cache/flinders-otx/release_build`` (the routed build of run R10
-at commit 8279024, before the clock gates), on 2026-12-21 06:01 UTC at script
-commit a11e914. The session took 46 s and found every register figure within
-its limit. Inputs by SHA-256 prefix: otx_chain 6_final.v 0b660ebe1035,
-flinders_otx 6_final.v ad84f97343ef, flinders_otx 6_final.spef 1948a537b1c2,
-otx_chain 6_final.spef 266fdb41a451.
+build in ``/var/cache/flinders-otx/release10_build`` (the routed build of run
+R11, a make signoff from a clean clone of commit 6a08d2d, the first layout with
+the clock gates), on 2026-12-21 09:05 UTC at script commit 80f3ffb. The session
+took 29 s and found every register figure within its limit. Inputs by SHA-256
+prefix: otx_chain 6_final.v d32ef261900c, flinders_otx 6_final.v f2bb9b54c69c,
+flinders_otx 6_final.spef 8d6cf8d464f9, otx_chain 6_final.spef 4778691749fb.
 
 The domains at the slow corner are listed in the table below.
 
 ===========  =====  =========  ========  ======  ====  ===============  ==========  ======
 Domain       Chain  Registers  Earliest  Latest  Skew  Insertion limit  Skew limit  Status
 ===========  =====  =========  ========  ======  ====  ===============  ==========  ======
-top sym      -      287        561.0     580.4   19.4  595              100         met
-top half     -      1051       599.0     616.2   17.3  714              100         met
-top quarter  -      829        578.2     582.2   4.0   714              100         met
-top fabric   -      90         251.6     255.1   3.5   595              100         met
-chain sym    0      8710       560.2     575.3   14.5  595              100         met
-chain half   0      1442       581.4     594.8   12.7  714              100         met
+top sym      -      289        554.2     562.9   8.7   595              100         met
+top half     -      1055       582.7     611.9   29.1  714              100         met
+top quarter  -      829        578.5     583.2   4.7   714              100         met
+top fabric   -      90         250.0     252.3   2.3   595              100         met
+chain sym    0      8729       546.5     579.7   30.1  595              100         met
+chain half   0      1450       569.6     595.9   23.1  714              100         met
 ===========  =====  =========  ========  ======  ====  ===============  ==========  ======
 
 The memory clock pins at the slow corner are listed in the table below.
 
-==========  ====  ========  ======  ===============  ======
+==========  ====  ========  ======  ===============  =======
 Domain      Pins  Earliest  Latest  Insertion limit  Status
-==========  ====  ========  ======  ===============  ======
-top sym     4     591.9     632.3   595              3 over
-top half    6     615.5     626.0   714              met
-chain sym   32    576.6     585.9   595              met
-chain half  16    587.3     608.3   714              met
-==========  ====  ========  ======  ===============  ======
+==========  ====  ========  ======  ===============  =======
+top sym     4     602.0     680.3   595              4 over
+top half    6     599.8     730.5   714              1 over
+chain sym   32    573.8     611.9   595              16 over
+chain half  16    581.4     601.8   714              met
+==========  ====  ========  ======  ===============  =======
 
 The cross-ratio groups at the slow corner are listed in the table below.
 
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  ======  =====  ======
 Group                   Launch       Capture      Chain  Pairs  Memory  Capture later  Launch later  Skew  Window  Limit  Status
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  ======  =====  ======
-sym-half                top sym      top half     -      72     0       38.1           -19.7         38.1  55.2    100    met
-sym-quarter             top sym      top quarter  -      772    0       17.3           -1.2          17.3  21.2    100    met
-sym-quarter             top quarter  top sym      -      12096  0       -1.5           20.8          20.8  21.2    100    met
-half-quarter            top half     top quarter  -      9      0       -20.9          26.7          26.7  38.0    100    met
-half-quarter            top quarter  top half     -      230    0       32.6           -17.8         32.6  38.0    100    met
-strobe request          top quarter  top sym      -      1      0       -1.9           1.9           1.9   21.2    100    met
-sym-half in a chain     chain sym    chain half   0      2823   1564    40.5           -10.5         40.5  33.9    100    met
-sym-half in a chain     chain half   chain sym    0      211    30      -4.6           22.8          22.8  33.9    100    met
-tone and cfg ports      top half     chain half   2      264    0       -6.5           33.6          33.6  34.9    100    met
-tx buses                chain half   top half     2      161    0       22.5           -11.9         22.5  34.9    100    met
-sync, strobe, rst_sync  top sym      chain sym    0      4      0       -10.2          13.7          13.7  20.2    100    met
+sym-half                top sym      top half     -      72     0       34.6           -24.3         34.6  57.7    100    met
+sym-quarter             top sym      top quarter  -      772    0       23.3           -18.2         23.3  29.0    100    met
+sym-quarter             top quarter  top sym      -      12095  0       -17.4          24.0          24.0  29.0    100    met
+half-quarter            top half     top quarter  -      9      0       -4.4           6.4           6.4   33.3    100    met
+half-quarter            top quarter  top half     -      230    0       12.1           -1.5          12.1  33.3    100    met
+strobe request          top quarter  top sym      -      1      0       -23.2          23.2          23.2  29.0    100    met
+sym-half in a chain     chain sym    chain half   0      2823   1564    41.0           -10.7         41.0  46.3    100    met
+sym-half in a chain     chain half   chain sym    0      211    30      33.7           17.1          33.7  46.3    100    met
+tone and cfg ports      top half     chain half   1      265    0       3.4            20.5          20.5  39.1    100    met
+tx buses                chain half   top half     2      161    0       16.2           -3.1          16.2  42.2    100    met
+sync, strobe, rst_sync  top sym      chain sym    1      4      0       5.0            -4.3          5.0   25.5    100    met
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  ======  =====  ======
 
 No timed register pairs were found from top half to top sym.
@@ -181,24 +181,24 @@ No timed register pairs were found from top half to top sym.
 .. begin generated fast tables
 
 Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the
-build in ``/var/cache/flinders-otx/release_build`` (the routed build of run R10
-at commit 8279024, before the clock gates), on 2026-12-21 06:01 UTC at script
-commit a11e914. The session took 28 s and found every register figure within
-its limit. Inputs by SHA-256 prefix: otx_chain 6_final.v 0b660ebe1035,
-flinders_otx 6_final.v ad84f97343ef, flinders_otx 6_final.spef 1948a537b1c2,
-otx_chain 6_final.spef 266fdb41a451.
+build in ``/var/cache/flinders-otx/release10_build`` (the routed build of run
+R11, a make signoff from a clean clone of commit 6a08d2d, the first layout with
+the clock gates), on 2026-12-21 09:06 UTC at script commit 80f3ffb. The session
+took 29 s and found every register figure within its limit. Inputs by SHA-256
+prefix: otx_chain 6_final.v d32ef261900c, flinders_otx 6_final.v f2bb9b54c69c,
+flinders_otx 6_final.spef 8d6cf8d464f9, otx_chain 6_final.spef 4778691749fb.
 
 The domains at the fast corner are listed in the table below.
 
 ===========  =====  =========  ========  ======  ====  ===============  ==========  ======
 Domain       Chain  Registers  Earliest  Latest  Skew  Insertion limit  Skew limit  Status
 ===========  =====  =========  ========  ======  ====  ===============  ==========  ======
-top sym      -      287        283.8     302.0   18.3  595              100         met
-top half     -      1051       298.8     318.9   20.1  714              100         met
-top quarter  -      829        286.3     291.8   5.4   714              100         met
-top fabric   -      90         142.2     144.8   2.6   595              100         met
-chain sym    0      8710       305.5     320.8   14.2  595              100         met
-chain half   0      1442       327.3     338.4   10.1  714              100         met
+top sym      -      289        272.8     292.3   19.5  595              100         met
+top half     -      1055       297.1     310.4   13.2  714              100         met
+top quarter  -      829        287.8     293.3   5.5   714              100         met
+top fabric   -      90         129.0     133.9   4.9   595              100         met
+chain sym    0      8729       299.5     319.8   18.5  595              100         met
+chain half   0      1450       325.8     340.0   12.4  714              100         met
 ===========  =====  =========  ========  ======  ====  ===============  ==========  ======
 
 The memory clock pins at the fast corner are listed in the table below.
@@ -206,10 +206,10 @@ The memory clock pins at the fast corner are listed in the table below.
 ==========  ====  ========  ======  ===============  ======
 Domain      Pins  Earliest  Latest  Insertion limit  Status
 ==========  ====  ========  ======  ===============  ======
-top sym     4     308.6     342.1   595              met
-top half    6     310.8     322.6   714              met
-chain sym   32    316.9     325.7   595              met
-chain half  16    332.4     348.3   714              met
+top sym     4     295.6     338.6   595              met
+top half    6     305.1     373.7   714              met
+chain sym   32    309.8     345.7   595              met
+chain half  16    333.2     349.5   714              met
 ==========  ====  ========  ======  ===============  ======
 
 The cross-ratio groups at the fast corner are listed in the table below.
@@ -217,17 +217,17 @@ The cross-ratio groups at the fast corner are listed in the table below.
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  ======  =====  ======
 Group                   Launch       Capture      Chain  Pairs  Memory  Capture later  Launch later  Skew  Window  Limit  Status
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  ======  =====  ======
-sym-half                top sym      top half     -      72     0       23.5           0.9           23.5  35.1    100    met
-sym-quarter             top sym      top quarter  -      772    0       5.6            10.5          10.5  15.7    100    met
-sym-quarter             top quarter  top sym      -      12096  0       11.0           7.0           11.0  15.7    100    met
-half-quarter            top half     top quarter  -      9      0       -18.6          21.0          21.0  32.5    100    met
-half-quarter            top quarter  top half     -      230    0       22.4           -9.4          22.4  32.5    100    met
-strobe request          top quarter  top sym      -      1      0       10.4           -10.4         10.4  15.7    100    met
-sym-half in a chain     chain sym    chain half   0      2823   1564    38.9           -10.7         38.9  31.8    100    met
-sym-half in a chain     chain half   chain sym    0      211    30      -8.4           24.8          24.8  31.8    100    met
-tone and cfg ports      top half     chain half   1      264    0       36.9           -16.6         36.9  39.7    100    met
-tx buses                chain half   top half     1      161    0       -18.9          28.2          28.2  39.7    100    met
-sync, strobe, rst_sync  top sym      chain sym    1      4      0       7.8            -7.2          7.8   37.0    100    met
+sym-half                top sym      top half     -      72     0       27.1           -7.8          27.1  37.6    100    met
+sym-quarter             top sym      top quarter  -      772    0       19.1           3.8           19.1  20.5    100    met
+sym-quarter             top quarter  top sym      -      12095  0       3.8            18.9          18.9  20.5    100    met
+half-quarter            top half     top quarter  -      9      0       -4.9           6.3           6.3   22.5    100    met
+half-quarter            top quarter  top half     -      230    0       14.7           -5.1          14.7  22.5    100    met
+strobe request          top quarter  top sym      -      1      0       -18.0          18.0          18.0  20.5    100    met
+sym-half in a chain     chain sym    chain half   0      2823   1564    36.5           -12.3         36.5  38.7    100    met
+sym-half in a chain     chain half   chain sym    0      211    30      17.1           22.6          22.6  38.7    100    met
+tone and cfg ports      top half     chain half   0      265    0       38.0           -22.4         38.0  42.9    100    met
+tx buses                chain half   top half     0      161    0       -26.7          34.5          34.5  42.9    100    met
+sync, strobe, rst_sync  top sym      chain sym    0      4      0       28.5           -27.9         28.5  46.9    100    met
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  ======  =====  ======
 
 No timed register pairs were found from top half to top sym.
@@ -244,12 +244,18 @@ path to the endpoint is a false path still counts, which can only raise a
 group's skew. The fabric domain has no cross-ratio group, because its
 crossings to half and sym are asynchronous and bounded by maximum delay.
 
-4.1 Build Before the Clock Gates
---------------------------------
+4.1 Memory Clock Pins
+---------------------
 
-The figures of sections 2 and 3 are those of run R10, made before the clock
-gates were added. All register figures meet their limits at both corners.
-At the slow corner the write clock pins of three of the four grid memories
-(sym) lie over 595 ps. They are flagged and need a look when the tree is
-rebalanced for the gates. Once the gated layout is built, ``make skew-report``
-and ``make skew-doc`` give new tables, and this section should be updated.
+The figures of sections 2 and 3 are those of run R11, the first layout with
+the clock gates. Every register figure meets its limit at both corners. At
+the slow corner 21 memory clock pins lie over their domain's insertion
+limit: the four grid write clocks at the top (602 to 680 ps), the read clock
+of grid 3 (731 ps against 714), and in each chain the read clocks of two
+output buffer banks and both clocks of one delay-line memory (up to 612 ps).
+The memories are fed beside the leaves of their domain's ungated tree,
+which the gates have left with few registers, and the top's grid write
+clocks take repeaters over 100 to 200 um. The memories' paths are timed by
+the sign-off command with these latencies, and pass. The memory clock pins
+are flagged here and listed as open in the project's pending list, since
+the insertion limit names registers.
