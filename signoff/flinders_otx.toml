@@ -41,11 +41,11 @@ load_ff = 4.0
 # Power
 # ----------------------------------------------------------------------------
 
-# Each chain draws its own sign-off power at the workload (71.368 mW), which
-# its Liberty view does not carry. The bump feed points are in
+# Each chain draws its own sign-off power at the workload (50.992 mW in run
+# R11), which its Liberty view does not carry. The bump feed points are in
 # flinders_otx.bumps.toml.
 [power]
-macro_mw.otx_chain = 71.4
+macro_mw.otx_chain = 51.0
 
 # ----------------------------------------------------------------------------
 # Macros
