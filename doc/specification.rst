@@ -755,13 +755,17 @@ IR drop                              1.5% per level                  chain 0.49%
 9.3 RTL Freeze
 --------------
 
-The RTL is frozen at commit ``7d33608``. The runs that called for the last
-changes were the top's gate-level sign-off run (the chain's assertions
-judged before a reset had acted, run R08) and, before it, the sign-off
-mutation check, whose front end read the precoding lane's variable
-part-select differently. Every later change to ``rtl/``
-needs a reason from a report, a review or a failing test, named in its
-commit.
+The RTL was frozen at commit ``7d33608`` for runs R08 to R10. The runs that
+called for the changes before that freeze were the top's gate-level
+sign-off run (the chain's assertions judged before a reset had acted, run
+R08) and, before it, the sign-off mutation check, whose front end read the
+precoding lane's variable part-select differently. The clock gates of
+section 2.6, which the requirements ask for and the design lacked, opened
+the RTL again, with the review of that change (Design Review, findings 12
+to 14). The RTL is frozen again at commit ``16c8c93``, the last change to
+``rtl/``, on which run R11 built both levels from an empty folder. Every
+later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, named in its commit.
 
 The die outline follows from the chain's synthesized content at 54%
 utilization by the equation of section 5.1, with the margins and channels
