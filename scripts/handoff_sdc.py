@@ -73,6 +73,20 @@ def drop_fallback(lines):
     return kept
 
 
+def scan_enable_lines(name):
+    """The shift-mode constant on the scan flops' SE pins, not on scan_en."""
+    lines = [
+        "# The clock gates take scan_en on their test enable, and a timer passes",
+        "# no clock through a gate whose test enable is held at 1. The constant",
+        "# therefore goes on the scan flops' SE pins, so that the gates pass the",
+        "# scan clock and their registers are timed.",
+        'set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]',
+    ]
+    if name.startswith("flinders_otx"):
+        lines.append("set_case_analysis 1 [get_pins u_chain*/scan_en]")
+    return lines
+
+
 def main():
     if len(sys.argv) != 4:
         sys.exit(__doc__)
@@ -110,6 +124,9 @@ def main():
                 sys.exit(f"{reference_path}: no reference register for {clock}")
             result.extend(reference_lines(indent, clock, references[clock]))
             used.add(clock)
+            continue
+        if line.strip() == "set_case_analysis 1 [get_ports scan_en]":
+            result.extend(scan_enable_lines(name))
             continue
         if line.startswith("# Port budgets, from the mean clock arrival"):
             line = "# Port budgets, from the reference registers"
