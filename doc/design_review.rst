@@ -242,6 +242,9 @@ sound.
 The tests and runs named above are those of the top testbench (runs given
 by their ``+test`` name), the reference model's timing script, and the layout
 runs of the run record. Their state at the time of writing is listed below.
+Rows 12 to 14 were added with the clock gates and run in R11, where every
+bench run of rows 1 to 11 passed again. The layout figures of rows 3 and 6
+are from the runs that they name.
 
 =======  ==========================================================  ===========================================
 Finding  Test or run                                                 Result
@@ -264,9 +267,10 @@ Finding  Test or run                                                 Result
 9        ``qpsk``, ``qam16``, ``qam64``                              pass, largest latency 98
 10       ``framing`` (prefix 192, then 48, then 192 after cb_end)    pass
 11       ``registers`` (precoding access during a packet)            pass
-12       ``wake`` (idle until every gate is closed, then P = 48,     pass, every symbol equal to the model
-         96 and 192)
-13       ``wake`` (first packet after each reset and after a gap,    pass, all four ``tx*_valid`` rise on one
-         overlap 0, 8 and 16)                                        edge, latency equal within each setting
-14       ``registers`` (back-to-back reads and writes)               pass
+12       ``wake`` (idle until every gate is closed, then P = 48,     pass in the sign-off bench of R11, every
+         96 and 192); every gate stuck at 0 (``make                  symbol equal to the model; each gate stuck
+         checks-gates``)                                             at 0 fails ``wake``
+13       ``wake`` (first packet after each reset and after a gap,    pass in R11, all four ``tx*_valid`` rise on
+         overlap 0, 8 and 16)                                        one edge, latency equal within each setting
+14       ``registers`` (back-to-back reads and writes)               pass in R11
 =======  ==========================================================  ===========================================
