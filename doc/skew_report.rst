@@ -122,12 +122,13 @@ are in ps. Both corners take about two minutes together on four threads.
 .. begin generated slow tables
 
 Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the
-build in ``/var/cache/flinders-otx/release10_build`` (the routed build of run
-R11, a make signoff from a clean clone of commit 6a08d2d, the first layout with
-the clock gates), on 2026-12-21 09:05 UTC at script commit 80f3ffb. The session
-took 29 s and found every register figure within its limit. Inputs by SHA-256
-prefix: otx_chain 6_final.v d32ef261900c, flinders_otx 6_final.v f2bb9b54c69c,
-flinders_otx 6_final.spef 8d6cf8d464f9, otx_chain 6_final.spef 4778691749fb.
+build in ``/work/r12/build`` (the routed build of run R12, a make signoff from
+a clean clone of commit a8367af, whose netlists and parasitics have the same
+digests as those of R11), on 2026-12-21 11:11 UTC at script commit a8367af. The
+session took 32 s and found every register figure within its limit. Inputs by
+SHA-256 prefix: otx_chain 6_final.v d32ef261900c, flinders_otx 6_final.v
+f2bb9b54c69c, flinders_otx 6_final.spef 8d6cf8d464f9, otx_chain 6_final.spef
+4778691749fb.
 
 The domains at the slow corner are listed in the table below.
 
@@ -181,12 +182,13 @@ No timed register pairs were found from top half to top sym.
 .. begin generated fast tables
 
 Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the
-build in ``/var/cache/flinders-otx/release10_build`` (the routed build of run
-R11, a make signoff from a clean clone of commit 6a08d2d, the first layout with
-the clock gates), on 2026-12-21 09:06 UTC at script commit 80f3ffb. The session
-took 29 s and found every register figure within its limit. Inputs by SHA-256
-prefix: otx_chain 6_final.v d32ef261900c, flinders_otx 6_final.v f2bb9b54c69c,
-flinders_otx 6_final.spef 8d6cf8d464f9, otx_chain 6_final.spef 4778691749fb.
+build in ``/work/r12/build`` (the routed build of run R12, a make signoff from
+a clean clone of commit a8367af, whose netlists and parasitics have the same
+digests as those of R11), on 2026-12-21 11:12 UTC at script commit a8367af. The
+session took 31 s and found every register figure within its limit. Inputs by
+SHA-256 prefix: otx_chain 6_final.v d32ef261900c, flinders_otx 6_final.v
+f2bb9b54c69c, flinders_otx 6_final.spef 8d6cf8d464f9, otx_chain 6_final.spef
+4778691749fb.
 
 The domains at the fast corner are listed in the table below.
 

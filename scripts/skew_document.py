@@ -127,10 +127,20 @@ def untimed(run):
     return names
 
 
+# The level folder of an input under the build. The timer names an input as
+# it was given: absolute where the build was, relative to the folder that
+# holds the build where the build was the project's own build/.
+def level_folder(path, build):
+    path = Path(path)
+    if not path.is_absolute():
+        path = Path(build).parent / path
+    return path.relative_to(build).parts[0]
+
+
 def section(corner, run, note):
     build, commit, when = run["build"]
     _, failures, elapsed = run["end"]
-    inputs = ", ".join(f"{Path(path).relative_to(build).parts[0]} {Path(path).name} {digest[:12]}"
+    inputs = ", ".join(f"{level_folder(path, build)} {Path(path).name} {digest[:12]}"
                        for path, digest in run["input"])
     source = f" ({note})" if note else ""
     verdict = "every register figure within its limit" if failures == "0" else f"{failures} figures over their limits"
