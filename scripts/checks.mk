@@ -38,7 +38,7 @@ PYTHON         ?= python3
 
 .PHONY: checks checks-demo check-scan check-reset check-slvt check-utilization check-flat
 
-checks: check-scan check-reset check-slvt check-utilization check-flat check-gates-open check-gate-stuck
+checks: check-scan check-reset check-slvt check-utilization check-flat check-gates-open check-gate-stuck check-sync-rtl
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -167,7 +167,37 @@ check-sync-netlist: $(CHECK_CELL_SIM) | check-tools
 	    echo "PASS sync_netlist: the eight-reset run passes on the routed netlists, record in $(CHECK_SYNC)/netlist.sync.txt"; \
 	  else echo "FAIL sync_netlist: see $(CHECK_SYNC)/netlist.sim.log"; fi'
 
-.PHONY: check-sync-netlist
+# The same run on the RTL, whose SYNC table the netlist run must repeat
+# (a few seconds). Its SYNC lines are kept beside its log.
+check-sync-rtl: | check-tools
+	@mkdir -p $(CHECK_SYNC)
+	@$(RUN_CHECK) sync_rtl $(CHECK_SYNC)/rtl.log $(SYNC_SECONDS) bash -c ' \
+	  $(call sim_run,flinders_otx_tb,$(RESET_CELLS) $(RESET_MACROS) $(CHECK_RTL_FILES) \
+	    model/otx_model_pkg.sv tb/flinders_otx_tb.sv +test=sync_offsets) \
+	    > $(CHECK_SYNC)/rtl.sim.log 2>&1; \
+	  grep "^SYNC" $(CHECK_SYNC)/rtl.sim.log > $(CHECK_SYNC)/rtl.sync.txt; \
+	  if tail -n 1 $(CHECK_SYNC)/rtl.sim.log | grep -q "^BENCH PASS"; then \
+	    echo "PASS sync_rtl: the eight-reset run passes on the RTL, record in $(CHECK_SYNC)/rtl.sync.txt"; \
+	  else echo "FAIL sync_rtl: see $(CHECK_SYNC)/rtl.sim.log"; exit 1; fi'
+
+# Its bad input: an RTL copy whose dividers load the sync's phase one sym
+# cycle off, so that every divider's phase is wrong.
+DEMO_SYNC_FILE := rtl/common/otx_clock_divider.sv
+demo-sync: | check-tools
+	@mkdir -p $(CHECK_DEMO)/sync
+	@sed "s/sync_pulse ? WIDTH'(TARGET)/sync_pulse ? WIDTH'(TARGET + 1)/" $(DEMO_SYNC_FILE) > $(CHECK_DEMO)/sync/otx_clock_divider.sv
+	@! cmp -s $(DEMO_SYNC_FILE) $(CHECK_DEMO)/sync/otx_clock_divider.sv || \
+	  { echo "FAIL demo sync_rtl: the sync load was not found in $(DEMO_SYNC_FILE)"; exit 1; }
+	@$(RUN_CHECK) --expect-fail sync_rtl $(CHECK_DEMO)/sync/rtl.log $(SYNC_SECONDS) bash -c ' \
+	  $(call sim_run,flinders_otx_tb,$(RESET_CELLS) $(RESET_MACROS) \
+	    $(patsubst $(DEMO_SYNC_FILE),$(CHECK_DEMO)/sync/otx_clock_divider.sv,$(CHECK_RTL_FILES)) \
+	    model/otx_model_pkg.sv tb/flinders_otx_tb.sv +test=sync_offsets) \
+	    > $(CHECK_DEMO)/sync/rtl.sim.log 2>&1; \
+	  if tail -n 1 $(CHECK_DEMO)/sync/rtl.sim.log | grep -q "^BENCH PASS"; then \
+	    echo "PASS sync_rtl: the eight-reset run passes"; \
+	  else echo "FAIL sync_rtl: see $(CHECK_DEMO)/sync/rtl.sim.log"; exit 1; fi'
+
+.PHONY: check-sync-netlist check-sync-rtl demo-sync
 
 # ============================================================================
 # Reset from unknown
@@ -333,11 +363,12 @@ check-flat: | check-tools
 # scan stage bypassed, an RTL copy whose cb_ready register lost its reset,
 # a lowered SLVT limit, a planned utilization the outline does not have, and
 # flat timing with the top's own constraints, which leave the chains' half
-# clocks undefined.
+# clocks undefined, and the eight-reset run on dividers whose sync phase is
+# one sym cycle off.
 CHECK_DEMO     := $(CHECK_BUILD)/demo
 
 .PHONY: demo-scan demo-reset demo-slvt demo-utilization demo-flat
-checks-demo: demo-scan demo-reset demo-slvt demo-utilization demo-flat demo-gates-open demo-gate-stuck
+checks-demo: demo-scan demo-reset demo-slvt demo-utilization demo-flat demo-gates-open demo-gate-stuck demo-sync
 
 demo-scan: $(CHECK_CELL_SIM) | check-tools
 	@mkdir -p $(CHECK_DEMO)/scan
