@@ -88,7 +88,7 @@ set_output_delay {*}$outside -max 1640 $link_outputs
 set_output_delay {*}$outside -min 0    $link_outputs
 
 # West: sync from the clock controller on sym
-# mean sym arrival 547.7 / 374.4 / 275.8 ps, this register within 9.9 ps
+# mean sym arrival 549.6 / 375.7 / 276.8 ps, this register within 9.9 ps
 set outside [list -clock sym -reference_pin [get_pins {u_mapper/since_first[0]$_DFFE_PP_/CLK}]]
 set_input_delay {*}$outside -max 360 [get_ports sync]
 set_input_delay {*}$outside -min 0   [get_ports sync]
@@ -105,7 +105,7 @@ set_output_delay {*}$outside -min 0    $bus_outputs
 
 # East: converter buses and their phase on half
 set east_outputs [get_ports {tx*_iq* tx*_valid tx_phase}]
-# mean half arrival 521.5 / 425.6 / 370.6 ps, this register within 0.7 ps
+# mean half arrival 523.0 / 426.6 / 371.2 ps, this register within 0.8 ps
 set outside [list -clock half -reference_pin [get_pins {u_reader0/tone_coef1[78]$_DFFE_PP_/CLK}]]
 set_output_delay {*}$outside -max 910 $east_outputs
 set_output_delay {*}$outside -min 0   $east_outputs

@@ -23,7 +23,12 @@ set_clock_uncertainty -hold  8.0   [get_clocks scan]
 # In shift mode the clock muxes select the scan clock, the reset synchronizers
 # hold their outputs inactive and every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+# The clock gates take scan_en on their test enable, and a timer passes
+# no clock through a gate whose test enable is held at 1. The constant
+# therefore goes on the scan flops' SE pins, so that the gates pass the
+# scan clock and their registers are timed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+set_case_analysis 1 [get_pins u_chain*/scan_en]
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -56,7 +61,7 @@ set_load 4.0 [all_outputs]
 # chains and the functional ones because the tester holds them during shift.
 set shift_inputs [get_ports {sync cb_data* cb_valid cb_last cb_end hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_in*}]
 set shift_outputs [all_outputs]
-# mean scan arrival 579.8 / 396.9 / 291.9 ps, this register within 1.1 ps
+# mean scan arrival 582.1 / 398.3 / 292.9 ps, this register within 0.7 ps
 set outside [list -clock scan -reference_pin [get_pins {u_cb_rx/slot2[212]$_DFFE_PP_/CLK}]]
 set_input_delay  {*}$outside -max 4000 $shift_inputs
 set_input_delay  {*}$outside -min 0    $shift_inputs

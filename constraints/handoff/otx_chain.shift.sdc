@@ -22,7 +22,11 @@ set_clock_uncertainty -hold  8.0   [get_clocks scan]
 # In shift mode the half mux selects the scan clock and every scan flop takes
 # its scan input.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+# The clock gates take scan_en on their test enable, and a timer passes
+# no clock through a gate whose test enable is held at 1. The constant
+# therefore goes on the scan flops' SE pins, so that the gates pass the
+# scan clock and their registers are timed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -55,8 +59,8 @@ set_load 4.0 [all_outputs]
 # chains and the functional ones because the tester holds them during shift.
 set shift_inputs [get_ports {sync rst_sync strobe cfg_* tone_* scan_in*}]
 set shift_outputs [get_ports {tx_iq* tx_valid scan_out*}]
-# mean scan arrival 339.9 / 242.7 / 186.8 ps, this register within 0.7 ps
-set outside [list -clock scan -reference_pin [get_pins {u_front/label0[12]$_DFF_P_/CLK}]]
+# mean scan arrival 344.4 / 245.4 / 188.5 ps, this register within 0.6 ps
+set outside [list -clock scan -reference_pin [get_pins {u_front/label0[19]$_DFF_P_/CLK}]]
 set_input_delay  {*}$outside -max 4500 $shift_inputs
 set_input_delay  {*}$outside -min 0    $shift_inputs
 set_output_delay {*}$outside -max 4500 $shift_outputs
