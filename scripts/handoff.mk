@@ -42,7 +42,9 @@ HANDOFF_SIGNOFF_CORNER_fast := FF
 
 # The reference registers are measured on the final layout at every corner,
 # from the sign-off SDC, which sources the sign-off arrival script. The
-# hand-off SDC then names them and no longer needs that script.
+# hand-off SDC then names them and no longer needs that script. In shift
+# mode the session first moves the constant from scan_en to the scan flops,
+# as the hand-off SDC does, so that the clock gates' registers count.
 HANDOFF_RESULTS_otx_chain    := $(HANDOFF_BUILD)/otx_chain/orfs/results/asap7/otx_chain/base
 HANDOFF_RESULTS_flinders_otx := $(HANDOFF_BUILD)/flinders_otx/orfs/results/asap7/flinders_otx/base
 HANDOFF_CLOCKS_func_otx_chain     := sym half
@@ -54,7 +56,9 @@ HANDOFF_CLOCKS_shift_flinders_otx := scan
 define handoff_sdc
 handoff-sdc-$(1)-$(2):
 	mkdir -p $(HANDOFF_WORK)/reference
+	$(if $(filter shift,$(2)),$(PYTHON) scripts/handoff_sdc.py --scan-enable $(1) > $(HANDOFF_WORK)/reference/$(1).$(2).scan_enable.tcl)
 	REFERENCE_LEVEL=$(1) REFERENCE_SDC=$(VIEW_SDC_$(2)_$(1)) \
+	  REFERENCE_SCAN_ENABLE=$(if $(filter shift,$(2)),$(HANDOFF_WORK)/reference/$(1).$(2).scan_enable.tcl) \
 	  REFERENCE_CLOCKS='$(HANDOFF_CLOCKS_$(2)_$(1))' \
 	  REFERENCE_LEFS='$(call handoff_lefs,$(1),$(HANDOFF_BUILD)/otx_chain/abstract/otx_chain.lef)' \
 	  $(foreach corner,slow typical fast,REFERENCE_LIBS_$(corner)='$(call handoff_libs,$(1),$(corner),$(HANDOFF_BUILD)/otx_chain/abstract)') \

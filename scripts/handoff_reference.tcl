@@ -44,6 +44,15 @@ if {[info commands at_mean_arrival] eq ""} {
   exit 1
 }
 
+# In shift mode the sign-off SDC holds scan_en at 1, and this timer then
+# passes no clock through the clock gates, whose registers would drop out of
+# the mean that the sign-off counts them in. The constant moves to the scan
+# flops, as in the hand-off SDC (REFERENCE_SCAN_ENABLE holds those lines).
+if {$::env(REFERENCE_SCAN_ENABLE) ne ""} {
+  unset_case_analysis [get_ports scan_en]
+  source $::env(REFERENCE_SCAN_ENABLE)
+}
+
 # ----------------------------------------------------------------------------
 # Reference registers
 # ----------------------------------------------------------------------------

@@ -6,11 +6,16 @@
 """Writes a level's hand-off SDC for one mode.
 
 Usage: handoff_sdc.py SIGNOFF_SDC REFERENCES OUT
+       handoff_sdc.py --scan-enable LEVEL
 
 The sign-off SDC takes its port references from the sign-off arrival
 script. The hand-off copy names the reference register instead, as measured
 on the final layout by scripts/handoff_reference.tcl (REFERENCES), and keeps
-every other line, comments and exceptions included.
+every other line, comments and exceptions included, except the shift mode's
+constant on scan_en, which moves to the scan flops (scan_enable_lines).
+
+With --scan-enable, the lines that replace that constant are printed for
+LEVEL, for the reference session to apply in shift mode.
 """
 
 import csv
@@ -84,10 +89,20 @@ def scan_enable_lines(name):
     ]
     if name.startswith("flinders_otx"):
         lines.append("set_case_analysis 1 [get_pins u_chain*/scan_en]")
+    lines += [
+        "# scan_en is held at 1 through shift and changes only between shift and",
+        "# capture, while the tester holds the scan clock. What is left of it",
+        "# here, its path to the clock gates' test enables, is a constant during",
+        "# shift; the bound of one scan period keeps that path timed.",
+        "set_max_delay 10000 -from [get_ports scan_en]",
+    ]
     return lines
 
 
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--scan-enable":
+        print("\n".join(scan_enable_lines(sys.argv[2])))
+        return
     if len(sys.argv) != 4:
         sys.exit(__doc__)
     source, reference_path, out = sys.argv[1:]

@@ -29,6 +29,11 @@ set_case_analysis 1 [get_ports scan_mode]
 # scan clock and their registers are timed.
 set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
 set_case_analysis 1 [get_pins u_chain*/scan_en]
+# scan_en is held at 1 through shift and changes only between shift and
+# capture, while the tester holds the scan clock. What is left of it
+# here, its path to the clock gates' test enables, is a constant during
+# shift; the bound of one scan period keeps that path timed.
+set_max_delay 10000 -from [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -61,8 +66,8 @@ set_load 4.0 [all_outputs]
 # chains and the functional ones because the tester holds them during shift.
 set shift_inputs [get_ports {sync cb_data* cb_valid cb_last cb_end hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_in*}]
 set shift_outputs [all_outputs]
-# mean scan arrival 582.1 / 398.3 / 292.9 ps, this register within 0.7 ps
-set outside [list -clock scan -reference_pin [get_pins {u_cb_rx/slot2[212]$_DFFE_PP_/CLK}]]
+# mean scan arrival 584.4 / 401.4 / 296.6 ps, this register within 0.5 ps
+set outside [list -clock scan -reference_pin [get_pins {u_mapper/position[4]$_DFF_P_/CLK}]]
 set_input_delay  {*}$outside -max 4000 $shift_inputs
 set_input_delay  {*}$outside -min 0    $shift_inputs
 set_output_delay {*}$outside -max 4000 $shift_outputs

@@ -27,6 +27,11 @@ set_case_analysis 1 [get_ports scan_mode]
 # therefore goes on the scan flops' SE pins, so that the gates pass the
 # scan clock and their registers are timed.
 set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+# scan_en is held at 1 through shift and changes only between shift and
+# capture, while the tester holds the scan clock. What is left of it
+# here, its path to the clock gates' test enables, is a constant during
+# shift; the bound of one scan period keeps that path timed.
+set_max_delay 10000 -from [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -59,8 +64,8 @@ set_load 4.0 [all_outputs]
 # chains and the functional ones because the tester holds them during shift.
 set shift_inputs [get_ports {sync rst_sync strobe cfg_* tone_* scan_in*}]
 set shift_outputs [get_ports {tx_iq* tx_valid scan_out*}]
-# mean scan arrival 344.4 / 245.4 / 188.5 ps, this register within 0.6 ps
-set outside [list -clock scan -reference_pin [get_pins {u_front/label0[19]$_DFF_P_/CLK}]]
+# mean scan arrival 318.0 / 224.3 / 170.3 ps, this register within 0.5 ps
+set outside [list -clock scan -reference_pin [get_pins {u_gear_out/packet_queue[1]$_DFFE_PP_/CLK}]]
 set_input_delay  {*}$outside -max 4500 $shift_inputs
 set_input_delay  {*}$outside -min 0    $shift_inputs
 set_output_delay {*}$outside -max 4500 $shift_outputs
