@@ -123,9 +123,9 @@ are in ps. Both corners take about two minutes together on four threads.
 
 Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the
 build in ``/work/r12/build`` (the routed build of run R12, a make signoff from
-a clean clone of commit a8367af, whose netlists and parasitics have the same
-digests as those of R11), on 2026-12-21 11:11 UTC at script commit a8367af. The
-session took 32 s and found every register figure within its limit. Inputs by
+a clean clone of commit 024142f, whose netlists and parasitics have the same
+digests as those of R11), on 2026-12-21 16:52 UTC at script commit 0bf6353. The
+session took 21 s and found every register figure within its limit. Inputs by
 SHA-256 prefix: otx_chain 6_final.v d32ef261900c, flinders_otx 6_final.v
 f2bb9b54c69c, flinders_otx 6_final.spef 8d6cf8d464f9, otx_chain 6_final.spef
 4778691749fb.
@@ -183,9 +183,9 @@ No timed register pairs were found from top half to top sym.
 
 Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the
 build in ``/work/r12/build`` (the routed build of run R12, a make signoff from
-a clean clone of commit a8367af, whose netlists and parasitics have the same
-digests as those of R11), on 2026-12-21 11:12 UTC at script commit a8367af. The
-session took 31 s and found every register figure within its limit. Inputs by
+a clean clone of commit 024142f, whose netlists and parasitics have the same
+digests as those of R11), on 2026-12-21 16:52 UTC at script commit 0bf6353. The
+session took 22 s and found every register figure within its limit. Inputs by
 SHA-256 prefix: otx_chain 6_final.v d32ef261900c, flinders_otx 6_final.v
 f2bb9b54c69c, flinders_otx 6_final.spef 8d6cf8d464f9, otx_chain 6_final.spef
 4778691749fb.
