@@ -326,34 +326,42 @@ register and the top's functional SDC without its scan input bound each fail.
 ``HANDOFF_BUILD=DIR`` points these targets at another build folder, which they
 only read.
 
-The worst slack of the R09 layout, signed off in run R10, is compared below
-in ps. The hand-off column is timed with the hand-off SPEF and the next
-column with the sign-off's parasitics, both with the hand-off SDC.
+The worst slack of the layout of run R12 is compared below in ps, against
+that run's sign-off. The hand-off column is timed with the hand-off SPEF and
+the next column with the sign-off's parasitics, both with the hand-off SDC.
 
 ============  =====  ======  =========  ========  =========  =========  ========  =========
 Level         Mode   Corner  Setup,     Setup,    Setup,     Hold,      Hold,     Hold,
                              sign-off   hand-off  sign-off   sign-off   hand-off  sign-off
                                                   RC                              RC
 ============  =====  ======  =========  ========  =========  =========  ========  =========
-otx_chain     func   slow    31.5       26.7      31.5       29.5       30.0      29.5
-otx_chain     func   fast    288.3      287.2     287.4      9.9        10.0      9.9
-otx_chain     shift  slow    4860.0     4858.7    4861.8     29.5       30.0      29.5
-otx_chain     shift  fast    5042.6     5041.6    5043.4     9.9        10.1      9.9
-flinders_otx  func   slow    32.5       22.9      32.5       26.7       29.1      26.7
-flinders_otx  func   fast    397.2      395.1     398.1      4.8        7.1       4.0
-flinders_otx  shift  slow    626.3      622.9     626.3      26.7       29.1      26.7
-flinders_otx  shift  fast    806.8      809.7     806.8      5.2        10.8      10.8
+otx_chain     func   slow    41.5       36.5      41.5       17.8       16.7      17.8
+otx_chain     func   fast    264.6      262.1     263.9      7.8        7.7       7.6
+otx_chain     shift  slow    4671.8     4668.8    4670.0     17.8       16.7      17.8
+otx_chain     shift  fast    4948.6     4951.1    4951.6     8.9        8.4       8.9
+flinders_otx  func   slow    40.2       29.8      40.2       40.4       40.0      40.4
+flinders_otx  func   fast    376.0      374.8     374.6      10.8       10.4      10.8
+flinders_otx  shift  slow    565.5      567.3     565.5      27.4       30.9      27.9
+flinders_otx  shift  fast    778.6      783.1     778.6      10.6       10.4      10.0
 ============  =====  ======  =========  ========  =========  =========  ========  =========
 
 With the sign-off's parasitics, the internal paths agree exactly. Port paths
-differ by up to 5.6 ps, because the hand-off SDC holds one reference
+differ by up to 3.0 ps, because the hand-off SDC holds one reference
 register for all corners, while the sign-off picks one at each corner. The
-largest difference is the hold check from ``haddr`` in shift mode at the
-fast corner, where the hand-off SDC gives 5.6 ps more slack. The hand-off
-SPEF comes from the flow's extraction, not from the sign-off's own, and
-moves the block's worst setup slack at the slow corner by 9.6 ps. Unloaded
+hand-off SPEF comes from the flow's extraction, not from the sign-off's own,
+and moves the block's worst setup slack at the slow corner by 10.4 ps, over
+the check's tolerance of 10 ps: ``make handoff-timing`` fails on that one
+run, and the failure is listed in ``signoff/pending``. The hand-off slack is
+the lower one, so the hand-off SPEF errs on the safe side there. Unloaded
 driver pins, such as unused memory outputs and tie cells, carry no
 parasitics in it.
+
+In shift mode the sign-off SDC holds ``scan_en`` at 1. A timer passes no
+clock through a clock gate whose test enable is held at 1, so the hand-off
+SDC puts that constant on the scan flops' SE pins instead (and, at the top,
+on the chains' ``scan_en`` pins), and bounds what is left of ``scan_en``,
+its path to the gates' test enables, by one scan period. The chip holds
+``scan_en`` at 1 through shift, as before.
 
 9 Clock Gates
 =============
@@ -377,5 +385,28 @@ the Specification, section 6.1, hold for gated and ungated registers alike.
 10 Power
 ========
 
-The block's power at the workload and when idle is given here once it has
-been measured with the clock gates.
+The power of the block at the workload and when idle is listed below, before
+and after the clock gates, at the typical corner with the activity of the
+bench. The workload is the bench's ``workload`` run, back-to-back 64-QAM
+packets at P = 192. Idle is the ``idle`` run, 20,000 sym cycles with the
+clocks running and no packet or register access (``signoff/*.idle.toml``).
+The workload figures with the gates are those of the sign-off in run R12;
+the idle figures with the gates were measured on the layout of R11, which
+R12 rebuilt byte for byte.
+
+===========================  ==========================  ==========================
+Figure                       Before the gates (R10)      With the gates (R11, R12)
+===========================  ==========================  ==========================
+chain, workload              71.4 mW                     51.0 mW
+chain, idle                  70.3 mW                     47.9 mW
+block with chains, workload  330.1 mW                    247.4 mW
+block with chains, idle      325.5 mW                    234.4 mW
+===========================  ==========================  ==========================
+
+The block's idle figures add four chains at their own idle power to the
+top's own idle power, because the top's power analysis takes each chain's
+power as a fixed figure (its workload power). Most of the power is the
+memories' own, as their Liberty views state it: 46.3 of the chain's 51.0 mW
+at the workload. The gates stop the delay-line memories and the transform's
+registers between symbols, and the chain's clock tree power is 1.0 mW at the
+workload.
