@@ -24,6 +24,8 @@ R07    chain grid at 2.7 um       chain GDS        +29.6       0         +9.8   
 R08    top grid, scan input hold  both GDS, whole  +22.6       0         +1.5    0         14     top core 107,976
 R09    chain strap offset         make signoff     +32.5       0         +4.8    0         0      top core 107,976
 R10    bench build time           make signoff     +32.5       0         +4.8    0         0      top core 107,976
+R11    clock gates                both GDS         +40.2       0         +7.8    0         0      top core 107,976
+R12    whole sign-off, gated      make signoff     +40.2       0         +7.8    0         0      top core 107,976
 =====  =========================  ===============  ==========  ========  ======  ========  =====  ============================
 
 R08 gives the top (R08 b); its DRC count is the top's sign-off, whose
@@ -37,6 +39,14 @@ Its figures are those recorded in ``signoff.csv`` beside this file.
 R10 repeated ``make signoff`` on the R09 layout with a bench that builds in
 about a minute, and gave the same figures. It also ran further DRC draws of
 both levels.
+
+R11 added the clock gates and built both levels from an empty folder; the
+machine was stopped during the top's sign-off. R12 repeated ``make signoff``
+from a clean clone and built the same layout, byte for byte: the chain
+passed, and the top ended open on its mutation draw, a tool row. Their slack
+and hold are the worst of both levels (the top's setup, the chain's hold);
+R11's top figures are R12's, measured on the same layout.
+The figures of R12 are those recorded in ``signoff.csv``.
 
 From R05 on, slack and hold are the sign-off command's, on extracted
 parasitics in both modes at every corner. Slack per clock and level is given

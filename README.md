@@ -11,60 +11,88 @@ holds the shared logic, 6 SRAMs and the four placed copies of `otx_chain` (24 SR
 
 <img src="doc/images/flinders_otx_routed.png" alt="flinders_otx routed" width="130">
 
-The picture shows the routed top level of run R09, which R10 kept: the four chains in the east
-column (u_chain0 north), the grids and precoding memories of each channel level
+The picture shows the routed top level of runs R11 and R12 (one layout), with the clock gates: the four chains in
+the east column (u_chain0 north), the grids and precoding memories of each channel level
 with the chain boundaries in the west column, supply wires left out
 (`make doc-images`).
 
 ## Status
 
-Both levels are **signed off** at run R10: one `make signoff` run, on the
-layout that R09 built from an empty folder and with the bench of commit
-`8279024`, ended `SIGNOFF PASS` for the chain partition `otx_chain` (27
-checks passed) and for the top `flinders_otx` (29 passed, the chain judged
-by its own run), and every project check passed. Both levels pass in func
-and shift at every corner: timing, clock trees, static IR drop, DRC on the
-command's draw of windows, LVS, equivalence, gate-level simulation,
-crossings, coverage and mutation. RTL is frozen at commit `7d33608`.
-Figures below come from commit `8279024` and the runs named; runs are
-recorded in [runs/](runs/runs.rst) with the sign-off figures in
-`runs/signoff.csv`.
+The head is **not signed off at the top**. It adds the clock gates that the
+requirements ask for (Specification, section 2.6). Run R12, one `make signoff`
+from a clean clone of commit `024142f` with an empty build folder, ended
+`SIGNOFF PASS` for the chain partition `otx_chain` (28 checks passed, the
+locked limits compared) and `SIGNOFF OPEN` for the top `flinders_otx` (28
+passed, open: mutants). At the top every check passed but the mutation draw
+over all modules, which caught 25 of 30 mutants (bar 85%): three of the five
+survivors only change power or a redundant enable term, and the command's
+proof that would replace them ran out of its CPU limit of 20 s on the whole
+top, again in this run (`flinders_otx:mutants:all` in `signoff/pending`, a
+tool row; the project's stuck-gate check stands in). The project's checks
+(`make checks`) passed in the same target, the eight-reset run passed on the
+routed netlists with the RTL's table, and the hand-off timing passed in seven
+of its eight mode and corner runs, missing in one by 0.4 ps
+([runs/r12_gated_signoff.rst](runs/r12_gated_signoff.rst)). The RTL is frozen
+again at commit `16c8c93`.
+
+The last state signed off at both levels is run R10, at commit `8279024`,
+without clock gates. Release 1.0 is not named: it waits for `SIGNOFF PASS`
+at the top with the gates, which the tool row above blocks, and for the
+hand-off timing's miss below.
+
+Figures below come from run R12 (commit `024142f`, the layout of R11, byte
+for byte) unless a row names another; runs are recorded in
+[runs/](runs/runs.rst) with the sign-off figures in `runs/signoff.csv`.
 
 Open items and known weaknesses are listed in `signoff/pending`. Among them:
 
-- DRC at both levels checks a draw of windows. With further draws in R10,
-  all passing, 179 of the chain's 196 windows and 375 of the top's 1,180 are
-  checked, and the rest are not (`chain-drc-sample`).
+- The top's mutation draw, above.
+- DRC at both levels checks a draw of windows, 40 of the chain's 196 and 236
+  of the top's 1,180 in a whole run; with further draws on the R12 layout,
+  all passing, 174 of the chain's windows and 373 of the top's are checked,
+  and the rest are not (`chain-drc-sample`).
+- The hand-off SPEF is the flow's own extraction, with which the top's worst
+  setup at the slow corner reads 10.4 ps under the sign-off figure, against
+  the hand-off check's tolerance of 10 ps; with the sign-off's parasitics it
+  reads the same (`handoff-spef-top`, a failing check kept as a miss).
+- 21 memory clock pins lie over their domain's insertion limit at the slow
+  corner; the limit names registers, which all meet it
+  (`memory-clock-insertion`).
 - The top's drop analysis draws each chain's current at its centre
   (`ir-block-centre`).
 - The sign-off command times the chains at the top by their functional
   models in shift mode too, since it takes one model of a block for each
   corner; flat timing in shift mode stands in (`chain-views-func`, a tool
   limit).
-- Mutation survivors and untested corners of the interface, each with its
-  reason.
+- Single enable terms that no run isolates, mutation survivors and untested
+  corners of the interface, each with its reason.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Symbol interval at P = 192, back to back | at most 88 half cycles | 88 | bench run `test=workload`, top sign-off, R10 |
-| Latency, last coded bit to first prefix sample | at most 104 half cycles, equal in all chains | 98 (QPSK with pairing), equal in all chains | bench runs, largest over all, top sign-off, R10 |
-| Chain size | plan 28,000 cells (corrected to 51,000), locked setting 56,000 | 50,822 cells at W = 11 | chain sign-off, R10 |
-| Top's own size | plan 13,000 cells, locked setting 26,000 | 10,445 cells (10,435 without buffers and ties) | top sign-off, R10 |
-| SLVT share per level | at most 25% | chain 3.8%, top 0.1% | `make checks`, R10 |
-| Chain utilization | outline from 54% of synthesized area | 54.0% from synthesis; 62.5% routed (scan, taps, tree, repair; fill left out) | `make checks`, R10 |
-| Setup and hold, chain, func and shift, slow/typical/fast | 0 ps | setup +31.5 ps, hold +9.9 ps | chain sign-off, R10 |
-| Setup and hold, top, func and shift, slow/typical/fast | 0 ps | setup +32.5 ps, hold +4.8 ps | top sign-off, R10 |
-| Flat timing, both levels, func and shift, slow and fast | 0 ps | worst setup +22.8 ps (func slow), worst hold +7.6 ps (func fast) | `make checks`, R10 |
-| Insertion delay, pin to register | 595 ps | top sym 561.0-580.4 ps; chain sym 311.1-325.6 ps behind its pin at 255.9-256.5 ps | clock reports, R10 |
-| Insertion delay through a divider | 714 ps | top half 599.0-616.2, quarter 578.2-582.2 ps | clock report, R10 |
-| Skew within a domain and across ratios | 100 ps | sym-half 55.2, sym-quarter 21.2, half-quarter 38.0 ps; in a chain, sym-half 33.5 ps | clock reports, R10 |
-| Static IR drop, chain | 1.5% | 0.49% VDD, 0.56% VSS | chain sign-off, R10 |
-| Static IR drop, top | 1.5% | 1.07% VDD (7.5 mV), 1.30% VSS (9.1 mV), worst at the grid memories; the analysis draws each chain's current at its centre (`ir-block-centre` in `signoff/pending`) | top sign-off, R10 |
-| Power at the workload | - | chain 71.4 mW; top 330.1 mW with the chains | sign-off, R10 |
-| Routing | clean | 0 router violations at both levels | sign-off, R10 |
-| DRC and LVS, chain | clean | pass; DRC on 179 of the chain's 196 windows in twenty draws, and on the chain's copies in the top's draws | chain and top sign-off with further DRC draws, R10 |
-| DRC and LVS, top | clean | pass; DRC on 375 of the top's 1,180 windows in two draws | top sign-off with a further DRC draw, R10 |
-| Mutation draw | at least 85% | chain 90% (27 of 30, 3 equivalent); top 93.3% (28 of 30) | sign-off, R10 |
+| Symbol interval at P = 192, back to back | at most 88 half cycles | 88 | bench run `test=workload`, R12 |
+| Latency, last coded bit to first prefix sample | at most 104 half cycles, equal in all chains | 98 (QPSK with pairing), equal in all chains | bench runs, largest over all, R12 |
+| Chain outline (goal) | at most 17,895 um2 | 130.464 x 137.160 um, 17,894 um2 | chain sign-off, R12 |
+| Block outline (goal) | at most 112,746 um2 | 193.860 x 581.580 um, 112,745 um2 | top sign-off, R12 |
+| Chain size | plan 28,000 cells (corrected to 51,000), locked setting 56,000 | 49,827 cells at W = 11 | chain sign-off, R12 |
+| Top's own size | plan 13,000 cells, locked setting 26,000 | 10,501 cells (10,491 logic cells) | top sign-off, R12 |
+| SLVT share per level | at most 25% | chain 2.5% (1,458 of 58,638 cells), top 0.1% (22 of 17,596) | `make checks`, R12 |
+| Chain utilization | outline from 54% of synthesized area | 53.5% from synthesis; 63.4% routed (scan, taps, tree, repair; fill left out) | `make checks`, R12 |
+| Setup and hold, chain, func and shift, slow/typical/fast, clock gating included | 0 ps | setup +41.5 ps, hold +7.8 ps | chain sign-off, R12 |
+| Setup and hold, top, func and shift, slow/typical/fast, clock gating included | 0 ps | setup +40.2 ps, hold +10.6 ps | top sign-off, R12 |
+| Flat timing, both levels, func and shift, slow and fast | 0 ps | worst setup +28.1 ps (func slow), worst hold +8.4 ps (fast, both modes) | `make checks`, R12 |
+| Insertion delay, pin to register, slow / fast | 595 ps | top sym 554.2-562.9 / 272.8-292.3 ps; chain sym 546.5-579.7 / 299.5-319.8 ps | skew report, R12 |
+| Insertion delay through a divider, slow / fast | 714 ps | top half 582.7-611.9 / 297.1-310.4, quarter 578.5-583.2 / 287.8-293.3; chain half 569.6-595.9 / 325.8-340.0 ps | skew report, R12 |
+| Skew within a domain, slow / fast | 100 ps | at most 30.1 / 19.5 ps (chain sym / top sym) | skew report, R12 |
+| Skew across ratios and levels, slow / fast | 100 ps | at most 41.0 / 38.0 ps (sym-half in a chain / top half to chain half) | [skew report](doc/skew_report.rst), R12 |
+| Static IR drop, chain | 1.5% | 0.46% VDD (3.24 mV), 0.51% VSS (3.56 mV) | chain sign-off, R12 |
+| Static IR drop, top | 1.5% | 1.06% VDD (7.45 mV), 1.29% VSS (9.05 mV), worst at the grid memories; the analysis draws each chain's current at its centre (`ir-block-centre` in `signoff/pending`) | top sign-off, R12 |
+| Power at the workload | - | chain 51.0 mW (71.4 mW before the gates); block with chains 247.4 mW (330.1 mW before), the chains taken at 51.0 mW each | sign-off, R12 (before: R10) |
+| Power when idle, clocks running | - | chain 47.9 mW (70.3 mW before); block with chains 234.4 mW (325.5 mW before) | `signoff/*.idle.toml` on the R11 layout, which R12 repeats byte for byte (before: R10 layout) |
+| Routing | clean | 0 router violations at both levels | sign-off, R12 |
+| DRC and LVS, chain | clean | pass; DRC on 174 of the chain's 196 windows in eighteen draws | chain sign-off with further DRC draws, R12 |
+| DRC and LVS, top | clean | pass; DRC on 373 of the top's 1,180 windows in two draws | top sign-off with a further DRC draw, R12 |
+| Mutation draw | at least 85% (all), 70% (control) | chain 86.7% and 70%; top 83.3% (25 of 30, open: `flinders_otx:mutants:all`) and 75% | sign-off, R12 |
+| Coverage (lines / branches) | at least 90% | top 97.9% / 96.4% | top sign-off, R12 |
 
 ## Use
 
@@ -75,17 +103,21 @@ flow folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (.ci/run took 14 minutes from a clean clone of commit `bddd556` with an empty HOME, the machine otherwise idle): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
+| `make ci` | the test command (.ci/run took 16 minutes from a clean clone of commit `561cbb4` with an empty HOME, beside a sign-off run; 14 minutes at `bddd556` with the machine otherwise idle): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, scan, placement and pictures of both levels |
 | `make final-otx_chain views-otx_chain` | the chain's clock tree, routing, GDS, abstract and timing models in both modes |
 | `make final-flinders_otx bumps-flinders_otx views-flinders_otx` | the top's clock tree, routing, GDS, bump feed points, abstract and timing models in both modes |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and constraints of both levels in `build/handoff` |
-| `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, utilization, flat timing |
+| `make handoff` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, the standalone constraints and the chip's exception fragment of both levels in `build/handoff` |
+| `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, utilization, flat timing, clock gates held open and stuck, the eight-reset run on the RTL |
 | `make checks-demo` | each of the project's own checks once on a bad input, which it must fail |
 | `make clock-report-otx_chain clock-report-flinders_otx` | insertion delay and skew by domain and ratio group at the slow and fast corners |
+| `make skew-report skew-doc` | insertion delay and skew of both levels from flat timing, cross-level groups included, at the slow and fast corners, into [doc/skew_report.rst](doc/skew_report.rst) |
+| `make checks-gates` | every bench run on the RTL with the clock gates held open, digests compared, and every gate stuck at 0 and at 1, with their bad inputs |
+| `make check-sync-rtl check-sync-netlist` | the eight-reset run on the RTL (seconds) and on the routed netlists of both levels (40 minutes in R12) |
+| `make handoff-sdc handoff-timing` | the standalone hand-off constraints from the final layout, and both levels timed with them in the open timer at the slow and fast corners |
 | `make doc-images` | the README's picture of the routed top |
-| `make signoff` | every level to GDS, then the sign-off command at both levels and the project's checks (about 2 hours with the layout built; R10) |
+| `make signoff` | every level to GDS, then the sign-off command at both levels and the project's checks (2 hours 4 minutes from an empty build folder in R12, at 8 threads) |
 | `make drc-draws-otx_chain drc-draws-flinders_otx` | after `make signoff`, the sign-off command's DRC on a level once more for each of its seeds (`DRC_SEEDS_otx_chain`, `DRC_SEEDS_flinders_otx`), each on another draw of windows, and the count of windows that all draws covered |
 
 ## Documents
@@ -94,3 +126,5 @@ flow folder.
 - [doc/interface.rst](doc/interface.rst): ports, registers and the bit-exact transmit path
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
+- [doc/skew_report.rst](doc/skew_report.rst): insertion delay and skew by domain and cross-ratio group, both levels, slow and fast corners
+- [runs/runs.rst](runs/runs.rst): the layout and sign-off runs, each with its record
