@@ -43,6 +43,9 @@ hand-off timing's miss below.
 Figures below come from run R12 (commit `024142f`, the layout of R11, byte
 for byte) unless a row names another; runs are recorded in
 [runs/](runs/runs.rst) with the sign-off figures in `runs/signoff.csv`.
+Since that commit no RTL, bench, sign-off constraint, flow script or sign-off
+setting has changed: later commits changed the hand-off constraints and their
+scripts, the project's checks, the pending list and the documents.
 
 Open items and known weaknesses are listed in `signoff/pending`. Among them:
 
@@ -103,7 +106,7 @@ flow folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (.ci/run took 16 minutes from a clean clone of commit `561cbb4` with an empty HOME, beside a sign-off run; 14 minutes at `bddd556` with the machine otherwise idle): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
+| `make ci` | the test command (.ci/run took 13 minutes (805 s) from a clean clone of commit `895b372` with an empty HOME, the machine otherwise idle, and 16 minutes at `561cbb4` beside a sign-off run): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, scan, placement and pictures of both levels |
 | `make final-otx_chain views-otx_chain` | the chain's clock tree, routing, GDS, abstract and timing models in both modes |
