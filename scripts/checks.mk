@@ -154,48 +154,38 @@ check-scan-flinders_otx: $(CHECK_CELL_SIM) | check-tools
 CHECK_SYNC     := $(CHECK_BUILD)/sync
 SYNC_SECONDS   ?= 3600
 
+# $(call sync_run,NAME,PREFIX,FILES,WHAT,RUN_CHECK OPTIONS): the bench's
+# sync_offsets run on FILES, its log and SYNC lines beside PREFIX
+sync_run = $(RUN_CHECK) $(5) $(1) $(2).log $(SYNC_SECONDS) bash -c ' \
+  $(call sim_run,flinders_otx_tb,$(3) model/otx_model_pkg.sv tb/flinders_otx_tb.sv +test=sync_offsets) \
+    > $(2).sim.log 2>&1; \
+  grep "^SYNC" $(2).sim.log > $(2).sync.txt; \
+  if tail -n 1 $(2).sim.log | grep -q "^BENCH PASS"; then \
+    echo "PASS $(1): the eight-reset run passes on $(4), record in $(2).sync.txt"; \
+  else echo "FAIL $(1): see $(2).sim.log"; exit 1; fi'
+
+SYNC_NETLIST_FILES = $(SIM_NETLIST) $(call sim_random_start,1,flinders_otx_tb.dut) \
+  $(CHECK_CELL_SIM) sim/macros/fakeregfile_128x64.sv sim/macros/fakeregfile_64x64.sv \
+  sim/macros/fakeram7_64x256.sv $(CHECK_CHAIN_NETLIST) $(CHECK_TOP_NETLIST)
+
 check-sync-netlist: $(CHECK_CELL_SIM) | check-tools
 	@mkdir -p $(CHECK_SYNC)
-	@$(RUN_CHECK) sync_netlist $(CHECK_SYNC)/netlist.log $(SYNC_SECONDS) bash -c ' \
-	  $(call sim_run,flinders_otx_tb,$(SIM_NETLIST) $(call sim_random_start,1,flinders_otx_tb.dut) \
-	    $(CHECK_CELL_SIM) sim/macros/fakeregfile_128x64.sv \
-	    sim/macros/fakeregfile_64x64.sv sim/macros/fakeram7_64x256.sv $(CHECK_CHAIN_NETLIST) \
-	    $(CHECK_TOP_NETLIST) model/otx_model_pkg.sv tb/flinders_otx_tb.sv +test=sync_offsets) \
-	    > $(CHECK_SYNC)/netlist.sim.log 2>&1; \
-	  grep "^SYNC" $(CHECK_SYNC)/netlist.sim.log > $(CHECK_SYNC)/netlist.sync.txt; \
-	  if tail -n 1 $(CHECK_SYNC)/netlist.sim.log | grep -q "^BENCH PASS"; then \
-	    echo "PASS sync_netlist: the eight-reset run passes on the routed netlists, record in $(CHECK_SYNC)/netlist.sync.txt"; \
-	  else echo "FAIL sync_netlist: see $(CHECK_SYNC)/netlist.sim.log"; fi'
+	@$(call sync_run,sync_netlist,$(CHECK_SYNC)/netlist,$(SYNC_NETLIST_FILES),the routed netlists)
 
 # The same run on the RTL, whose SYNC table the netlist run must repeat
-# (a few seconds). Its SYNC lines are kept beside its log.
+# (a few seconds).
 check-sync-rtl: | check-tools
 	@mkdir -p $(CHECK_SYNC)
-	@$(RUN_CHECK) sync_rtl $(CHECK_SYNC)/rtl.log $(SYNC_SECONDS) bash -c ' \
-	  $(call sim_run,flinders_otx_tb,$(RESET_CELLS) $(RESET_MACROS) $(CHECK_RTL_FILES) \
-	    model/otx_model_pkg.sv tb/flinders_otx_tb.sv +test=sync_offsets) \
-	    > $(CHECK_SYNC)/rtl.sim.log 2>&1; \
-	  grep "^SYNC" $(CHECK_SYNC)/rtl.sim.log > $(CHECK_SYNC)/rtl.sync.txt; \
-	  if tail -n 1 $(CHECK_SYNC)/rtl.sim.log | grep -q "^BENCH PASS"; then \
-	    echo "PASS sync_rtl: the eight-reset run passes on the RTL, record in $(CHECK_SYNC)/rtl.sync.txt"; \
-	  else echo "FAIL sync_rtl: see $(CHECK_SYNC)/rtl.sim.log"; exit 1; fi'
+	@$(call sync_run,sync_rtl,$(CHECK_SYNC)/rtl,$(RESET_CELLS) $(RESET_MACROS) $(CHECK_RTL_FILES),the RTL)
 
 # Its bad input: an RTL copy whose dividers load the sync's phase one sym
 # cycle off, so that every divider's phase is wrong.
 DEMO_SYNC_FILE := rtl/common/otx_clock_divider.sv
 demo-sync: | check-tools
 	@mkdir -p $(CHECK_DEMO)/sync
-	@sed "s/sync_pulse ? WIDTH'(TARGET)/sync_pulse ? WIDTH'(TARGET + 1)/" $(DEMO_SYNC_FILE) > $(CHECK_DEMO)/sync/otx_clock_divider.sv
-	@! cmp -s $(DEMO_SYNC_FILE) $(CHECK_DEMO)/sync/otx_clock_divider.sv || \
-	  { echo "FAIL demo sync_rtl: the sync load was not found in $(DEMO_SYNC_FILE)"; exit 1; }
-	@$(RUN_CHECK) --expect-fail sync_rtl $(CHECK_DEMO)/sync/rtl.log $(SYNC_SECONDS) bash -c ' \
-	  $(call sim_run,flinders_otx_tb,$(RESET_CELLS) $(RESET_MACROS) \
-	    $(patsubst $(DEMO_SYNC_FILE),$(CHECK_DEMO)/sync/otx_clock_divider.sv,$(CHECK_RTL_FILES)) \
-	    model/otx_model_pkg.sv tb/flinders_otx_tb.sv +test=sync_offsets) \
-	    > $(CHECK_DEMO)/sync/rtl.sim.log 2>&1; \
-	  if tail -n 1 $(CHECK_DEMO)/sync/rtl.sim.log | grep -q "^BENCH PASS"; then \
-	    echo "PASS sync_rtl: the eight-reset run passes"; \
-	  else echo "FAIL sync_rtl: see $(CHECK_DEMO)/sync/rtl.sim.log"; exit 1; fi'
+	@$(call patched_rtl,$(DEMO_SYNC_FILE),s/sync_pulse ? WIDTH'(TARGET)/sync_pulse ? WIDTH'(TARGET + 1)/,$(CHECK_DEMO)/sync,sync_rtl,the sync load)
+	@$(call sync_run,sync_rtl,$(CHECK_DEMO)/sync/rtl,$(RESET_CELLS) $(RESET_MACROS) \
+	  $(call rtl_with,$(DEMO_SYNC_FILE),$(CHECK_DEMO)/sync),the RTL copy,--expect-fail)
 
 .PHONY: check-sync-netlist check-sync-rtl demo-sync
 
@@ -367,6 +357,14 @@ check-flat: | check-tools
 # one sym cycle off.
 CHECK_DEMO     := $(CHECK_BUILD)/demo
 
+# $(call patched_rtl,FILE,SED EDIT,FOLDER,CHECK,WHAT): a copy of FILE in
+# FOLDER with the edit made, which must change it; WHAT names the edited code
+patched_rtl = sed "$(2)" $(1) > $(3)/$(notdir $(1)) && \
+  { ! cmp -s $(1) $(3)/$(notdir $(1)) || { echo "FAIL demo $(4): $(5) was not found in $(1)"; exit 1; }; }
+
+# $(call rtl_with,FILE,FOLDER): the RTL files with FILE taken from FOLDER
+rtl_with = $(patsubst $(1),$(2)/$(notdir $(1)),$(CHECK_RTL_FILES))
+
 .PHONY: demo-scan demo-reset demo-slvt demo-utilization demo-flat
 checks-demo: demo-scan demo-reset demo-slvt demo-utilization demo-flat demo-gates-open demo-gate-stuck demo-sync
 
@@ -384,11 +382,8 @@ demo-scan: $(CHECK_CELL_SIM) | check-tools
 DEMO_RESET_FILE := rtl/top/otx_cb_rx.sv
 demo-reset: | check-tools
 	@mkdir -p $(CHECK_DEMO)/reset
-	@sed "s/cb_ready <= 1'b0;/cb_ready <= cb_ready;/" $(DEMO_RESET_FILE) > $(CHECK_DEMO)/reset/otx_cb_rx.sv
-	@! cmp -s $(DEMO_RESET_FILE) $(CHECK_DEMO)/reset/otx_cb_rx.sv || \
-	  { echo "FAIL demo reset_x: the cb_ready reset was not found in $(DEMO_RESET_FILE)"; exit 1; }
-	@$(call reset_run,$(CHECK_DEMO)/reset/reset_x.log, \
-	  $(patsubst $(DEMO_RESET_FILE),$(CHECK_DEMO)/reset/otx_cb_rx.sv,$(CHECK_RTL_FILES)),--expect-fail)
+	@$(call patched_rtl,$(DEMO_RESET_FILE),s/cb_ready <= 1'b0;/cb_ready <= cb_ready;/,$(CHECK_DEMO)/reset,reset_x,the cb_ready reset)
+	@$(call reset_run,$(CHECK_DEMO)/reset/reset_x.log,$(call rtl_with,$(DEMO_RESET_FILE),$(CHECK_DEMO)/reset),--expect-fail)
 
 demo-slvt: | check-tools
 	@mkdir -p $(CHECK_DEMO)
