@@ -56,7 +56,7 @@ HANDOFF_CLOCKS_shift_flinders_otx := scan
 define handoff_sdc
 handoff-sdc-$(1)-$(2):
 	mkdir -p $(HANDOFF_WORK)/reference
-	$(if $(filter shift,$(2)),$(PYTHON) scripts/handoff_sdc.py --scan-enable $(1) > $(HANDOFF_WORK)/reference/$(1).$(2).scan_enable.tcl)
+	$(if $(filter shift,$(2)),$(PYTHON) scripts/handoff_sdc.py --scan-enable $(VIEW_SDC_$(2)_$(1)) > $(HANDOFF_WORK)/reference/$(1).$(2).scan_enable.tcl)
 	REFERENCE_LEVEL=$(1) REFERENCE_SDC=$(VIEW_SDC_$(2)_$(1)) \
 	  REFERENCE_SCAN_ENABLE=$(if $(filter shift,$(2)),$(HANDOFF_WORK)/reference/$(1).$(2).scan_enable.tcl) \
 	  REFERENCE_CLOCKS='$(HANDOFF_CLOCKS_$(2)_$(1))' \

@@ -6,7 +6,7 @@
 """Writes a level's hand-off SDC for one mode.
 
 Usage: handoff_sdc.py SIGNOFF_SDC REFERENCES OUT
-       handoff_sdc.py --scan-enable LEVEL
+       handoff_sdc.py --scan-enable SIGNOFF_SDC
 
 The sign-off SDC takes its port references from the sign-off arrival
 script. The hand-off copy names the reference register instead, as measured
@@ -14,8 +14,8 @@ on the final layout by scripts/handoff_reference.tcl (REFERENCES), and keeps
 every other line, comments and exceptions included, except the shift mode's
 constant on scan_en, which moves to the scan flops (scan_enable_lines).
 
-With --scan-enable, the lines that replace that constant are printed for
-LEVEL, for the reference session to apply in shift mode.
+With --scan-enable, the lines that replace that constant in SIGNOFF_SDC are
+printed, for the reference session to apply in shift mode.
 """
 
 import csv
@@ -27,6 +27,7 @@ import textwrap
 RULE = "# " + "=" * 76
 BANNER_TITLE = re.compile(r"^# (\S+\.sdc)\s+(.*)$")
 ARRIVAL_SOURCE = re.compile(r"^\s*source\s+\S*/sdc\.tcl\s*$")
+SCAN_PERIOD = re.compile(r"^create_clock -name scan -period (\S+) ")
 REFERENCE = re.compile(r"^(\s*)set outside \[(?:at_mean_arrival|otx_port_reference) (\w+)\]\s*$")
 REFERENCE_NOTE = (
     "Each budget counts from the clock's arrival at one reference register, "
@@ -78,8 +79,14 @@ def drop_fallback(lines):
     return kept
 
 
-def scan_enable_lines(name):
-    """The shift-mode constant on the scan flops' SE pins, not on scan_en."""
+def scan_enable_lines(name, lines_in):
+    """The shift-mode constant on the scan flops' SE pins, not on scan_en.
+
+    The bound on what is left of scan_en is the scan clock's period, as the
+    sign-off SDC's lines (lines_in) create it."""
+    periods = [found.group(1) for found in map(SCAN_PERIOD.match, lines_in) if found]
+    if len(periods) != 1:
+        sys.exit(f"{name}: {len(periods)} scan clocks where one was expected")
     lines = [
         "# The clock gates take scan_en on their test enable, and a timer passes",
         "# no clock through a gate whose test enable is held at 1. The constant",
@@ -94,14 +101,15 @@ def scan_enable_lines(name):
         "# capture, while the tester holds the scan clock. What is left of it",
         "# here, its path to the clock gates' test enables, is a constant during",
         "# shift; the bound of one scan period keeps that path timed.",
-        "set_max_delay 10000 -from [get_ports scan_en]",
+        f"set_max_delay {periods[0]} -from [get_ports scan_en]",
     ]
     return lines
 
 
 def main():
     if len(sys.argv) == 3 and sys.argv[1] == "--scan-enable":
-        print("\n".join(scan_enable_lines(sys.argv[2])))
+        with open(sys.argv[2]) as handle:
+            print("\n".join(scan_enable_lines(os.path.basename(sys.argv[2]), handle.read().splitlines())))
         return
     if len(sys.argv) != 4:
         sys.exit(__doc__)
@@ -141,7 +149,7 @@ def main():
             used.add(clock)
             continue
         if line.strip() == "set_case_analysis 1 [get_ports scan_en]":
-            result.extend(scan_enable_lines(name))
+            result.extend(scan_enable_lines(name, lines))
             continue
         if line.startswith("# Port budgets, from the mean clock arrival"):
             line = "# Port budgets, from the reference registers"
