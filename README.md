@@ -91,6 +91,7 @@ Open items and known weaknesses are listed in `signoff/pending`. Among them:
 | Static IR drop, top | 1.5% | 1.06% VDD (7.45 mV), 1.29% VSS (9.05 mV), worst at the grid memories; the analysis draws each chain's current at its centre (`ir-block-centre` in `signoff/pending`) | top sign-off, R12 |
 | Power at the workload | - | chain 51.0 mW (71.4 mW before the gates); block with chains 247.4 mW (330.1 mW before), the chains taken at 51.0 mW each | sign-off, R12 (before: R10) |
 | Power when idle, clocks running | - | chain 47.9 mW (70.3 mW before); block with chains 234.4 mW (325.5 mW before) | `signoff/*.idle.toml` on the R11 layout, which R12 repeats byte for byte (before: R10 layout) |
+| Hand-off timing against sign-off, both levels, func and shift, slow and fast | within 10 ps (project check) | 7 of 8 runs within 3.0 ps; the top's func slow setup 10.4 ps under with the flow's SPEF, 0.0 with the sign-off's parasitics (`handoff-spef-top`) | `make handoff-timing` on the R12 build |
 | Routing | clean | 0 router violations at both levels | sign-off, R12 |
 | DRC and LVS, chain | clean | pass; DRC on 174 of the chain's 196 windows in eighteen draws | chain sign-off with further DRC draws, R12 |
 | DRC and LVS, top | clean | pass; DRC on 373 of the top's 1,180 windows in two draws | top sign-off with a further DRC draw, R12 |
