@@ -107,7 +107,7 @@ flow folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (.ci/run took 13 minutes (805 s) from a clean clone of commit `895b372` with an empty HOME, the machine otherwise idle, and 16 minutes at `561cbb4` beside a sign-off run): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
+| `make ci` | the test command (.ci/run took 12.5 minutes (750 s) from a clean clone of commit `57b31e7` with an empty HOME, the machine otherwise idle, and 16 minutes at `561cbb4` beside a sign-off run): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, scan, placement and pictures of both levels |
 | `make final-otx_chain views-otx_chain` | the chain's clock tree, routing, GDS, abstract and timing models in both modes |
