@@ -250,6 +250,43 @@ $(eval $(call route_stages,otx_chain))
 $(eval $(call route_stages,flinders_otx,flow/flinders_otx/final_rc.tcl))
 
 # ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Each level's parasitics are extracted from its final DEF by OpenROAD's
+# extractor, with the kit's rules and via resistances, as the sign-off
+# extracts them. The timing views, clock and skew reports, flat timing and
+# the hand-off all read this SPEF. The layout flow's own extraction, which
+# timed the top's worst setup path 10.4 ps slower than the sign-off's in
+# R12, stays among the flow's results for the flow's own report.
+EXTRACT_THREADS ?= 4
+KIT_LEFS        := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+EXTRACT_LEFS_otx_chain    := $(KIT_LEFS) $(foreach macro,$(MACROS_otx_chain),$(KIT_DIR)/lef/$(macro).lef)
+EXTRACT_LEFS_flinders_otx := $(KIT_LEFS) $(foreach macro,$(MACROS_flinders_otx),$(KIT_DIR)/lef/$(macro).lef) \
+                             $(CHAIN_ABSTRACT)/otx_chain.lef
+EXTRACT_KIT_FILES := $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/setRC.tcl
+
+# $(call level_extract,LEVEL)
+define level_extract
+$(1)_SPEF := $(BUILD)/$(1)/$(1).spef
+
+$$($(1)_KEYS)/extract.key: FORCE $$(EXTRACT_LEFS_$(1))
+	scripts/stage_key.sh $$@ $$($(1)_CONFIG) - flow/common/extract.tcl $$(EXTRACT_KIT_FILES) $$(EXTRACT_LEFS_$(1))
+
+$(BUILD)/$(1)/$(1).spef: $(BUILD)/$(1)/6_final.def $$($(1)_KEYS)/extract.key
+	EXTRACT_LEFS='$$(EXTRACT_LEFS_$(1))' EXTRACT_DEF=$$< EXTRACT_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	  EXTRACT_RC_TCL=$(KIT_DIR)/setRC.tcl EXTRACT_SPEF=$$@.new \
+	  openroad -threads $(EXTRACT_THREADS) -no_init -no_splash -exit flow/common/extract.tcl \
+	  > $(BUILD)/$(1)/extract.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/extract.log; exit 1; }
+	mv $$@.new $$@
+
+extract-$(1): $(BUILD)/$(1)/$(1).spef
+.PHONY: extract-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_extract,$(level))))
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
@@ -296,12 +333,12 @@ endef
 
 # $(call level_view,LEVEL,MODE,CORNER)
 define level_view
-$(ABSTRACT_$(1))/$(call view_stem,$(1),$(2))_$(3).lib: $$($(1)_STAMPS)/6_final.sha \
+$(ABSTRACT_$(1))/$(call view_stem,$(1),$(2))_$(3).lib: $$($(1)_STAMPS)/6_final.sha $$($(1)_SPEF) \
     $(ABSTRACT_$(1))/$(call view_stem,$(1),$(2)).views.sdc flow/common/routed_views.tcl \
     $(call view_deps_$(1),$(2),$(3))
 	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/routed_views.tcl) \
 	  RUN_LOG_NAME_STEM=6_views_$(2)_$(3) CORNERS=$(3) VIEW_NAME=$(call view_stem,$(1),$(2))_$(3) \
-	  VIEW_SDC=$$(abspath $(ABSTRACT_$(1))/$(call view_stem,$(1),$(2)).views.sdc) \
+	  VIEW_SDC=$$(abspath $(ABSTRACT_$(1))/$(call view_stem,$(1),$(2)).views.sdc) VIEW_SPEF=$$(abspath $$($(1)_SPEF)) \
 	  VIEW_DIR=$$(abspath $(ABSTRACT_$(1))) VIEW_LEF=$(if $(filter func-slow,$(2)-$(3)),1,0) \
 	  $(call view_libs_$(1),$(2),$(3))
 endef
@@ -321,14 +358,14 @@ $(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
 # one folder for chip integration
 HANDOFF        := $(BUILD)/handoff
 
-handoff: views-otx_chain views-flinders_otx final-otx_chain final-flinders_otx
+handoff: views-otx_chain views-flinders_otx final-otx_chain final-flinders_otx extract-otx_chain extract-flinders_otx
 	rm -rf $(HANDOFF)
 	$(foreach level,$(LEVELS), \
 	  mkdir -p $(HANDOFF)/$(level)/lib && \
 	  cp $(BUILD)/$(level)/6_final.gds $(HANDOFF)/$(level)/$(level).gds && \
 	  cp $(ABSTRACT_$(level))/$(level).lef $(HANDOFF)/$(level)/$(level).lef && \
 	  cp $($(level)_RESULTS)/6_final.v $(HANDOFF)/$(level)/$(level).v && \
-	  cp $($(level)_RESULTS)/6_final.spef $(HANDOFF)/$(level)/$(level).spef && \
+	  cp $($(level)_SPEF) $(HANDOFF)/$(level)/$(level).spef && \
 	  cp $(foreach mode,$(VIEW_MODES),constraints/handoff/$(level).$(mode).sdc) $(HANDOFF_EXCEPTIONS_$(level)) $(HANDOFF)/$(level)/ && \
 	  cp $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
 	       $(ABSTRACT_$(level))/$(call view_stem,$(level),$(mode))_$(corner).lib)) $(HANDOFF)/$(level)/lib/ && ) true
@@ -350,19 +387,19 @@ CLOCK_WINDOWS_otx_chain ?= sym 295 340; half 310 380
 # $(call clock_report,CORNER,SKEW LIMIT,OUT,RUN_CHECK OPTIONS)
 clock_report = CLOCK_CORNER=$(1) CLOCK_LIBS='$(CLOCK_LIBS_$(1))' \
   CLOCK_LEFS='$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS_otx_chain),$(KIT_DIR)/lef/$(macro).lef)' \
-  CLOCK_DEF=$(BUILD)/otx_chain/6_final.def CLOCK_SPEF='- $(otx_chain_RESULTS)/6_final.spef' \
+  CLOCK_DEF=$(BUILD)/otx_chain/6_final.def CLOCK_SPEF='- $(otx_chain_SPEF)' \
   CLOCK_SDC=$(SDC_otx_chain) CLOCK_DOMAINS='sym sym .; half half .' CLOCK_GROUPS='sym_half sym half' \
   CLOCK_DIVIDERS='half u_half_divider/clk_div' CLOCK_WINDOWS='$(CLOCK_WINDOWS_otx_chain)' \
   CLOCK_SKEW_PS=$(2) CLOCK_OUT=$(3).rpt \
   scripts/run_check.sh $(4) clock_report $(3).log 600 $(call pnr_batch,scripts/clock_report.tcl)
 
-clock-report-otx_chain: $(BUILD)/otx_chain/6_final.def
+clock-report-otx_chain: $(BUILD)/otx_chain/6_final.def $(otx_chain_SPEF)
 	mkdir -p $(CLOCK_REPORT)
 	$(call clock_report,slow,$(CLOCK_SKEW_PS),$(CLOCK_REPORT)/slow)
 	$(call clock_report,fast,$(CLOCK_SKEW_PS),$(CLOCK_REPORT)/fast)
 
 # bad input: a skew limit of 5 ps, which the chain's own tree exceeds
-clock-report-demo: $(BUILD)/otx_chain/6_final.def
+clock-report-demo: $(BUILD)/otx_chain/6_final.def $(otx_chain_SPEF)
 	mkdir -p $(CLOCK_REPORT)
 	$(call clock_report,slow,5,$(CLOCK_REPORT)/demo,--expect-fail)
 
@@ -392,14 +429,14 @@ CLOCK_WINDOWS_flinders_otx ?= sym 545 590; half 560 630; quarter 560 630
 top_clock_report = CLOCK_CORNER=$(1) \
   CLOCK_LIBS='$(CLOCK_LIBS_$(1):$(KIT_LIB_DIR)/fakeregfile_64x64.lib=) $(KIT_LIB_DIR)/fakeram7_64x256.lib $(CHAIN_ABSTRACT)/otx_chain_$(1).lib' \
   CLOCK_LEFS='$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS_flinders_otx),$(KIT_DIR)/lef/$(macro).lef) $(CHAIN_ABSTRACT)/otx_chain.lef' \
-  CLOCK_DEF=$(BUILD)/flinders_otx/6_final.def CLOCK_SPEF='- $(flinders_otx_RESULTS)/6_final.spef' \
+  CLOCK_DEF=$(BUILD)/flinders_otx/6_final.def CLOCK_SPEF='- $(flinders_otx_SPEF)' \
   CLOCK_SDC=$(SDC_flinders_otx) CLOCK_DOMAINS='sym sym .; half half .; quarter quarter .' \
   CLOCK_GROUPS='sym_half sym half; sym_quarter sym quarter; half_quarter half quarter' \
   CLOCK_DIVIDERS='half u_half_divider/clk_div; quarter u_quarter_divider/clk_div' \
   CLOCK_WINDOWS='$(CLOCK_WINDOWS_flinders_otx)' CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) CLOCK_OUT=$(2).rpt \
   scripts/run_check.sh clock_report $(2).log 600 $(call pnr_batch,scripts/clock_report.tcl)
 
-clock-report-flinders_otx: $(BUILD)/flinders_otx/6_final.def
+clock-report-flinders_otx: $(BUILD)/flinders_otx/6_final.def $(flinders_otx_SPEF)
 	mkdir -p $(TOP_CLOCK_REPORT)
 	$(call top_clock_report,slow,$(TOP_CLOCK_REPORT)/slow)
 	$(call top_clock_report,fast,$(TOP_CLOCK_REPORT)/fast)

@@ -54,6 +54,8 @@ CHECK_CHAIN_SCAN    ?= $(CHECK_CHAIN_RESULTS)/scan_chains.txt
 CHECK_TOP_NETLIST   ?= $(CHECK_TOP_RESULTS)/6_final.v
 CHECK_TOP_DEF       ?= $(CHECK_TOP_RESULTS)/6_final.def
 CHECK_TOP_SCAN      ?= $(CHECK_TOP_RESULTS)/scan_chains.txt
+CHECK_CHAIN_SPEF    ?= build/otx_chain/otx_chain.spef
+CHECK_TOP_SPEF      ?= build/flinders_otx/flinders_otx.spef
 CHECK_CHAIN_VIEWS   ?= build/otx_chain/abstract
 CHECK_CHAIN_SYNTH   ?= build/otx_chain/synth
 
@@ -300,8 +302,8 @@ CHECK_FLAT       := $(CHECK_BUILD)/flat
 FLAT_SECONDS     ?= 900
 FLAT_ROUTED      ?= 1
 ifeq ($(FLAT_ROUTED),1)
-FLAT_SPEF_CHAIN  ?= $(CHECK_CHAIN_RESULTS)/6_final.spef
-FLAT_SPEF_TOP    ?= $(CHECK_TOP_RESULTS)/6_final.spef
+FLAT_SPEF_CHAIN  ?= $(CHECK_CHAIN_SPEF)
+FLAT_SPEF_TOP    ?= $(CHECK_TOP_SPEF)
 else
 FLAT_SPEF_CHAIN  ?= $(CHECK_FLAT)/otx_chain.place.spef
 FLAT_SPEF_TOP    ?= $(CHECK_FLAT)/flinders_otx.place.spef

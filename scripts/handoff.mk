@@ -62,7 +62,7 @@ handoff-sdc-$(1)-$(2):
 	  REFERENCE_CLOCKS='$(HANDOFF_CLOCKS_$(2)_$(1))' \
 	  REFERENCE_LEFS='$(call handoff_lefs,$(1),$(HANDOFF_BUILD)/otx_chain/abstract/otx_chain.lef)' \
 	  $(foreach corner,slow typical fast,REFERENCE_LIBS_$(corner)='$(call handoff_libs,$(1),$(corner),$(HANDOFF_BUILD)/otx_chain/abstract)') \
-	  REFERENCE_NETLIST=$(HANDOFF_RESULTS_$(1))/6_final.v REFERENCE_SPEF=$(HANDOFF_RESULTS_$(1))/6_final.spef \
+	  REFERENCE_NETLIST=$(HANDOFF_RESULTS_$(1))/6_final.v REFERENCE_SPEF=$(HANDOFF_BUILD)/$(1)/$(1).spef \
 	  REFERENCE_OUT=$(HANDOFF_WORK)/reference/$(1).$(2).tsv \
 	  scripts/run_check.sh handoff_reference $(HANDOFF_WORK)/reference/$(1).$(2).log $(HANDOFF_SECONDS) \
 	  $(HANDOFF_TIMER) scripts/handoff_reference.tcl
@@ -92,10 +92,12 @@ HANDOFF_CORNERS      := slow fast
 
 # The hand-off SDC holds one reference register for all corners, where the
 # sign-off picks one at each corner, which moved port paths by up to 5.6 ps
-# on the R09 layout. The hand-off SPEF is the flow's extraction, not the
-# sign-off's own, which moved the top's worst setup slack by 9.6 ps.
+# on the R09 layout. The hand-off SPEF is extracted as the sign-off extracts
+# (flow/common/extract.tcl), so it is held to the same tolerance; the layout
+# flow's own extraction, handed off until R12, moved the top's worst setup
+# slack by 9.6 ps on R09 and by 10.4 ps on R12.
 HANDOFF_SIGNOFF_TOLERANCE_PS ?= 6
-HANDOFF_TOLERANCE_PS         ?= 10
+HANDOFF_TOLERANCE_PS         ?= 6
 
 # $(call handoff_run,LEVEL,MODE,CORNER,SDC,OUT,RUN_CHECK OPTIONS)
 handoff_run = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(4) HANDOFF_OUT=$(5) \

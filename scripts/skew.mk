@@ -30,8 +30,10 @@ SKEW_CHAINS        := 0 1 2 3
 SKEW_CHAIN_RESULTS := $(SKEW_BUILD)/otx_chain/orfs/results/asap7/otx_chain/base
 SKEW_TOP_RESULTS   := $(SKEW_BUILD)/flinders_otx/orfs/results/asap7/flinders_otx/base
 SKEW_NETLISTS      := $(SKEW_CHAIN_RESULTS)/6_final.v $(SKEW_TOP_RESULTS)/6_final.v
-SKEW_SPEF          := - $(SKEW_TOP_RESULTS)/6_final.spef \
-                      $(foreach chain,$(SKEW_CHAINS),u_chain$(chain) $(SKEW_CHAIN_RESULTS)/6_final.spef)
+SKEW_TOP_SPEF      := $(SKEW_BUILD)/flinders_otx/flinders_otx.spef
+SKEW_CHAIN_SPEF    := $(SKEW_BUILD)/otx_chain/otx_chain.spef
+SKEW_SPEF          := - $(SKEW_TOP_SPEF) \
+                      $(foreach chain,$(SKEW_CHAINS),u_chain$(chain) $(SKEW_CHAIN_SPEF))
 SKEW_SDC           ?= constraints/flinders_otx.flat.sdc
 
 # the commit of the script and constraints, marked + when they differ from it
@@ -75,7 +77,7 @@ skew_run = SKEW_CORNER=$(1) SKEW_BUILD_DIR=$(abspath $(SKEW_BUILD)) SKEW_COMMIT=
   $(call pnr_batch,scripts/skew_report.tcl)
 
 skew-inputs:
-	@for file in $(SKEW_NETLISTS) $(SKEW_TOP_RESULTS)/6_final.spef $(SKEW_CHAIN_RESULTS)/6_final.spef; do \
+	@for file in $(SKEW_NETLISTS) $(SKEW_TOP_SPEF) $(SKEW_CHAIN_SPEF); do \
 	  test -s $$file || { echo "FAIL skew_report: $$file is missing"; exit 1; }; \
 	done
 

@@ -11,7 +11,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(VIEW_SPEF)
 set_propagated_clock [all_clocks]
 
 # The model carries the tree's delay from the clock pin, and no source
