@@ -70,14 +70,14 @@ set_load 4.0 [all_outputs]
 
 # sym controls from the top's distribution registers
 set sym_inputs [get_ports {sync rst_sync strobe}]
-# mean sym arrival 312.4 / 219.9 / 166.6 ps, this register within 0.1 ps
-set outside [list -clock sym -reference_pin [get_pins {u_xform/g_lane[2].u_lane/u_stage2/u_delay/g_line.line[8][14]$_DFF_P_/CLK}]]
+# mean sym arrival 311.1 / 219.3 / 166.3 ps, this register within 0.1 ps
+set outside [list -clock sym -reference_pin [get_pins {u_xform/g_lane[3].u_lane/u_stage2/u_delay/g_line.line[30][1]$_DFF_P_/CLK}]]
 set_input_delay {*}$outside -max 450 $sym_inputs
 set_input_delay {*}$outside -min 0   $sym_inputs
 
 # half inputs from the top's reader and settings registers
 set half_inputs [get_ports {cfg_* tone_*}]
-# mean half arrival 307.4 / 253.1 / 221.8 ps, this register within 1.2 ps
+# mean half arrival 305.2 / 251.2 / 220.1 ps, this register within 1.3 ps
 set outside [list -clock half -reference_pin [get_pins {u_out/u_window/tx_iq[74]$_DFF_P_/CLK}]]
 set_input_delay {*}$outside -max 900 $half_inputs
 set_input_delay {*}$outside -min 0   $half_inputs
@@ -89,8 +89,8 @@ set_output_delay {*}$outside -min 0    $half_outputs
 
 # Scan ports are idle in this mode. The chain's scan chains start and end on
 # sym or half registers, which both meet a sym budget.
-# mean sym arrival 312.4 / 219.9 / 166.6 ps, this register within 0.1 ps
-set outside [list -clock sym -reference_pin [get_pins {u_xform/g_lane[2].u_lane/u_stage2/u_delay/g_line.line[8][14]$_DFF_P_/CLK}]]
+# mean sym arrival 311.1 / 219.3 / 166.3 ps, this register within 0.1 ps
+set outside [list -clock sym -reference_pin [get_pins {u_xform/g_lane[3].u_lane/u_stage2/u_delay/g_line.line[30][1]$_DFF_P_/CLK}]]
 set_input_delay  {*}$outside -max 450 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
 set_output_delay {*}$outside -max 450 [get_ports scan_out*]
