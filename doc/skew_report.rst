@@ -14,8 +14,8 @@ Flinders-OTX Clock Skew Report
 
 The figures come from flat timing of both levels. The top's routed netlist
 is linked with the routed chain netlist in each of its four places, and the
-parasitics extracted from each routed level are read in under the same
-instances. The flat functional constraints (``constraints/flinders_otx.flat.sdc``)
+parasitics extracted from each routed level (``flow/common/extract.tcl``,
+as the sign-off extracts them) are read in under the same instances. The flat functional constraints (``constraints/flinders_otx.flat.sdc``)
 define the top's clocks and each chain's own half clock, and every clock is
 propagated through its built tree. Each corner is loaded in a timer session
 of its own, with the SS or FF cell libraries. The memories have a typical
@@ -122,25 +122,24 @@ are in ps. Both corners take about two minutes together on four threads.
 .. begin generated slow tables
 
 Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the
-build in ``/work/r12/build`` (the routed build of run R12, a make signoff from
-a clean clone of commit 024142f, whose netlists and parasitics have the same
-digests as those of R11), on 2026-12-21 16:52 UTC at script commit 0bf6353. The
-session took 21 s and found every register figure within its limit. Inputs by
-SHA-256 prefix: otx_chain 6_final.v d32ef261900c, flinders_otx 6_final.v
-f2bb9b54c69c, flinders_otx 6_final.spef 8d6cf8d464f9, otx_chain 6_final.spef
-4778691749fb.
+build in ``/work/r13/build`` (the routed build of run R13, a make signoff from
+a clean clone of commit 717688f), on 2026-12-21 22:23 UTC at script commit
+717688f. The session took 32 s and found every register figure within its
+limit. Inputs by SHA-256 prefix: otx_chain 6_final.v d32ef261900c, flinders_otx
+6_final.v 23cb16fb1ac3, flinders_otx flinders_otx.spef 5ba02d39054f, otx_chain
+otx_chain.spef ff3d1d9b9a0c.
 
 The domains at the slow corner are listed in the table below.
 
 ===========  =====  =========  ========  ======  ====  ===============  ==========  ======
 Domain       Chain  Registers  Earliest  Latest  Skew  Insertion limit  Skew limit  Status
 ===========  =====  =========  ========  ======  ====  ===============  ==========  ======
-top sym      -      289        554.2     562.9   8.7   595              100         met
-top half     -      1055       582.7     611.9   29.1  714              100         met
-top quarter  -      829        578.5     583.2   4.7   714              100         met
-top fabric   -      90         250.0     252.3   2.3   595              100         met
-chain sym    0      8729       546.5     579.7   30.1  595              100         met
-chain half   0      1450       569.6     595.9   23.1  714              100         met
+top sym      -      289        556.5     560.6   4.0   595              100         met
+top half     -      1055       576.2     608.8   32.6  714              100         met
+top quarter  -      829        578.9     582.6   3.7   714              100         met
+top fabric   -      90         259.6     263.6   4.0   595              100         met
+chain sym    0      8729       550.5     585.3   28.3  595              100         met
+chain half   0      1450       572.8     600.8   21.5  714              100         met
 ===========  =====  =========  ========  ======  ====  ===============  ==========  ======
 
 The memory clock pins at the slow corner are listed in the table below.
@@ -148,10 +147,10 @@ The memory clock pins at the slow corner are listed in the table below.
 ==========  ====  ========  ======  ===============  =======
 Domain      Pins  Earliest  Latest  Insertion limit  Status
 ==========  ====  ========  ======  ===============  =======
-top sym     4     602.0     680.3   595              4 over
-top half    6     599.8     730.5   714              1 over
-chain sym   32    573.8     611.9   595              16 over
-chain half  16    581.4     601.8   714              met
+top sym     4     604.1     678.9   595              4 over
+top half    6     596.4     722.0   714              1 over
+chain sym   32    577.8     621.1   595              20 over
+chain half  16    584.9     610.2   714              met
 ==========  ====  ========  ======  ===============  =======
 
 The cross-ratio groups at the slow corner are listed in the table below.
@@ -159,17 +158,17 @@ The cross-ratio groups at the slow corner are listed in the table below.
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  ======  =====  ======
 Group                   Launch       Capture      Chain  Pairs  Memory  Capture later  Launch later  Skew  Window  Limit  Status
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  ======  =====  ======
-sym-half                top sym      top half     -      72     0       34.6           -24.3         34.6  57.7    100    met
-sym-quarter             top sym      top quarter  -      772    0       23.3           -18.2         23.3  29.0    100    met
-sym-quarter             top quarter  top sym      -      12095  0       -17.4          24.0          24.0  29.0    100    met
-half-quarter            top half     top quarter  -      9      0       -4.4           6.4           6.4   33.3    100    met
-half-quarter            top quarter  top half     -      230    0       12.1           -1.5          12.1  33.3    100    met
-strobe request          top quarter  top sym      -      1      0       -23.2          23.2          23.2  29.0    100    met
-sym-half in a chain     chain sym    chain half   0      2823   1564    41.0           -10.7         41.0  46.3    100    met
-sym-half in a chain     chain half   chain sym    0      211    30      33.7           17.1          33.7  46.3    100    met
-tone and cfg ports      top half     chain half   1      265    0       3.4            20.5          20.5  39.1    100    met
-tx buses                chain half   top half     2      161    0       16.2           -3.1          16.2  42.2    100    met
-sync, strobe, rst_sync  top sym      chain sym    1      4      0       5.0            -4.3          5.0   25.5    100    met
+sym-half                top sym      top half     -      72     0       33.9           -16.7         33.9  52.3    100    met
+sym-quarter             top sym      top quarter  -      772    0       24.0           -19.2         24.0  26.1    100    met
+sym-quarter             top quarter  top sym      -      12095  0       -21.0          26.0          26.0  26.1    100    met
+half-quarter            top half     top quarter  -      9      0       5.3            -4.1          5.3   29.9    100    met
+half-quarter            top quarter  top half     -      230    0       10.1           6.2           10.1  29.9    100    met
+strobe request          top quarter  top sym      -      1      0       -21.0          21.0          21.0  26.1    100    met
+sym-half in a chain     chain sym    chain half   0      2823   1564    41.3           -7.2          41.3  43.8    100    met
+sym-half in a chain     chain half   chain sym    1      211    30      36.6           16.6          36.6  43.8    100    met
+tone and cfg ports      top half     chain half   1      265    0       14.0           12.0          14.0  29.5    100    met
+tx buses                chain half   top half     2      161    0       10.0           1.3           10.0  36.0    100    met
+sync, strobe, rst_sync  top sym      chain sym    1      4      0       9.9            -9.5          9.9   28.8    100    met
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  ======  =====  ======
 
 No timed register pairs were found from top half to top sym.
@@ -182,25 +181,24 @@ No timed register pairs were found from top half to top sym.
 .. begin generated fast tables
 
 Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the
-build in ``/work/r12/build`` (the routed build of run R12, a make signoff from
-a clean clone of commit 024142f, whose netlists and parasitics have the same
-digests as those of R11), on 2026-12-21 16:52 UTC at script commit 0bf6353. The
-session took 22 s and found every register figure within its limit. Inputs by
-SHA-256 prefix: otx_chain 6_final.v d32ef261900c, flinders_otx 6_final.v
-f2bb9b54c69c, flinders_otx 6_final.spef 8d6cf8d464f9, otx_chain 6_final.spef
-4778691749fb.
+build in ``/work/r13/build`` (the routed build of run R13, a make signoff from
+a clean clone of commit 717688f), on 2026-12-21 22:23 UTC at script commit
+717688f. The session took 28 s and found every register figure within its
+limit. Inputs by SHA-256 prefix: otx_chain 6_final.v d32ef261900c, flinders_otx
+6_final.v 23cb16fb1ac3, flinders_otx flinders_otx.spef 5ba02d39054f, otx_chain
+otx_chain.spef ff3d1d9b9a0c.
 
 The domains at the fast corner are listed in the table below.
 
 ===========  =====  =========  ========  ======  ====  ===============  ==========  ======
 Domain       Chain  Registers  Earliest  Latest  Skew  Insertion limit  Skew limit  Status
 ===========  =====  =========  ========  ======  ====  ===============  ==========  ======
-top sym      -      289        272.8     292.3   19.5  595              100         met
-top half     -      1055       297.1     310.4   13.2  714              100         met
-top quarter  -      829        287.8     293.3   5.5   714              100         met
-top fabric   -      90         129.0     133.9   4.9   595              100         met
-chain sym    0      8729       299.5     319.8   18.5  595              100         met
-chain half   0      1450       325.8     340.0   12.4  714              100         met
+top sym      -      289        273.2     290.7   17.4  595              100         met
+top half     -      1055       289.8     308.9   19.2  714              100         met
+top quarter  -      829        288.5     292.9   4.3   714              100         met
+top fabric   -      90         135.9     138.9   3.0   595              100         met
+chain sym    0      8729       303.6     328.0   19.2  595              100         met
+chain half   0      1450       329.6     346.6   11.7  714              100         met
 ===========  =====  =========  ========  ======  ====  ===============  ==========  ======
 
 The memory clock pins at the fast corner are listed in the table below.
@@ -208,10 +206,10 @@ The memory clock pins at the fast corner are listed in the table below.
 ==========  ====  ========  ======  ===============  ======
 Domain      Pins  Earliest  Latest  Insertion limit  Status
 ==========  ====  ========  ======  ===============  ======
-top sym     4     295.6     338.6   595              met
-top half    6     305.1     373.7   714              met
-chain sym   32    309.8     345.7   595              met
-chain half  16    333.2     349.5   714              met
+top sym     4     297.6     337.3   595              met
+top half    6     301.1     370.4   714              met
+chain sym   32    314.2     354.9   595              met
+chain half  16    337.0     358.6   714              met
 ==========  ====  ========  ======  ===============  ======
 
 The cross-ratio groups at the fast corner are listed in the table below.
@@ -219,17 +217,17 @@ The cross-ratio groups at the fast corner are listed in the table below.
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  ======  =====  ======
 Group                   Launch       Capture      Chain  Pairs  Memory  Capture later  Launch later  Skew  Window  Limit  Status
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  ======  =====  ======
-sym-half                top sym      top half     -      72     0       27.1           -7.8          27.1  37.6    100    met
-sym-quarter             top sym      top quarter  -      772    0       19.1           3.8           19.1  20.5    100    met
-sym-quarter             top quarter  top sym      -      12095  0       3.8            18.9          18.9  20.5    100    met
-half-quarter            top half     top quarter  -      9      0       -4.9           6.3           6.3   22.5    100    met
-half-quarter            top quarter  top half     -      230    0       14.7           -5.1          14.7  22.5    100    met
-strobe request          top quarter  top sym      -      1      0       -18.0          18.0          18.0  20.5    100    met
-sym-half in a chain     chain sym    chain half   0      2823   1564    36.5           -12.3         36.5  38.7    100    met
-sym-half in a chain     chain half   chain sym    0      211    30      17.1           22.6          22.6  38.7    100    met
-tone and cfg ports      top half     chain half   0      265    0       38.0           -22.4         38.0  42.9    100    met
-tx buses                chain half   top half     0      161    0       -26.7          34.5          34.5  42.9    100    met
-sync, strobe, rst_sync  top sym      chain sym    0      4      0       28.5           -27.9         28.5  46.9    100    met
+sym-half                top sym      top half     -      72     0       20.8           -4.6          20.8  35.7    100    met
+sym-quarter             top sym      top quarter  -      772    0       15.2           0.8           15.2  19.6    100    met
+sym-quarter             top quarter  top sym      -      12095  0       0.4            17.8          17.8  19.6    100    met
+half-quarter            top half     top quarter  -      9      0       1.4            -0.2          1.4   20.4    100    met
+half-quarter            top quarter  top half     -      230    0       13.1           2.2           13.1  20.4    100    met
+strobe request          top quarter  top sym      -      1      0       -16.8          16.8          16.8  19.6    100    met
+sym-half in a chain     chain sym    chain half   0      2823   1564    37.6           -10.7         37.6  37.7    100    met
+sym-half in a chain     chain half   chain sym    0      211    30      19.0           22.4          22.4  37.7    100    met
+tone and cfg ports      top half     chain half   1      265    0       49.5           -31.0         49.5  56.8    100    met
+tx buses                chain half   top half     1      161    0       -36.7          44.0          44.0  56.8    100    met
+sync, strobe, rst_sync  top sym      chain sym    1      4      0       35.0           -34.6         35.0  54.8    100    met
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  ======  =====  ======
 
 No timed register pairs were found from top half to top sym.
@@ -249,12 +247,15 @@ crossings to half and sym are asynchronous and bounded by maximum delay.
 4.1 Memory Clock Pins
 ---------------------
 
-The figures of sections 2 and 3 are those of run R11, the first layout with
-the clock gates. Every register figure meets its limit at both corners. At
-the slow corner 21 memory clock pins lie over their domain's insertion
-limit: the four grid write clocks at the top (602 to 680 ps), the read clock
-of grid 3 (731 ps against 714), and in each chain the read clocks of two
-output buffer banks and both clocks of one delay-line memory (up to 612 ps).
+The figures of sections 2 and 3 are those of run R13, the first layout whose
+parasitics are extracted as the sign-off extracts them (R11 and R12, on the
+layout flow's own extraction, flagged 21 pins). Every register figure meets
+its limit at both corners. At the slow corner 25 memory clock pins lie over
+their domain's insertion limit: the four grid write clocks at the top (604
+to 679 ps), the read clock of grid 3 (722 ps against 714), in chains 0 and 1
+the read clocks of all four output buffer banks and both clocks of one
+delay-line memory (598 to 621 ps), and in chains 2 and 3 the read clocks of
+two banks and both clocks of that memory (606 to 615 ps).
 The memories are fed beside the leaves of their domain's ungated tree,
 which the gates have left with few registers, and the top's grid write
 clocks take repeaters over 100 to 200 um. The memories' paths are timed by
