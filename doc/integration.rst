@@ -278,12 +278,22 @@ Liberty       timing model in functional mode at the slow, typical    ``lib/LEVE
 Liberty       timing model in shift mode at the same corners          ``lib/LEVEL_shift_CORNER.lib``
 netlist       routed Verilog netlist; the block's names the chains    ``LEVEL.v``
               as cells
-SPEF          parasitics of the routed level, its own nets only       ``LEVEL.spef``
+SPEF          parasitics of the routed level, its own nets only,      ``LEVEL.spef``
+              extracted as the sign-off extracts them
 SDC           constraints by mode, with the reason of every           ``LEVEL.func.sdc``,
               exception and the reference registers written out       ``LEVEL.shift.sdc``
 SDC           block boundary exceptions for chip timing by the        ``flinders_otx.chip_exceptions.sdc``
               views (section 6.2), block only
 ============  ======================================================  =====================================
+
+The SPEF is extracted from the level's final DEF by OpenROAD's extractor
+with the kit's extraction rules and the kit's via resistances
+(``flow/common/extract.tcl``), the settings of the sign-off's own
+extraction; on the layout of R12 both levels' SPEF equalled the sign-off's
+but for the date line. The timing models, the clock and skew reports and
+flat timing are made on the same SPEF. The layout flow's own extraction,
+which was handed off until R12 and timed the block's worst setup path
+10.4 ps slower than the sign-off, now serves the flow's own report only.
 
 Each timing model is written in a session of its own, with one corner and
 one mode loaded, from the constraints without their port driver, because
@@ -318,43 +328,39 @@ timer, in a session that never loads that script. It times both modes at the
 slow and fast corners and fails on an SDC that still names that script, on a
 warning while the SDC is read (an object that matches nothing), on an endpoint
 or port that is neither timed nor bounded by ``set_max_delay``, and on
-negative slack. The worst setup and hold slack must lie within 10 ps of the
+negative slack. The worst setup and hold slack must lie within 6 ps of the
 sign-off figures. Where the sign-off's own parasitics are at hand, the session
-is timed again with them, and the slack must then lie within 6 ps. ``make
+is timed again with them, to the same tolerance. ``make
 handoff-timing-demo`` shows that the sign-off SDC, a renamed reference
 register and the top's functional SDC without its scan input bound each fail.
 ``HANDOFF_BUILD=DIR`` points these targets at another build folder, which they
 only read.
 
-The worst slack of the layout of run R12 is compared below in ps, against
-that run's sign-off. The hand-off column is timed with the hand-off SPEF and
-the next column with the sign-off's parasitics, both with the hand-off SDC.
+The worst slack of the layout of run R13 is compared below in ps, against
+that run's sign-off, with the hand-off SDC. The session timed each run a
+second time with the sign-off's own parasitics and read the same figures,
+since the hand-off SPEF is the same extraction.
 
-============  =====  ======  =========  ========  =========  =========  ========  =========
-Level         Mode   Corner  Setup,     Setup,    Setup,     Hold,      Hold,     Hold,
-                             sign-off   hand-off  sign-off   sign-off   hand-off  sign-off
-                                                  RC                              RC
-============  =====  ======  =========  ========  =========  =========  ========  =========
-otx_chain     func   slow    41.5       36.5      41.5       17.8       16.7      17.8
-otx_chain     func   fast    264.6      262.1     263.9      7.8        7.7       7.6
-otx_chain     shift  slow    4671.8     4668.8    4670.0     17.8       16.7      17.8
-otx_chain     shift  fast    4948.6     4951.1    4951.6     8.9        8.4       8.9
-flinders_otx  func   slow    40.2       29.8      40.2       40.4       40.0      40.4
-flinders_otx  func   fast    376.0      374.8     374.6      10.8       10.4      10.8
-flinders_otx  shift  slow    565.5      567.3     565.5      27.4       30.9      27.9
-flinders_otx  shift  fast    778.6      783.1     778.6      10.6       10.4      10.0
-============  =====  ======  =========  ========  =========  =========  ========  =========
+============  =====  ======  =========  ========  =========  ========
+Level         Mode   Corner  Setup,     Setup,    Hold,      Hold,
+                             sign-off   hand-off  sign-off   hand-off
+============  =====  ======  =========  ========  =========  ========
+otx_chain     func   slow    41.5       41.5      17.8       17.8
+otx_chain     func   fast    264.6      263.3     7.8        8.0
+otx_chain     shift  slow    4671.8     4671.6    17.8       17.8
+otx_chain     shift  fast    4948.6     4953.1    8.9        8.9
+flinders_otx  func   slow    26.7       26.7      35.4       35.4
+flinders_otx  func   fast    367.2      367.1     10.8       10.8
+flinders_otx  shift  slow    581.3      581.3     22.1       22.1
+flinders_otx  shift  fast    781.4      781.4     1.2        1.4
+============  =====  ======  =========  ========  =========  ========
 
-With the sign-off's parasitics, the internal paths agree exactly. Port paths
-differ by up to 3.0 ps, because the hand-off SDC holds one reference
-register for all corners, while the sign-off picks one at each corner. The
-hand-off SPEF comes from the flow's extraction, not from the sign-off's own,
-and moves the block's worst setup slack at the slow corner by 10.4 ps, over
-the check's tolerance of 10 ps: ``make handoff-timing`` fails on that one
-run, and the failure is listed in ``signoff/pending``. The hand-off slack is
-the lower one, so the hand-off SPEF errs on the safe side there. Unloaded
-driver pins, such as unused memory outputs and tie cells, carry no
-parasitics in it.
+The internal paths agree exactly. Port paths differ by up to 4.6 ps,
+because the hand-off SDC holds one reference register for all corners,
+while the sign-off picks one at each corner. Unloaded driver pins, such as
+unused memory outputs and tie cells, carry no parasitics in the SPEF. In
+R12 the hand-off SPEF was the layout flow's own extraction, which read the
+block's worst setup slack 10.4 ps under the sign-off figure.
 
 In shift mode the sign-off SDC holds ``scan_en`` at 1. A timer passes no
 clock through a clock gate whose test enable is held at 1, so the hand-off
@@ -390,17 +396,17 @@ and after the clock gates, at the typical corner with the activity of the
 bench. The workload is the bench's ``workload`` run, back-to-back 64-QAM
 packets at P = 192. Idle is the ``idle`` run, 20,000 sym cycles with the
 clocks running and no packet or register access (``signoff/*.idle.toml``).
-The workload figures with the gates are those of the sign-off in run R12;
-the idle figures with the gates were measured on the layout of R11, which
-R12 rebuilt byte for byte.
+The workload figures with the gates are those of the sign-off in run R13.
+The chain's idle figure was measured on the layout of R11, which R12 and R13
+rebuilt byte for byte, and the top's idle run on the layout of R13.
 
 ===========================  ==========================  ==========================
-Figure                       Before the gates (R10)      With the gates (R11, R12)
+Figure                       Before the gates (R10)      With the gates (R13)
 ===========================  ==========================  ==========================
 chain, workload              71.4 mW                     51.0 mW
 chain, idle                  70.3 mW                     47.9 mW
 block with chains, workload  330.1 mW                    247.4 mW
-block with chains, idle      325.5 mW                    234.4 mW
+block with chains, idle      325.5 mW                    234.5 mW
 ===========================  ==========================  ==========================
 
 The block's idle figures add four chains at their own idle power to the

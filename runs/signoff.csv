@@ -3,20 +3,20 @@ flinders_otx,bench_latency,92
 flinders_otx,bench_symbol_interval,88
 flinders_otx,bench_workload_end_ns,43564
 flinders_otx,bench_workload_start_ns,39479
-flinders_otx,cell_area_um2,2216.54
+flinders_otx,cell_area_um2,2272.37
 flinders_otx,core_area_um2,107976
 flinders_otx,die_area_um2,112745
 flinders_otx,excepted_endpoints,3912
 flinders_otx,exceptions,26
-flinders_otx,hold_slack_ns,0.010603
+flinders_otx,hold_slack_ns,0.001205
 flinders_otx,max_delays_ns,7.727
 flinders_otx,multicycles,3
 flinders_otx,period_ns,0.909
-flinders_otx,power_mw,247.352
-flinders_otx,setup_slack_ns,0.040218
+flinders_otx,power_mw,247.415
+flinders_otx,setup_slack_ns,0.026702
 flinders_otx,synth_cells,10501
 flinders_otx,timed_endpoints,14756
-flinders_otx,wire_length_um,270039
+flinders_otx,wire_length_um,270918
 otx_chain,bench_latency,92
 otx_chain,bench_symbol_interval,88
 otx_chain,bench_workload_end_ns,43564

@@ -11,54 +11,50 @@ holds the shared logic, 6 SRAMs and the four placed copies of `otx_chain` (24 SR
 
 <img src="doc/images/flinders_otx_routed.png" alt="flinders_otx routed" width="130">
 
-The picture shows the routed top level of runs R11 and R12 (one layout), with the clock gates: the four chains in
+The picture shows the routed top level of run R13, with the clock gates: the four chains in
 the east column (u_chain0 north), the grids and precoding memories of each channel level
 with the chain boundaries in the west column, supply wires left out
 (`make doc-images`).
 
 ## Status
 
-The head is **not signed off at the top**. It adds the clock gates that the
-requirements ask for (Specification, section 2.6). Run R12, one `make signoff`
-from a clean clone of commit `024142f` with an empty build folder, ended
-`SIGNOFF PASS` for the chain partition `otx_chain` (28 checks passed, the
-locked limits compared) and `SIGNOFF OPEN` for the top `flinders_otx` (28
-passed, open: mutants). At the top every check passed but the mutation draw
-over all modules, which caught 25 of 30 mutants (bar 85%): three of the five
-survivors only change power or a redundant enable term, and the command's
-proof that would replace them ran out of its CPU limit of 20 s on the whole
-top, again in this run (`flinders_otx:mutants:all` in `signoff/pending`, a
-tool row; the project's stuck-gate check stands in). The project's checks
-(`make checks`) passed in the same target, the eight-reset run passed on the
-routed netlists with the RTL's table, and the hand-off timing passed in seven
-of its eight mode and corner runs, missing in one by 0.4 ps
-([runs/r12_gated_signoff.rst](runs/r12_gated_signoff.rst)). The RTL is frozen
-again at commit `16c8c93`.
+The head is **not signed off at the top**. It holds the clock gates that the
+requirements ask for (Specification, section 2.6), and since run R13 each
+level's parasitics are extracted as the sign-off extracts them, for the
+timing views, the project's timing checks and the hand-off. Run R13, one
+`make signoff` from a clean clone of commit `717688f` with an empty build
+folder, ended `SIGNOFF PASS` for the chain partition `otx_chain` (28 checks
+passed, the locked limits compared) and `SIGNOFF OPEN` for the top
+`flinders_otx` (28 passed, open: mutants). At the top every check passed but
+the mutation draw over all modules, which caught 25 of 30 mutants (bar
+85%): three of the five survivors only change power or a redundant enable
+term, and the command's proof that would replace them ran out of its CPU
+limit of 20 s on the whole top, again in this run
+(`flinders_otx:mutants:all` in `signoff/pending`, a tool row; the project's
+stuck-gate check stands in). The project's checks (`make checks`) passed in
+the same target, the eight-reset run passed on the routed netlists with the
+RTL's table, and the hand-off timing passed in all eight of its mode and
+corner runs ([runs/r13_signoff_parasitics.rst](runs/r13_signoff_parasitics.rst)).
+The RTL is frozen again at commit `16c8c93`.
 
 The last state signed off at both levels is run R10, at commit `8279024`,
 without clock gates. Release 1.0 is not named: it waits for `SIGNOFF PASS`
-at the top with the gates, which the tool row above blocks, and for the
-hand-off timing's miss below.
+at the top with the gates, which the tool row above blocks.
 
-Figures below come from run R12 (commit `024142f`, the layout of R11, byte
-for byte) unless a row names another; runs are recorded in
-[runs/](runs/runs.rst) with the sign-off figures in `runs/signoff.csv`.
-Since that commit no RTL, bench, sign-off constraint, flow script or sign-off
-setting has changed: later commits changed the hand-off constraints and their
-scripts, the project's checks, the pending list and the documents.
+Figures below come from run R13 (commit `717688f`) unless a row names
+another; runs are recorded in [runs/](runs/runs.rst) with the sign-off
+figures in `runs/signoff.csv`. The chain's layout is R12's, byte for byte;
+the top was laid out again in R13, since its flow reads the chain's views.
+Later commits changed only the documents, the records and the pending list.
 
 Open items and known weaknesses are listed in `signoff/pending`. Among them:
 
 - The top's mutation draw, above.
 - DRC at both levels checks a draw of windows, 40 of the chain's 196 and 236
-  of the top's 1,180 in a whole run; with further draws on the R12 layout,
-  all passing, 174 of the chain's windows and 373 of the top's are checked,
-  and the rest are not (`chain-drc-sample`).
-- The hand-off SPEF is the flow's own extraction, with which the top's worst
-  setup at the slow corner reads 10.4 ps under the sign-off figure, against
-  the hand-off check's tolerance of 10 ps; with the sign-off's parasitics it
-  reads the same (`handoff-spef-top`, a failing check kept as a miss).
-- 21 memory clock pins lie over their domain's insertion limit at the slow
+  of the top's 1,180 in a whole run; with further draws, all passing, 174 of
+  the chain's windows (on its R12 layout) and 367 of the top's (on its R13 layout) are
+  checked, and the rest are not (`chain-drc-sample`).
+- 25 memory clock pins lie over their domain's insertion limit at the slow
   corner; the limit names registers, which all meet it
   (`memory-clock-insertion`).
 - The top's drop analysis draws each chain's current at its centre
@@ -69,34 +65,38 @@ Open items and known weaknesses are listed in `signoff/pending`. Among them:
   limit).
 - Single enable terms that no run isolates, mutation survivors and untested
   corners of the interface, each with its reason.
+- The top's hold margin is thin: +1.2 ps in shift mode at the fast corner,
+  from the port hwrite to u_ahb/request_write (a fabric input timed against
+  the scan clock's port reference), where the layout flow's hold repair aims
+  at 10 ps; it meets the limit of 0 ps.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Symbol interval at P = 192, back to back | at most 88 half cycles | 88 | bench run `test=workload`, R12 |
-| Latency, last coded bit to first prefix sample | at most 104 half cycles, equal in all chains | 98 (QPSK with pairing), equal in all chains | bench runs, largest over all, R12 |
-| Chain outline (goal) | at most 17,895 um2 | 130.464 x 137.160 um, 17,894 um2 | chain sign-off, R12 |
-| Block outline (goal) | at most 112,746 um2 | 193.860 x 581.580 um, 112,745 um2 | top sign-off, R12 |
-| Chain size | plan 28,000 cells (corrected to 51,000), locked setting 56,000 | 49,827 cells at W = 11 | chain sign-off, R12 |
-| Top's own size | plan 13,000 cells, locked setting 26,000 | 10,501 cells (10,491 logic cells) | top sign-off, R12 |
-| SLVT share per level | at most 25% | chain 2.5% (1,458 of 58,638 cells), top 0.1% (22 of 17,596) | `make checks`, R12 |
-| Chain utilization | outline from 54% of synthesized area | 53.5% from synthesis; 63.4% routed (scan, taps, tree, repair; fill left out) | `make checks`, R12 |
-| Setup and hold, chain, func and shift, slow/typical/fast, clock gating included | 0 ps | setup +41.5 ps, hold +7.8 ps | chain sign-off, R12 |
-| Setup and hold, top, func and shift, slow/typical/fast, clock gating included | 0 ps | setup +40.2 ps, hold +10.6 ps | top sign-off, R12 |
-| Flat timing, both levels, func and shift, slow and fast | 0 ps | worst setup +28.1 ps (func slow), worst hold +8.4 ps (fast, both modes) | `make checks`, R12 |
-| Insertion delay, pin to register, slow / fast | 595 ps | top sym 554.2-562.9 / 272.8-292.3 ps; chain sym 546.5-579.7 / 299.5-319.8 ps | skew report, R12 |
-| Insertion delay through a divider, slow / fast | 714 ps | top half 582.7-611.9 / 297.1-310.4, quarter 578.5-583.2 / 287.8-293.3; chain half 569.6-595.9 / 325.8-340.0 ps | skew report, R12 |
-| Skew within a domain, slow / fast | 100 ps | at most 30.1 / 19.5 ps (chain sym / top sym) | skew report, R12 |
-| Skew across ratios and levels, slow / fast | 100 ps | at most 41.0 / 38.0 ps (sym-half in a chain / top half to chain half) | [skew report](doc/skew_report.rst), R12 |
-| Static IR drop, chain | 1.5% | 0.46% VDD (3.24 mV), 0.51% VSS (3.56 mV) | chain sign-off, R12 |
-| Static IR drop, top | 1.5% | 1.06% VDD (7.45 mV), 1.29% VSS (9.05 mV), worst at the grid memories; the analysis draws each chain's current at its centre (`ir-block-centre` in `signoff/pending`) | top sign-off, R12 |
-| Power at the workload | - | chain 51.0 mW (71.4 mW before the gates); block with chains 247.4 mW (330.1 mW before), the chains taken at 51.0 mW each | sign-off, R12 (before: R10) |
-| Power when idle, clocks running | - | chain 47.9 mW (70.3 mW before); block with chains 234.4 mW (325.5 mW before) | `signoff/*.idle.toml` on the R11 layout, which R12 repeats byte for byte (before: R10 layout) |
-| Hand-off timing against sign-off, both levels, func and shift, slow and fast | within 10 ps (project check) | 7 of 8 runs within 3.0 ps; the top's func slow setup 10.4 ps under with the flow's SPEF, 0.0 with the sign-off's parasitics (`handoff-spef-top`) | `make handoff-timing` on the R12 build |
-| Routing | clean | 0 router violations at both levels | sign-off, R12 |
-| DRC and LVS, chain | clean | pass; DRC on 174 of the chain's 196 windows in eighteen draws | chain sign-off with further DRC draws, R12 |
-| DRC and LVS, top | clean | pass; DRC on 373 of the top's 1,180 windows in two draws | top sign-off with a further DRC draw, R12 |
-| Mutation draw | at least 85% (all), 70% (control) | chain 86.7% and 70%; top 83.3% (25 of 30, open: `flinders_otx:mutants:all`) and 75% | sign-off, R12 |
-| Coverage (lines / branches) | at least 90% | top 97.9% / 96.4% | top sign-off, R12 |
+| Symbol interval at P = 192, back to back | at most 88 half cycles | 88 | bench run `test=workload`, R13 |
+| Latency, last coded bit to first prefix sample | at most 104 half cycles, equal in all chains | 98 (QPSK with pairing), equal in all chains | bench runs, largest over all, R13 |
+| Chain outline (goal) | at most 17,895 um2 | 130.464 x 137.160 um, 17,894 um2 | chain sign-off, R13 |
+| Block outline (goal) | at most 112,746 um2 | 193.860 x 581.580 um, 112,745 um2 | top sign-off, R13 |
+| Chain size | plan 28,000 cells (corrected to 51,000), locked setting 56,000 | 49,827 cells at W = 11 | chain sign-off, R13 |
+| Top's own size | plan 13,000 cells, locked setting 26,000 | 10,501 cells (10,491 logic cells) | top sign-off, R13 |
+| SLVT share per level | at most 25% | chain 2.5% (1,458 of 58,638 cells), top 0.1% (19 of 18,255) | `make checks`, R13 |
+| Chain utilization | outline from 54% of synthesized area | 53.5% from synthesis; 63.4% routed (scan, taps, tree, repair; fill left out) | `make checks`, R13 |
+| Setup and hold, chain, func and shift, slow/typical/fast, clock gating included | 0 ps | setup +41.5 ps, hold +7.8 ps | chain sign-off, R13 |
+| Setup and hold, top, func and shift, slow/typical/fast, clock gating included | 0 ps | setup +26.7 ps, hold +1.2 ps | top sign-off, R13 |
+| Flat timing, both levels, func and shift, slow and fast | 0 ps | worst setup +25.7 ps (func slow), worst hold +1.5 ps (shift fast) | `make checks`, R13 |
+| Insertion delay, pin to register, slow / fast | 595 ps | top sym 556.5-560.6 / 273.2-290.7 ps; chain sym 550.5-585.3 / 303.6-328.0 ps | skew report, R13 |
+| Insertion delay through a divider, slow / fast | 714 ps | top half 576.2-608.8 / 289.8-308.9, quarter 578.9-582.6 / 288.5-292.9; chain half 572.8-600.8 / 329.6-346.6 ps | skew report, R13 |
+| Skew within a domain, slow / fast | 100 ps | at most 32.6 / 19.2 ps (top half at the slow corner; top half and chain sym at the fast) | skew report, R13 |
+| Skew across ratios and levels, slow / fast | 100 ps | at most 41.3 / 49.5 ps (sym-half in a chain / top half to chain half) | [skew report](doc/skew_report.rst), R13 |
+| Static IR drop, chain | 1.5% | 0.46% VDD (3.24 mV), 0.51% VSS (3.56 mV) | chain sign-off, R13 |
+| Static IR drop, top | 1.5% | 1.06% VDD (7.45 mV), 1.29% VSS (9.05 mV), worst at the grid memories; the analysis draws each chain's current at its centre (`ir-block-centre` in `signoff/pending`) | top sign-off, R13 |
+| Power at the workload | - | chain 51.0 mW (71.4 mW before the gates); block with chains 247.4 mW (330.1 mW before), the chains taken at 51.0 mW each | sign-off, R13 (before: R10) |
+| Power when idle, clocks running | - | chain 47.9 mW (70.3 mW before); block with chains 234.5 mW (325.5 mW before) | `signoff/*.idle.toml`: the chain on its R11 layout, which R12 and R13 repeat byte for byte; the top on the R13 layout (before: R10 layout) |
+| Hand-off timing against sign-off, both levels, func and shift, slow and fast | within 6 ps (project check) | all 8 runs pass, within 4.6 ps (port paths; the internal paths agree exactly), the same with the sign-off's parasitics; in R12, on the layout flow's own extraction, the top's func slow setup was 10.4 ps under | `make handoff-timing` on the R13 build |
+| Routing | clean | 0 router violations at both levels | sign-off, R13 |
+| DRC and LVS, chain | clean | pass; DRC on 174 of the chain's 196 windows in eighteen draws (R12, the same layout) | chain sign-off, R13, with further DRC draws of R12 |
+| DRC and LVS, top | clean | pass; DRC on 367 of the top's 1,180 windows in two draws | top sign-off, R13, with a further DRC draw on the same layout |
+| Mutation draw | at least 85% (all), 70% (control) | chain 86.7% and 70%; top 83.3% (25 of 30, open: `flinders_otx:mutants:all`) and 75% | sign-off, R13 |
+| Coverage (lines / branches) | at least 90% | top 97.9% / 96.4% | top sign-off, R13 |
 
 ## Use
 
@@ -107,7 +107,7 @@ flow folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (.ci/run took 12.5 minutes (750 s) from a clean clone of commit `57b31e7` with an empty HOME, the machine otherwise idle, and 16 minutes at `561cbb4` beside a sign-off run): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
+| `make ci` | the test command (.ci/run took 13 minutes (781 s) from a clean clone of commit `08c763c` with an empty HOME, beside a DRC draw of the sign-off command and the hand-off timing runs; 12.5 minutes at `57b31e7` on an idle machine): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, scan, placement and pictures of both levels |
 | `make final-otx_chain views-otx_chain` | the chain's clock tree, routing, GDS, abstract and timing models in both modes |
@@ -118,10 +118,10 @@ flow folder.
 | `make clock-report-otx_chain clock-report-flinders_otx` | insertion delay and skew by domain and ratio group at the slow and fast corners |
 | `make skew-report skew-doc` | insertion delay and skew of both levels from flat timing, cross-level groups included, at the slow and fast corners, into [doc/skew_report.rst](doc/skew_report.rst) |
 | `make checks-gates` | every bench run on the RTL with the clock gates held open, digests compared, and every gate stuck at 0 and at 1, with their bad inputs |
-| `make check-sync-rtl check-sync-netlist` | the eight-reset run on the RTL (seconds) and on the routed netlists of both levels (40 minutes in R12) |
+| `make check-sync-rtl check-sync-netlist` | the eight-reset run on the RTL (seconds) and on the routed netlists of both levels (39 minutes in R13) |
 | `make handoff-sdc handoff-timing` | the standalone hand-off constraints from the final layout, and both levels timed with them in the open timer at the slow and fast corners |
 | `make doc-images` | the README's picture of the routed top |
-| `make signoff` | every level to GDS, then the sign-off command at both levels and the project's checks (2 hours 4 minutes from an empty build folder in R12, at 8 threads) |
+| `make signoff` | every level to GDS, then the sign-off command at both levels and the project's checks (2 hours 9 minutes from an empty build folder in R13, at 8 threads) |
 | `make drc-draws-otx_chain drc-draws-flinders_otx` | after `make signoff`, the sign-off command's DRC on a level once more for each of its seeds (`DRC_SEEDS_otx_chain`, `DRC_SEEDS_flinders_otx`), each on another draw of windows, and the count of windows that all draws covered |
 
 ## Documents
