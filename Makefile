@@ -62,6 +62,14 @@ SLOW_CELL_LIBS := $(foreach vt,$(VT_FLAVORS), \
 MACROS_otx_chain      := fakeregfile_128x64 fakeregfile_64x64
 MACROS_flinders_otx   := fakeregfile_128x64 fakeram7_64x256
 
+# technology and cell LEFs, then each level's blocks: its memories and, at
+# the top, the chain's abstract
+KIT_LEFS              := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                         $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LEVEL_LEFS_otx_chain    = $(KIT_LEFS) $(foreach macro,$(MACROS_otx_chain),$(KIT_DIR)/lef/$(macro).lef)
+LEVEL_LEFS_flinders_otx = $(KIT_LEFS) $(foreach macro,$(MACROS_flinders_otx),$(KIT_DIR)/lef/$(macro).lef) \
+                          $(CHAIN_ABSTRACT)/otx_chain.lef
+
 # macro views go last, since the first library sets the units
 LIBS_otx_chain        := $(SLOW_CELL_LIBS) $(foreach macro,$(MACROS_otx_chain),$(KIT_LIB_DIR)/$(macro).lib)
 LIBS_flinders_otx     := $(SLOW_CELL_LIBS) $(foreach macro,$(MACROS_flinders_otx),$(KIT_LIB_DIR)/$(macro).lib)
@@ -260,22 +268,17 @@ $(eval $(call route_stages,flinders_otx,flow/flinders_otx/final_rc.tcl))
 # timed the top's worst setup path 10.4 ps slower than the sign-off's in
 # R12, stays among the flow's results for the flow's own report.
 EXTRACT_THREADS ?= 4
-KIT_LEFS        := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
-                   $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-EXTRACT_LEFS_otx_chain    := $(KIT_LEFS) $(foreach macro,$(MACROS_otx_chain),$(KIT_DIR)/lef/$(macro).lef)
-EXTRACT_LEFS_flinders_otx := $(KIT_LEFS) $(foreach macro,$(MACROS_flinders_otx),$(KIT_DIR)/lef/$(macro).lef) \
-                             $(CHAIN_ABSTRACT)/otx_chain.lef
 EXTRACT_KIT_FILES := $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/setRC.tcl
 
 # $(call level_extract,LEVEL)
 define level_extract
 $(1)_SPEF := $(BUILD)/$(1)/$(1).spef
 
-$$($(1)_KEYS)/extract.key: FORCE $$(EXTRACT_LEFS_$(1))
-	scripts/stage_key.sh $$@ $$($(1)_CONFIG) - flow/common/extract.tcl $$(EXTRACT_KIT_FILES) $$(EXTRACT_LEFS_$(1))
+$$($(1)_KEYS)/extract.key: FORCE $$(LEVEL_LEFS_$(1))
+	scripts/stage_key.sh $$@ $$($(1)_CONFIG) - flow/common/extract.tcl $$(EXTRACT_KIT_FILES) $$(LEVEL_LEFS_$(1))
 
 $(BUILD)/$(1)/$(1).spef: $(BUILD)/$(1)/6_final.def $$($(1)_KEYS)/extract.key
-	EXTRACT_LEFS='$$(EXTRACT_LEFS_$(1))' EXTRACT_DEF=$$< EXTRACT_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	EXTRACT_LEFS='$$(LEVEL_LEFS_$(1))' EXTRACT_DEF=$$< EXTRACT_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	  EXTRACT_RC_TCL=$(KIT_DIR)/setRC.tcl EXTRACT_SPEF=$$@.new \
 	  openroad -threads $(EXTRACT_THREADS) -no_init -no_splash -exit flow/common/extract.tcl \
 	  > $(BUILD)/$(1)/extract.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/extract.log; exit 1; }
@@ -386,7 +389,7 @@ CLOCK_WINDOWS_otx_chain ?= sym 295 340; half 310 380
 
 # $(call clock_report,CORNER,SKEW LIMIT,OUT,RUN_CHECK OPTIONS)
 clock_report = CLOCK_CORNER=$(1) CLOCK_LIBS='$(CLOCK_LIBS_$(1))' \
-  CLOCK_LEFS='$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS_otx_chain),$(KIT_DIR)/lef/$(macro).lef)' \
+  CLOCK_LEFS='$(LEVEL_LEFS_otx_chain)' \
   CLOCK_DEF=$(BUILD)/otx_chain/6_final.def CLOCK_SPEF='- $(otx_chain_SPEF)' \
   CLOCK_SDC=$(SDC_otx_chain) CLOCK_DOMAINS='sym sym .; half half .' CLOCK_GROUPS='sym_half sym half' \
   CLOCK_DIVIDERS='half u_half_divider/clk_div' CLOCK_WINDOWS='$(CLOCK_WINDOWS_otx_chain)' \
@@ -428,7 +431,7 @@ CLOCK_WINDOWS_flinders_otx ?= sym 545 590; half 560 630; quarter 560 630
 # $(call top_clock_report,CORNER,OUT)
 top_clock_report = CLOCK_CORNER=$(1) \
   CLOCK_LIBS='$(CLOCK_LIBS_$(1):$(KIT_LIB_DIR)/fakeregfile_64x64.lib=) $(KIT_LIB_DIR)/fakeram7_64x256.lib $(CHAIN_ABSTRACT)/otx_chain_$(1).lib' \
-  CLOCK_LEFS='$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS_flinders_otx),$(KIT_DIR)/lef/$(macro).lef) $(CHAIN_ABSTRACT)/otx_chain.lef' \
+  CLOCK_LEFS='$(LEVEL_LEFS_flinders_otx)' \
   CLOCK_DEF=$(BUILD)/flinders_otx/6_final.def CLOCK_SPEF='- $(flinders_otx_SPEF)' \
   CLOCK_SDC=$(SDC_flinders_otx) CLOCK_DOMAINS='sym sym .; half half .; quarter quarter .' \
   CLOCK_GROUPS='sym_half sym half; sym_quarter sym quarter; half_quarter half quarter' \
@@ -461,7 +464,7 @@ $$($(1)_STAMPS)/views.done: $$($(1)_STAMPS)/3_6_place_repair_timing.sha $$($(1)_
 
 $(BUILD)/$(1)/$(1).place.png: $$($(1)_STAMPS)/views.done flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$(1)/3_place.def IMAGE_FILE=$$@ \
-	  IMAGE_LEFS='$$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $$(foreach vt,L R SL,$$(KIT_DIR)/lef/asap7sc7p5t_28_$$(vt)_1x_220121a.lef) $$(foreach macro,$$(MACROS_$(1)),$$(KIT_DIR)/lef/$$(macro).lef) $(3)' \
+	  IMAGE_LEFS='$$(LEVEL_LEFS_$(1))' \
 	  openroad -threads $(IMAGE_THREADS) -no_init -no_splash -exit flow/common/image.tcl 2>&1 | tee $(BUILD)/$(1)/image.log
 
 place-$(1): $$($(1)_STAMPS)/views.done $(BUILD)/$(1)/$(1).place.png
@@ -470,7 +473,7 @@ endef
 # The placed chain's abstract is kept apart for early work on the top.
 # The top itself is built on the routed chain's views.
 $(eval $(call placed_views,otx_chain,$(abspath $(BUILD)/otx_chain/abstract_placed)))
-$(eval $(call placed_views,flinders_otx,,$(CHAIN_ABSTRACT)/otx_chain.lef))
+$(eval $(call placed_views,flinders_otx,))
 
 place: place-otx_chain place-flinders_otx
 images: $(BUILD)/otx_chain/otx_chain.place.png $(BUILD)/flinders_otx/flinders_otx.place.png
@@ -479,7 +482,7 @@ images: $(BUILD)/otx_chain/otx_chain.place.png $(BUILD)/flinders_otx/flinders_ot
 # committed, so it is written only on request: make doc-images.
 doc/images/flinders_otx_routed.png: $(BUILD)/flinders_otx/6_final.def flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.8 \
-	  IMAGE_LEFS='$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS_flinders_otx),$(KIT_DIR)/lef/$(macro).lef) $(CHAIN_ABSTRACT)/otx_chain.lef' \
+	  IMAGE_LEFS='$(LEVEL_LEFS_flinders_otx)' \
 	  openroad -threads $(IMAGE_THREADS) -no_init -no_splash -exit flow/common/image.tcl 2>&1 | tee $(BUILD)/flinders_otx/image_routed.log
 
 doc-images: doc/images/flinders_otx_routed.png

@@ -20,8 +20,7 @@ HANDOFF_TIMER        = openroad -threads $(HANDOFF_THREADS) -no_init -no_splash 
 # ----------------------------------------------------------------------------
 
 HANDOFF_KIT_LEF    := $(KIT_DIR)/lef
-HANDOFF_CELL_LEFS  := $(HANDOFF_KIT_LEF)/asap7_tech_1x_201209.lef \
-                      $(foreach vt,L R SL,$(HANDOFF_KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+HANDOFF_CELL_LEFS  := $(KIT_LEFS)
 
 # $(call handoff_lefs,LEVEL,CHAIN LEF)
 handoff_lefs = $(HANDOFF_CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(HANDOFF_KIT_LEF)/$(macro).lef) \
