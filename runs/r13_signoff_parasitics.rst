@@ -211,11 +211,25 @@ one further draw on the project's build, whose layout is this run's
   distinct windows: 367
 
 So 367 of the top's 1,180 windows are checked on this layout, and 813 are
-not. The chain's 174 windows of R12 stand, as its layout is R12's.
+not.
+
+The chain's layout is R12's, so R12's seventeen further draws stand for
+it. Seeds 25 and 26 of the chain's list, not run in R12, ran on the
+project's build (``-j 4``, 14 and 15 minutes) and passed; counted over this
+run's draw, R12's seventeen and these two::
+
+  /work/r13/build/signoff/otx_chain: 40 windows, 40 not in an earlier draw
+  /work/r12/build/drc_draws/otx_chain.seed2: 40 windows, 28 not in an earlier draw
+  ...
+  build/drc_draws/otx_chain.seed25: 40 windows, 3 not in an earlier draw
+  build/drc_draws/otx_chain.seed26: 40 windows, 2 not in an earlier draw
+  distinct windows: 179
+
+So 179 of the chain's 196 windows are checked, and 17 are not.
 
 5 What Was Not Run
 ------------------
 
-* The chain's further DRC draws were not repeated: its layout is R12's.
+* The chain's further DRC draws of R12 were not repeated: its layout is R12's.
 * The chain's idle power was not repeated, for the same reason.
 * No release was named: the top's verdict is open on the tool row.

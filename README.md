@@ -45,14 +45,14 @@ Figures below come from run R13 (commit `717688f`) unless a row names
 another; runs are recorded in [runs/](runs/runs.rst) with the sign-off
 figures in `runs/signoff.csv`. The chain's layout is R12's, byte for byte;
 the top was laid out again in R13, since its flow reads the chain's views.
-Later commits changed only the documents, the records and the pending list.
+Later commits changed the documents, the records and the pending list, and gave the Makefile's LEF lists one definition, with the same commands.
 
 Open items and known weaknesses are listed in `signoff/pending`. Among them:
 
 - The top's mutation draw, above.
 - DRC at both levels checks a draw of windows, 40 of the chain's 196 and 236
-  of the top's 1,180 in a whole run; with further draws, all passing, 174 of
-  the chain's windows (on its R12 layout) and 367 of the top's (on its R13 layout) are
+  of the top's 1,180 in a whole run; with further draws, all passing, 179 of
+  the chain's windows (on its R12 layout, which R13 repeats) and 367 of the top's (on its R13 layout) are
   checked, and the rest are not (`chain-drc-sample`).
 - 25 memory clock pins lie over their domain's insertion limit at the slow
   corner; the limit names registers, which all meet it
@@ -93,7 +93,7 @@ Open items and known weaknesses are listed in `signoff/pending`. Among them:
 | Power when idle, clocks running | - | chain 47.9 mW (70.3 mW before); block with chains 234.5 mW (325.5 mW before) | `signoff/*.idle.toml`: the chain on its R11 layout, which R12 and R13 repeat byte for byte; the top on the R13 layout (before: R10 layout) |
 | Hand-off timing against sign-off, both levels, func and shift, slow and fast | within 6 ps (project check) | all 8 runs pass, within 4.6 ps (port paths; the internal paths agree exactly), the same with the sign-off's parasitics; in R12, on the layout flow's own extraction, the top's func slow setup was 10.4 ps under | `make handoff-timing` on the R13 build |
 | Routing | clean | 0 router violations at both levels | sign-off, R13 |
-| DRC and LVS, chain | clean | pass; DRC on 174 of the chain's 196 windows in eighteen draws (R12, the same layout) | chain sign-off, R13, with further DRC draws of R12 |
+| DRC and LVS, chain | clean | pass; DRC on 179 of the chain's 196 windows in twenty draws (seventeen of them on R12's build, the same layout) | chain sign-off, R13, with further DRC draws |
 | DRC and LVS, top | clean | pass; DRC on 367 of the top's 1,180 windows in two draws | top sign-off, R13, with a further DRC draw on the same layout |
 | Mutation draw | at least 85% (all), 70% (control) | chain 86.7% and 70%; top 83.3% (25 of 30, open: `flinders_otx:mutants:all`) and 75% | sign-off, R13 |
 | Coverage (lines / branches) | at least 90% | top 97.9% / 96.4% | top sign-off, R13 |
@@ -107,7 +107,7 @@ flow folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (.ci/run took 13 minutes (781 s) from a clean clone of commit `08c763c` with an empty HOME, beside a DRC draw of the sign-off command and the hand-off timing runs; 12.5 minutes at `57b31e7` on an idle machine): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
+| `make ci` | the test command (.ci/run took 15 minutes (879 s) from a clean clone of commit `68b70f4` with an empty HOME, beside two DRC draws of the sign-off command; 12.5 minutes at `57b31e7` on an idle machine): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, scan, placement and pictures of both levels |
 | `make final-otx_chain views-otx_chain` | the chain's clock tree, routing, GDS, abstract and timing models in both modes |
