@@ -59,11 +59,11 @@ signoff: all bumps-flinders_otx
 # The sign-off command checks a draw of a level's windows, and --seed draws
 # others. Each seed below is one more draw on the routed level, and the
 # windows that all draws together covered are counted at the end, the whole
-# run's draw included. Run after 'make signoff'. The seeds are those of run
-# R10.
+# run's draw included. Run after 'make signoff'. The seeds are those of runs
+# R10 and R12, and the top's 3 of R13; the chain's 25 and 26 first ran in R13.
 
 DRC_SEEDS_otx_chain    ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 21 22 23 24 25 26
-DRC_SEEDS_flinders_otx ?= 2
+DRC_SEEDS_flinders_otx ?= 2 3
 DRC_DRAWS              := $(BUILD)/drc_draws
 KLAYOUT_PYTHON         ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 

@@ -197,20 +197,24 @@ Further DRC Draw
 ~~~~~~~~~~~~~~~~
 
 The top's layout is new, so R12's further draw of the top no longer
-covers it. ``signoff run signoff/flinders_otx.toml --only drc --seed 2`` ran
-one further draw on the project's build, whose layout is this run's
-(``-j 4``, 99 minutes beside the other runs of this section), and passed::
+covers it. ``signoff run signoff/flinders_otx.toml --only drc --seed N`` ran
+two further draws on the project's build, whose layout is this run's: seed
+2 (``-j 4``, 99 minutes beside the other runs of this section) and seed 3
+(``-j 5``, 99 minutes). Both passed::
 
   PASS  drc          3 of 3 items passed, 5928 s
         note: the deck ran on 236 of the die's 1180 windows; --seed draws others
+  PASS  drc          3 of 3 items passed, 5939 s
+        note: the deck ran on 236 of the die's 1180 windows; --seed draws others
 
-``scripts/drc_windows.py`` over this run's draw and that one::
+``scripts/drc_windows.py`` over this run's draw and those two::
 
   /work/r13/build/signoff/flinders_otx: 236 windows, 236 not in an earlier draw
   build/drc_draws/flinders_otx.seed2: 236 windows, 131 not in an earlier draw
-  distinct windows: 367
+  build/drc_draws/flinders_otx.seed3: 236 windows, 103 not in an earlier draw
+  distinct windows: 470
 
-So 367 of the top's 1,180 windows are checked on this layout, and 813 are
+So 470 of the top's 1,180 windows are checked on this layout, and 710 are
 not.
 
 The chain's layout is R12's, so R12's seventeen further draws stand for

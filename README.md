@@ -52,7 +52,7 @@ Open items and known weaknesses are listed in `signoff/pending`. Among them:
 - The top's mutation draw, above.
 - DRC at both levels checks a draw of windows, 40 of the chain's 196 and 236
   of the top's 1,180 in a whole run; with further draws, all passing, 179 of
-  the chain's windows (on its R12 layout, which R13 repeats) and 367 of the top's (on its R13 layout) are
+  the chain's windows (on its R12 layout, which R13 repeats) and 470 of the top's (on its R13 layout) are
   checked, and the rest are not (`chain-drc-sample`).
 - 25 memory clock pins lie over their domain's insertion limit at the slow
   corner; the limit names registers, which all meet it
@@ -94,7 +94,7 @@ Open items and known weaknesses are listed in `signoff/pending`. Among them:
 | Hand-off timing against sign-off, both levels, func and shift, slow and fast | within 6 ps (project check) | all 8 runs pass, within 4.6 ps (port paths; the internal paths agree exactly), the same with the sign-off's parasitics; in R12, on the layout flow's own extraction, the top's func slow setup was 10.4 ps under | `make handoff-timing` on the R13 build |
 | Routing | clean | 0 router violations at both levels | sign-off, R13 |
 | DRC and LVS, chain | clean | pass; DRC on 179 of the chain's 196 windows in twenty draws (seventeen of them on R12's build, the same layout) | chain sign-off, R13, with further DRC draws |
-| DRC and LVS, top | clean | pass; DRC on 367 of the top's 1,180 windows in two draws | top sign-off, R13, with a further DRC draw on the same layout |
+| DRC and LVS, top | clean | pass; DRC on 470 of the top's 1,180 windows in three draws | top sign-off, R13, with two further DRC draws on the same layout |
 | Mutation draw | at least 85% (all), 70% (control) | chain 86.7% and 70%; top 83.3% (25 of 30, open: `flinders_otx:mutants:all`) and 75% | sign-off, R13 |
 | Coverage (lines / branches) | at least 90% | top 97.9% / 96.4% | top sign-off, R13 |
 
