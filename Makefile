@@ -473,7 +473,7 @@ endef
 # The placed chain's abstract is kept apart for early work on the top.
 # The top itself is built on the routed chain's views.
 $(eval $(call placed_views,otx_chain,$(abspath $(BUILD)/otx_chain/abstract_placed)))
-$(eval $(call placed_views,flinders_otx,))
+$(eval $(call placed_views,flinders_otx))
 
 place: place-otx_chain place-flinders_otx
 images: $(BUILD)/otx_chain/otx_chain.place.png $(BUILD)/flinders_otx/flinders_otx.place.png

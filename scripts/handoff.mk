@@ -20,10 +20,9 @@ HANDOFF_TIMER        = openroad -threads $(HANDOFF_THREADS) -no_init -no_splash 
 # ----------------------------------------------------------------------------
 
 HANDOFF_KIT_LEF    := $(KIT_DIR)/lef
-HANDOFF_CELL_LEFS  := $(KIT_LEFS)
 
 # $(call handoff_lefs,LEVEL,CHAIN LEF)
-handoff_lefs = $(HANDOFF_CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(HANDOFF_KIT_LEF)/$(macro).lef) \
+handoff_lefs = $(KIT_LEFS) $(foreach macro,$(MACROS_$(1)),$(HANDOFF_KIT_LEF)/$(macro).lef) \
                $(if $(filter flinders_otx,$(1)),$(2))
 
 # The top is timed on the chain's functional view of the corner in both
