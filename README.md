@@ -65,10 +65,13 @@ Open items and known weaknesses are listed in `signoff/pending`. Among them:
   limit).
 - Single enable terms that no run isolates, mutation survivors and untested
   corners of the interface, each with its reason.
-- The top's hold margin is thin: +1.2 ps in shift mode at the fast corner,
-  from the port hwrite to u_ahb/request_write (a fabric input timed against
-  the scan clock's port reference), where the layout flow's hold repair aims
-  at 10 ps; it meets the limit of 0 ps.
+
+A known weakness with nothing failing, so not in `signoff/pending`: the
+top's hold margin is thin, +1.2 ps in shift mode at the fast corner (R13),
+from the port hwrite to u_ahb/request_write (a fabric input timed against
+the scan clock's port reference), where the layout flow's hold repair aims
+at 10 ps; it meets the limit of 0 ps, and why the flow's reading of the path
+differed was not looked into.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
