@@ -110,7 +110,7 @@ flow folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (.ci/run took 15 minutes (879 s) from a clean clone of commit `68b70f4` with an empty HOME, beside two DRC draws of the sign-off command; 12.5 minutes at `57b31e7` on an idle machine): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
+| `make ci` | the test command (.ci/run took 14 minutes (857 s) from a clean clone of commit `4a9bcc1` with an empty HOME, the machine otherwise idle; 15 minutes at `68b70f4` beside two DRC draws of the sign-off command): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, scan, placement and pictures of both levels |
 | `make final-otx_chain views-otx_chain` | the chain's clock tree, routing, GDS, abstract and timing models in both modes |
