@@ -73,7 +73,8 @@ source /opt/signoff/sdc.tcl
 # The budgets count from the mean arrival of the top's own registers, as the
 # top's sign-off reads it with the chains as hardened blocks. Flat timing
 # links the chains' registers in, and defines this procedure before it
-# reads this file, so that the reference stays the same register.
+# reads this file, so that the reference stays the same register. The
+# layout flow defines it to pick the reference at the corners of one mode.
 if {[info commands otx_port_reference] eq ""} {
     proc otx_port_reference {clock} { at_mean_arrival $clock }
 }

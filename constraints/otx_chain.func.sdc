@@ -61,15 +61,21 @@ set_load 4.0 [all_outputs]
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 
+# The layout flow defines this procedure before it reads this file, to pick
+# the reference at the corners of one mode.
+if {[info commands otx_port_reference] eq ""} {
+    proc otx_port_reference {clock} { at_mean_arrival $clock }
+}
+
 # sym controls from the top's distribution registers
 set sym_inputs [get_ports {sync rst_sync strobe}]
-set outside [at_mean_arrival sym]
+set outside [otx_port_reference sym]
 set_input_delay {*}$outside -max 450 $sym_inputs
 set_input_delay {*}$outside -min 0   $sym_inputs
 
 # half inputs from the top's reader and settings registers
 set half_inputs [get_ports {cfg_* tone_*}]
-set outside [at_mean_arrival half]
+set outside [otx_port_reference half]
 set_input_delay {*}$outside -max 900 $half_inputs
 set_input_delay {*}$outside -min 0   $half_inputs
 
@@ -80,7 +86,7 @@ set_output_delay {*}$outside -min 0    $half_outputs
 
 # Scan ports are idle in this mode. The chain's scan chains start and end on
 # sym or half registers, which both meet a sym budget.
-set outside [at_mean_arrival sym]
+set outside [otx_port_reference sym]
 set_input_delay  {*}$outside -max 450 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
 set_output_delay {*}$outside -max 450 [get_ports scan_out*]

@@ -44,11 +44,17 @@ set_load 4.0 [all_outputs]
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 
+# The layout flow defines this procedure before it reads this file, to pick
+# the reference at the corners of one mode.
+if {[info commands otx_port_reference] eq ""} {
+    proc otx_port_reference {clock} { at_mean_arrival $clock }
+}
+
 # Every data port is timed against the scan clock, the scan ports for the
 # chains and the functional ones because the tester holds them during shift.
 set shift_inputs [get_ports {sync rst_sync strobe cfg_* tone_* scan_in*}]
 set shift_outputs [get_ports {tx_iq* tx_valid scan_out*}]
-set outside [at_mean_arrival scan]
+set outside [otx_port_reference scan]
 set_input_delay  {*}$outside -max 4500 $shift_inputs
 set_input_delay  {*}$outside -min 0    $shift_inputs
 set_output_delay {*}$outside -max 4500 $shift_outputs
