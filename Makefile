@@ -226,7 +226,8 @@ $(eval $(call tree_stage,flinders_otx,flow/flinders_otx/clock_roots.tcl flow/fli
 
 define route_stages
 $(call flow_stage,$(1),5_1_grt,4_1_cts,Global route,$(MODES_$(1)) $(SHIFT_SDC_$(1)))
-$(call flow_stage,$(1),5_2_route,5_1_grt,Detailed route,)
+$(call flow_stage,$(1),5_2_route,5_1_grt,Detailed route,flow/common/hold_eco.tcl flow/common/via_resistance.tcl \
+  $(MODES_$(1)) $(SHIFT_SDC_$(1)) $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/setRC.tcl)
 $(call flow_stage,$(1),5_3_fillcell,5_2_route,Fill,,do-5_route do-5_route.sdc)
 
 # fill, then the final database, DEF, netlist and parasitics
@@ -275,7 +276,8 @@ define level_extract
 $(1)_SPEF := $(BUILD)/$(1)/$(1).spef
 
 $$($(1)_KEYS)/extract.key: FORCE $$(LEVEL_LEFS_$(1))
-	scripts/stage_key.sh $$@ $$($(1)_CONFIG) - flow/common/extract.tcl $$(EXTRACT_KIT_FILES) $$(LEVEL_LEFS_$(1))
+	scripts/stage_key.sh $$@ $$($(1)_CONFIG) - flow/common/extract.tcl flow/common/via_resistance.tcl \
+	  $$(EXTRACT_KIT_FILES) $$(LEVEL_LEFS_$(1))
 
 $(BUILD)/$(1)/$(1).spef: $(BUILD)/$(1)/6_final.def $$($(1)_KEYS)/extract.key
 	EXTRACT_LEFS='$$(LEVEL_LEFS_$(1))' EXTRACT_DEF=$$< EXTRACT_RULES=$(KIT_DIR)/rcx_patterns.rules \

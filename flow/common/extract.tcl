@@ -3,11 +3,9 @@
 # ============================================================================
 
 # Reads the level's final DEF with the technology, cell and block LEFs and
-# extracts its wires with the kit's extraction rules. The rules hold no cut
-# resistances, so each via layer takes the resistance that the kit's RC
-# settings give it (set_layer_rc -via, in kilohm, the library's unit), set
-# on the technology's cut layer, where the extractor reads it. The timing
-# views and the hand-off take this SPEF.
+# extracts its wires with the kit's extraction rules and the cut resistances
+# of its RC settings (via_resistance.tcl). The timing views and the hand-off
+# take this SPEF.
 #
 # Settings, from the environment:
 #   EXTRACT_LEFS    technology LEF first, then cell and block LEFs
@@ -26,24 +24,9 @@ foreach name {EXTRACT_LEFS EXTRACT_DEF EXTRACT_RULES EXTRACT_RC_TCL EXTRACT_SPEF
 foreach lef $::env(EXTRACT_LEFS) { read_lef $lef }
 read_def $::env(EXTRACT_DEF)
 
-set tech [ord::get_db_tech]
-set rc_file [open $::env(EXTRACT_RC_TCL)]
-set cuts 0
-foreach line [split [read $rc_file] "\n"] {
-  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohm]} {
-    set layer [$tech findLayer $via]
-    if {$layer eq "NULL" || $layer eq ""} {
-      puts "Error: the RC settings name via layer $via, which the technology lacks"
-      exit 1
-    }
-    $layer setResistance [expr {$kohm * 1000.0}]
-    puts "cut layer $via: [format %.2f [expr {$kohm * 1000.0}]] ohm"
-    incr cuts
-  }
-}
-close $rc_file
-if {$cuts == 0} {
-  puts "Error: no via resistance found in $::env(EXTRACT_RC_TCL)"
+source [file join [file dirname [info script]] via_resistance.tcl]
+if {[catch {set_via_resistances $::env(EXTRACT_RC_TCL)} message]} {
+  puts "Error: $message"
   exit 1
 }
 

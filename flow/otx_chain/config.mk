@@ -156,6 +156,14 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -verbose
 
 export DETAILED_ROUTE_END_ITERATION = 64
 
+# Hold is repaired once more on the routed wires, extracted as the sign-off
+# extracts them, in both modes (hold_eco.tcl).
+export POST_DETAIL_ROUTE_TCL  = $(COMMON_DIR)/hold_eco.tcl
+export ROUTED_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
+export MODES_TCL              = $(COMMON_DIR)/modes.tcl
+export EXTRACT_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
+export EXTRACT_RC_TCL         = $(PLATFORM_DIR)/setRC.tcl
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
