@@ -46,22 +46,6 @@ proc clock_tree_walk {root_net} {
   return [list $nets $cells]
 }
 
-# Leaf buffers of a tree: those whose net reaches a register or macro pin.
-proc clock_tree_leaves {root_net} {
-  lassign [clock_tree_walk $root_net] nets cells
-  set leaves {}
-  foreach inst $cells {
-    set net [clock_output_net $inst]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![clock_is_buffer [$iterm getInst]]} {
-        lappend leaves $inst
-        break
-      }
-    }
-  }
-  return $leaves
-}
-
 proc clock_rename_net {net name} {
   set block [ord::get_db_block]
   if {[$block findNet $name] == "NULL"} {
@@ -371,85 +355,329 @@ proc clock_detach_macros {pin_names} {
   return $detached
 }
 
-# Each memory clock pin gets a buffer of its own, a copy of the nearest
-# leaf buffer of its domain's register tree, fed from the same net and
-# placed at the pin. The memory is then clocked with the registers around
-# it, and its pin load stays off the registers' leaf.
-proc clock_attach_macros {detached domains {repeat_beyond 160.0}} {
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc clock_timer_pin {iterm} {
+  return [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+            -filter "name == [[$iterm getMTerm] getName]"]
+}
+
+proc clock_arrival {iterm} {
+  set arrival [get_property [clock_timer_pin $iterm] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || abs($arrival) > 1e6} {
+    return ""
+  }
+  return $arrival
+}
+
+proc clock_location {inst} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+
+# Each domain that clocks memories gets a memory root ahead of the windows:
+# a copy of its root buffer, beside it and fed from the same net. The
+# registers are then tuned with its load in place, and the memories'
+# branches hang from its output without slowing the register tree.
+proc clock_macro_roots {detached roots} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set leaves_of [dict create]
-  dict for {old_net root} $domains {
-    dict set leaves_of $old_net [clock_tree_leaves [$block findNet $root]]
-  }
+  set ::clock_macro_nets {}
+  set ::clock_macro_cells {}
+  set ::clock_macro_root [dict create]
   foreach entry $detached {
     lassign $entry inst_name pin_name old_net
-    set inst [$block findInst $inst_name]
-    set iterm [$inst findITerm $pin_name]
-    if {![dict exists $leaves_of $old_net]} {
-      utl::error FLW 944 "clock_attach_macros: no tree for $inst_name/$pin_name (net $old_net)"
-    }
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      set box [$inst getBBox]
-      set x [$box xMin]
-      set y [$box yMin]
-    }
-    set nearest "NULL"
-    set nearest_distance 1e18
-    foreach leaf [dict get $leaves_of $old_net] {
-      lassign [$leaf getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $nearest_distance} {
-        set nearest $leaf
-        set nearest_distance $distance
-      }
-    }
-    set feed "NULL"
-    foreach leaf_pin [$nearest getITerms] {
-      if {[$leaf_pin isInputSignal]} {
-        set feed [$leaf_pin getNet]
-      }
-    }
-    $iterm connect $feed
-    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $pin_name"]
-    # the pin is on the west or east edge; the buffer goes just outside it
-    set box [$inst getBBox]
-    set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1.5 : 1.5}]
-    set location [list [expr {double($x) / $units + $side}] [expr {double($y) / $units}]]
-    set copy [insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [list $pin] \
-                -buffer_name macro_clock -net_name macro_clock -location $location]
-    utl::info FLW 945 "clock pin $inst_name/$pin_name fed beside leaf [$nearest getName]"
-
-    # A leaf far from the pin, as on a tree of few registers, gets repeaters
-    # every 50 um along the way beyond the given distance, so the slew at the
-    # copy stays in its limit.
-    set source "NULL"
-    foreach iterm [$feed getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set source [$iterm getInst]
-      }
-    }
-    if {$source == "NULL"} {
+    if {[dict exists $::clock_macro_root $old_net]} {
       continue
     }
-    lassign [$source getLocation] source_x source_y
-    lassign $location pin_x pin_y
-    set source_x [expr {double($source_x) / $units}]
-    set source_y [expr {double($source_y) / $units}]
-    set distance [expr {abs($source_x - $pin_x) + abs($source_y - $pin_y)}]
-    set hops [expr {$distance > $repeat_beyond ? int($distance / 50.0) : 0}]
-    set load [get_full_name $copy]
-    for {set hop 1} {$hop <= $hops} {incr hop} {
-      set fraction [expr {double($hop) / ($hops + 1)}]
-      set repeater [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [get_pins $load/A] \
-                      -buffer_name macro_repeater -net_name macro_repeater \
-                      -location [list [expr {$pin_x + $fraction * ($source_x - $pin_x)}] \
-                                      [expr {$pin_y + $fraction * ($source_y - $pin_y)}]]]
-      set load [get_full_name $repeater]
+    if {![dict exists $roots $old_net]} {
+      utl::error FLW 944 "clock_macro_roots: no tree for $inst_name/$pin_name (net $old_net)"
     }
-    if {$hops > 0} {
-      utl::info FLW 949 [format "clock pin %s/%s: %d repeaters over %.0f um" $inst_name $pin_name $hops $distance]
+    set root [[clock_driver [$block findNet [dict get $roots $old_net]]] getInst]
+    regsub {_root$} [$root getName] {} stem
+    set memory_root [odb::dbInst_create $block [$root getMaster] ${stem}_memory_root]
+    set memory_net [odb::dbNet_create $block ${stem}_memories]
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal]} {
+        [$memory_root findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        [$memory_root findITerm [[$iterm getMTerm] getName]] connect $memory_net
+      }
+    }
+    lassign [$root getLocation] x y
+    $memory_root setLocation $x [expr {$y + round(1.08 * $units)}]
+    $memory_root setPlacementStatus PLACED
+    lappend ::clock_macro_cells [$memory_root getName]
+    lappend ::clock_macro_nets [$memory_net getName]
+    dict set ::clock_macro_root $old_net [$memory_net getName]
+  }
+}
+
+# Nets where the register tree branches below its delay line can feed a
+# memory too. Their drivers are the tree builder's buffers, which one more
+# buffer input hardly slows, where a delay line buffer would slow every
+# register behind it.
+proc clock_tap_nets {root_net} {
+  lassign [clock_tree_walk $root_net] nets cells
+  set taps {}
+  foreach net $nets {
+    if {[$net getName] in $::clock_macro_nets} {
+      continue
+    }
+    set driver [clock_driver $net]
+    if {$driver == "NULL" || ![clock_is_buffer [$driver getInst]]} {
+      continue
+    }
+    set loads 0
+    set inner 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![clock_is_buffer $inst]} {
+        set inner 0
+      } elseif {[$inst getName] ni $::clock_macro_cells} {
+        incr loads
+      }
+    }
+    if {$inner && $loads > 1} {
+      lappend taps $net
+    }
+  }
+  return $taps
+}
+
+# The copy buffer stands just outside the macro edge that holds the pin.
+proc clock_macro_location {inst iterm} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1.5 : 1.5}]
+  return [list [expr {double($x) / $units + $side}] [expr {double($y) / $units}]]
+}
+
+# A memory clock branch from a tap net: a copy buffer at the pin, repeaters
+# at most the spacing apart, and the last of them at the tap's driver, so
+# that the tap sees one buffer input in place of the wire. A pin within a
+# quarter of the spacing gets the copy alone, unless a lead buffer is asked
+# for. Returns the cells, copy first.
+proc clock_macro_branch {tap iterm location copy_cell repeater_cell spacing {lead 0}} {
+  set block [ord::get_db_block]
+  lassign $location pin_x pin_y
+  lassign [clock_location [[clock_driver $tap] getInst]] source_x source_y
+  set distance [expr {abs($source_x - $pin_x) + abs($source_y - $pin_y)}]
+
+  $iterm connect $tap
+  set copy [insert_buffer -buffer_cell $copy_cell -load_pins [list [clock_timer_pin $iterm]] \
+              -buffer_name macro_clock -net_name macro_clock -location $location]
+  set cells [list [$block findInst [get_full_name $copy]]]
+  if {$distance <= $spacing / 4.0 && !$lead} {
+    return $cells
+  }
+
+  set segments [expr {max(1, int(ceil($distance / $spacing)))}]
+  for {set step [expr {$segments - 1}]} {$step >= 0} {incr step -1} {
+    set fraction [expr {double($step) / $segments}]
+    set load [get_pins [[lindex $cells end] getName]/A]
+    set repeater [insert_buffer -buffer_cell $repeater_cell -load_pins [list $load] \
+                    -buffer_name macro_repeater -net_name macro_repeater \
+                    -location [list [expr {$source_x + $fraction * ($pin_x - $source_x)}] \
+                                    [expr {$source_y + $fraction * ($pin_y - $source_y)}]]]
+    lappend cells [$block findInst [get_full_name $repeater]]
+  }
+  return $cells
+}
+
+proc clock_macro_branch_remove {cells iterm} {
+  set nets {}
+  foreach inst $cells {
+    lappend nets [clock_output_net $inst]
+  }
+  $iterm disconnect
+  foreach inst $cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    if {$net != "NULL" && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# The copy takes the candidate size that lands the pin nearest the target.
+proc clock_macro_size {copy iterm target} {
+  set db [ord::get_db]
+  set candidates {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                  BUFx12f_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  set best [[$copy getMaster] getName]
+  set best_error 1e9
+  foreach name $candidates {
+    $copy swapMaster [$db findMaster $name]
+    estimate_parasitics -placement
+    set arrival [clock_arrival $iterm]
+    if {$arrival ne "" && abs($arrival - $target) < $best_error} {
+      set best $name
+      set best_error [expr {abs($arrival - $target)}]
+    }
+  }
+  $copy swapMaster [$db findMaster $best]
+  estimate_parasitics -placement
+  return [clock_arrival $iterm]
+}
+
+# Buffers from a memory clock pin up to its tap net, copy first.
+proc clock_macro_path {iterm tap} {
+  set cells {}
+  set net [$iterm getNet]
+  while {$net != "NULL" && $net != $tap} {
+    set driver [clock_driver $net]
+    if {$driver == "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    set net "NULL"
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return $cells
+}
+
+# Each memory clock pin is fed, once the windows are set, from the net that
+# lands it nearest its domain's register target. A branching net of the
+# ungated tree is taken where one lands within the tolerance: every such
+# net earlier than the target, latest first, is tried with a branch of its
+# own, and the copy is sized on the best. Otherwise the branch starts at the
+# domain's memory root and takes delay buffers behind its lead buffer until
+# it reaches the target. Later branches load the memory root and the taps
+# of earlier ones, so every copy is sized again at the end. domains maps
+# each memory's old clock net to its tree's root net and the target in the
+# session's time unit.
+proc clock_attach_macros {detached domains {spacing 50.0} {tolerance 5.0}} {
+  set block [ord::get_db_block]
+  set styles [list [list BUFx6f_ASAP7_75t_R $spacing] [list BUFx12f_ASAP7_75t_L [expr {2 * $spacing}]]]
+  set planned {}
+  estimate_parasitics -placement
+
+  foreach entry $detached {
+    lassign $entry inst_name pin_name old_net
+    if {![dict exists $domains $old_net] || ![dict exists $::clock_macro_root $old_net]} {
+      utl::error FLW 944 "clock_attach_macros: no tree for $inst_name/$pin_name (net $old_net)"
+    }
+    lassign [dict get $domains $old_net] root_name target
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set pin [clock_timer_pin $iterm]
+    set location [clock_macro_location $inst $iterm]
+
+    set taps {}
+    foreach net [clock_tap_nets [$block findNet $root_name]] {
+      set arrival [clock_arrival [clock_driver $net]]
+      if {$arrival ne "" && $arrival < $target} {
+        lappend taps [list $net $arrival]
+      }
+    }
+    set best "NULL"
+    set best_style {}
+    set best_error 1e9
+    foreach tap [lrange [lsort -real -decreasing -index 1 $taps] 0 9] {
+      foreach style $styles {
+        lassign $style repeater_cell step
+        set net [lindex $tap 0]
+        set cells [clock_macro_branch $net $iterm $location $repeater_cell $repeater_cell $step]
+        estimate_parasitics -placement
+        set arrival [clock_arrival $iterm]
+        clock_macro_branch_remove $cells $iterm
+        if {$arrival ne "" && abs($arrival - $target) < $best_error} {
+          set best $net
+          set best_style $style
+          set best_error [expr {abs($arrival - $target)}]
+        }
+      }
+    }
+
+    set arrival ""
+    if {$best != "NULL" && $best_error <= 2 * $tolerance} {
+      lassign $best_style repeater_cell step
+      set cells [clock_macro_branch $best $iterm $location $repeater_cell $repeater_cell $step]
+      set arrival [clock_macro_size [lindex $cells 0] $iterm $target]
+      if {abs($arrival - $target) > $tolerance} {
+        clock_macro_branch_remove $cells $iterm
+        set arrival ""
+      }
+    }
+
+    # The memory root's branch takes the first style that is not late, or
+    # the fastest, and delay buffers behind its lead buffer.
+    if {$arrival eq ""} {
+      set best [$block findNet [dict get $::clock_macro_root $old_net]]
+      foreach style $styles {
+        lassign $style repeater_cell step
+        set cells [clock_macro_branch $best $iterm $location $repeater_cell $repeater_cell $step 1]
+        estimate_parasitics -placement
+        set arrival [clock_arrival $iterm]
+        if {$arrival - $target <= $tolerance || $style eq [lindex $styles end]} {
+          break
+        }
+        clock_macro_branch_remove $cells $iterm
+      }
+      set lead_net [clock_output_net [lindex $cells end]]
+      foreach pass {1 2 3} {
+        set arrival [clock_delay_to memory $lead_net $target $tolerance {} [list $pin]]
+        if {$target - $arrival <= $tolerance} {
+          break
+        }
+      }
+      set arrival [clock_macro_size [lindex $cells 0] $iterm $target]
+    }
+    foreach cell $cells {
+      lappend ::clock_macro_cells [$cell getName]
+      lappend ::clock_macro_nets [[clock_output_net $cell] getName]
+    }
+
+    lassign $location pin_x pin_y
+    lassign [clock_location [[clock_driver $best] getInst]] source_x source_y
+    set distance [expr {abs($source_x - $pin_x) + abs($source_y - $pin_y)}]
+    lappend planned [list $inst_name/$pin_name $iterm [lindex $cells 0] $best \
+                       [clock_arrival [clock_driver $best]] $distance $target]
+  }
+
+  estimate_parasitics -placement
+  foreach plan $planned {
+    lassign $plan name iterm copy tap tap_arrival distance target
+    set arrival [clock_arrival $iterm]
+    if {abs($arrival - $target) > $tolerance} {
+      set arrival [clock_macro_size $copy $iterm $target]
+    }
+    set path [clock_macro_path $iterm $tap]
+    foreach cell $path {
+      if {[$cell getName] ni $::clock_macro_cells} {
+        lappend ::clock_macro_cells [$cell getName]
+        lappend ::clock_macro_nets [[clock_output_net $cell] getName]
+      }
+    }
+    utl::info FLW 945 [format "clock pin %s: tap %s at %.1f, %.0f um, %d buffers, copy %s, arrival %.1f, target %.1f" \
+                         $name [$tap getName] $tap_arrival $distance [llength $path] \
+                         [[$copy getMaster] getName] $arrival $target]
+    if {abs($arrival - $target) > $tolerance} {
+      utl::warn FLW 968 [format "clock pin %s: arrival %.1f is %.1f from its target %.1f" \
+                           $name $arrival [expr {$arrival - $target}] $target]
     }
   }
 }

@@ -14,17 +14,6 @@ set tolerance $::env(CLOCK_TOLERANCE)
 set dividers {u_(half|quarter)_divider}
 
 # ----------------------------------------------------------------------------
-# Memories onto the register trees
-# ----------------------------------------------------------------------------
-
-# The top's own sym tree keeps only 26 registers once the mapper is gated,
-# and its delay line ends in a small buffer, so the grid memories' write
-# clocks, 100 to 200 um from its leaves, take repeaters beyond 60 um.
-clock_attach_macros $::macro_clock_pins \
-  [dict create $::clock_mux_net(sym) clk_sym_tree \
-     $::clock_mux_net(half) clk_half_tree $::clock_mux_net(quarter) clk_quarter_tree] 60.0
-
-# ----------------------------------------------------------------------------
 # Windows at the slow corner
 # ----------------------------------------------------------------------------
 
@@ -33,6 +22,10 @@ clock_attach_macros $::macro_clock_pins \
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 estimate_parasitics -placement
+
+clock_macro_roots $::macro_clock_pins \
+  [dict create $::clock_mux_net(sym) clk_sym_tree $::clock_mux_net(half) clk_half_tree \
+     $::clock_mux_net(quarter) clk_quarter_tree]
 
 proc chain_pin_arrivals {} {
   set arrivals {}
@@ -122,6 +115,9 @@ set sym_mean [clock_mean_arrival sym $dividers]
 set fabric_mean [clock_mean_arrival fabric]
 set sym_nets {}
 foreach net [lindex [clock_tree_walk [$block findNet $::clock_mux_net(sym)]] 0] {
+  if {[$net getName] in $::clock_macro_nets} {
+    continue
+  }
   set arrival ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -160,6 +156,20 @@ foreach clock {half quarter fabric} {
   utl::info FLW 962 [format "clock %s: scan input of the multiplexer on %s, %.1f ps from %.1f" \
                        $clock [$best getName] $best_gap $wanted]
 }
+
+# ----------------------------------------------------------------------------
+# Memories onto the register trees
+# ----------------------------------------------------------------------------
+
+# The top's own sym tree keeps only 26 registers once the mapper is gated,
+# so the grid memories' write clocks, 100 to 200 um from it, hang from the
+# sym memory root with delay of their own.
+estimate_parasitics -placement
+clock_attach_macros $::macro_clock_pins \
+  [dict create $::clock_mux_net(sym) [list clk_sym_tree [clock_mean_arrival sym $dividers]] \
+     $::clock_mux_net(half) [list clk_half_tree [clock_mean_arrival half]] \
+     $::clock_mux_net(quarter) [list clk_quarter_tree [clock_mean_arrival quarter]]] \
+  50.0 $tolerance
 
 estimate_parasitics -placement
 foreach clock {sym half quarter fabric} {
@@ -222,7 +232,7 @@ foreach root $gate_nets {
 foreach name [concat clk_sym_root clk_half_root clk_quarter_root clk_fabric_root clk_divider_tap $::clock_feed_cells] {
   lappend tree_cells $name
 }
-set_dont_touch [get_cells [lsort -unique $tree_cells]]
+set_dont_touch [get_cells [lsort -unique [concat $tree_cells $::clock_macro_cells]]]
 set trunk_nets {}
 foreach name $::clock_trunk_cells {
   lappend trunk_nets [[clock_output_net [$block findInst $name]] getName]

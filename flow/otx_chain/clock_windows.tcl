@@ -14,13 +14,6 @@ dict for {name value} $::env(CLOCK_TARGETS) {
 }
 
 # ----------------------------------------------------------------------------
-# Memories onto the register trees
-# ----------------------------------------------------------------------------
-
-clock_attach_macros $::macro_clock_pins \
-  [dict create clk_sym clk_sym_tree $::clock_half_net clk_half_tree]
-
-# ----------------------------------------------------------------------------
 # Windows at the slow corner
 # ----------------------------------------------------------------------------
 
@@ -29,6 +22,8 @@ clock_attach_macros $::macro_clock_pins \
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 estimate_parasitics -placement
+
+clock_macro_roots $::macro_clock_pins [dict create clk_sym clk_sym_tree $::clock_half_net clk_half_tree]
 
 # The half clock comes through the divider flop, an inverter and the
 # multiplexer, about 100 ps behind the sym root, so this path and the half
@@ -97,6 +92,9 @@ set divided [get_property [get_pins -of_objects [get_cells [$mux getName]] -filt
 set best "NULL"
 set best_gap 1e9
 foreach net [lindex [clock_tree_walk [$block findNet clk_sym]] 0] {
+  if {[$net getName] in $::clock_macro_nets} {
+    continue
+  }
   set arrival 0.0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -115,6 +113,18 @@ $scan_input disconnect
 $scan_input connect $best
 utl::info FLW 962 [format "clock half: scan input of the multiplexer on %s, %.1f ps from the divider output" \
                      [$best getName] $best_gap]
+
+# ----------------------------------------------------------------------------
+# Memories onto the register trees
+# ----------------------------------------------------------------------------
+
+# Each memory clock pin is held to the mean arrival of its domain's
+# registers, on a branch of the ungated tree or of the memory root.
+estimate_parasitics -placement
+clock_attach_macros $::macro_clock_pins \
+  [dict create clk_sym [list clk_sym_tree [clock_mean_arrival sym $divider]] \
+     $::clock_half_net [list clk_half_tree [clock_mean_arrival half]]] \
+  50.0 $tolerance
 
 estimate_parasitics -placement
 foreach clock {sym half} {
@@ -160,7 +170,7 @@ foreach root [concat $::clock_gate_nets(sym) $::clock_gate_nets(half)] {
     }
   }
 }
-set_dont_touch [get_cells $tree_cells]
+set_dont_touch [get_cells [lsort -unique [concat $tree_cells $::clock_macro_cells]]]
 
 # ----------------------------------------------------------------------------
 # Constraints against the built tree, then repair
