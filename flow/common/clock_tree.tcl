@@ -517,23 +517,24 @@ proc clock_macro_branch_remove {cells iterm} {
   }
 }
 
-# The copy takes the candidate size that lands the pin nearest the target.
-proc clock_macro_size {copy iterm target} {
+# Each cell in turn takes the candidate size that lands the pin nearest the
+# target.
+proc clock_macro_size {cells iterm target candidates} {
   set db [ord::get_db]
-  set candidates {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
-                  BUFx12f_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-  set best [[$copy getMaster] getName]
-  set best_error 1e9
-  foreach name $candidates {
-    $copy swapMaster [$db findMaster $name]
-    estimate_parasitics -placement
-    set arrival [clock_arrival $iterm]
-    if {$arrival ne "" && abs($arrival - $target) < $best_error} {
-      set best $name
-      set best_error [expr {abs($arrival - $target)}]
+  foreach cell $cells {
+    set best [[$cell getMaster] getName]
+    set best_error 1e9
+    foreach name $candidates {
+      $cell swapMaster [$db findMaster $name]
+      estimate_parasitics -placement
+      set arrival [clock_arrival $iterm]
+      if {$arrival ne "" && abs($arrival - $target) < $best_error} {
+        set best $name
+        set best_error [expr {abs($arrival - $target)}]
+      }
     }
+    $cell swapMaster [$db findMaster $best]
   }
-  $copy swapMaster [$db findMaster $best]
   estimate_parasitics -placement
   return [clock_arrival $iterm]
 }
@@ -566,11 +567,19 @@ proc clock_macro_path {iterm tap} {
 # own, and the copy is sized on the best. Otherwise the branch starts at the
 # domain's memory root and takes delay buffers behind its lead buffer until
 # it reaches the target. Later branches load the memory root and the taps
-# of earlier ones, so every copy is sized again at the end. domains maps
+# of earlier ones, so a pin that has drifted off its target is trimmed at
+# the end, by its copy and then by its delay buffers. domains maps
 # each memory's old clock net to its tree's root net and the target in the
 # session's time unit.
 proc clock_attach_macros {detached domains {spacing 50.0} {tolerance 5.0}} {
   set block [ord::get_db_block]
+  # A memory clock pin loads its copy with some 25 fF, so the copy is one of
+  # the strong buffers, which keeps the pin's edge as sharp as a register's.
+  set copy_cell BUFx16f_ASAP7_75t_R
+  set copy_cells {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+                  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                   BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
   set styles [list [list BUFx6f_ASAP7_75t_R $spacing] [list BUFx12f_ASAP7_75t_L [expr {2 * $spacing}]]]
   set planned {}
   estimate_parasitics -placement
@@ -600,7 +609,7 @@ proc clock_attach_macros {detached domains {spacing 50.0} {tolerance 5.0}} {
       foreach style $styles {
         lassign $style repeater_cell step
         set net [lindex $tap 0]
-        set cells [clock_macro_branch $net $iterm $location $repeater_cell $repeater_cell $step]
+        set cells [clock_macro_branch $net $iterm $location $copy_cell $repeater_cell $step]
         estimate_parasitics -placement
         set arrival [clock_arrival $iterm]
         clock_macro_branch_remove $cells $iterm
@@ -615,8 +624,8 @@ proc clock_attach_macros {detached domains {spacing 50.0} {tolerance 5.0}} {
     set arrival ""
     if {$best != "NULL" && $best_error <= 2 * $tolerance} {
       lassign $best_style repeater_cell step
-      set cells [clock_macro_branch $best $iterm $location $repeater_cell $repeater_cell $step]
-      set arrival [clock_macro_size [lindex $cells 0] $iterm $target]
+      set cells [clock_macro_branch $best $iterm $location $copy_cell $repeater_cell $step]
+      set arrival [clock_macro_size [lrange $cells 0 0] $iterm $target $copy_cells]
       if {abs($arrival - $target) > $tolerance} {
         clock_macro_branch_remove $cells $iterm
         set arrival ""
@@ -629,7 +638,7 @@ proc clock_attach_macros {detached domains {spacing 50.0} {tolerance 5.0}} {
       set best [$block findNet [dict get $::clock_macro_root $old_net]]
       foreach style $styles {
         lassign $style repeater_cell step
-        set cells [clock_macro_branch $best $iterm $location $repeater_cell $repeater_cell $step 1]
+        set cells [clock_macro_branch $best $iterm $location $copy_cell $repeater_cell $step 1]
         estimate_parasitics -placement
         set arrival [clock_arrival $iterm]
         if {$arrival - $target <= $tolerance || $style eq [lindex $styles end]} {
@@ -644,7 +653,7 @@ proc clock_attach_macros {detached domains {spacing 50.0} {tolerance 5.0}} {
           break
         }
       }
-      set arrival [clock_macro_size [lindex $cells 0] $iterm $target]
+      set arrival [clock_macro_size [lrange $cells 0 0] $iterm $target $copy_cells]
     }
     foreach cell $cells {
       lappend ::clock_macro_cells [$cell getName]
@@ -661,16 +670,23 @@ proc clock_attach_macros {detached domains {spacing 50.0} {tolerance 5.0}} {
   estimate_parasitics -placement
   foreach plan $planned {
     lassign $plan name iterm copy tap tap_arrival distance target
-    set arrival [clock_arrival $iterm]
-    if {abs($arrival - $target) > $tolerance} {
-      set arrival [clock_macro_size $copy $iterm $target]
-    }
     set path [clock_macro_path $iterm $tap]
+    set delays {}
     foreach cell $path {
       if {[$cell getName] ni $::clock_macro_cells} {
-        lappend ::clock_macro_cells [$cell getName]
-        lappend ::clock_macro_nets [[clock_output_net $cell] getName]
+        lappend delays $cell
       }
+    }
+    set arrival [clock_arrival $iterm]
+    if {abs($arrival - $target) > $tolerance} {
+      set arrival [clock_macro_size [list $copy] $iterm $target $copy_cells]
+    }
+    if {abs($arrival - $target) > $tolerance && [llength $delays] > 0} {
+      set arrival [clock_macro_size $delays $iterm $target $delay_cells]
+    }
+    foreach cell $delays {
+      lappend ::clock_macro_cells [$cell getName]
+      lappend ::clock_macro_nets [[clock_output_net $cell] getName]
     }
     utl::info FLW 945 [format "clock pin %s: tap %s at %.1f, %.0f um, %d buffers, copy %s, arrival %.1f, target %.1f" \
                          $name [$tap getName] $tap_arrival $distance [llength $path] \
