@@ -77,11 +77,15 @@ while {$target(trunk) - $mean > $tolerance && $added < 8} {
 }
 utl::info FLW 965 "clock trunk: chain pin arrivals [lmap value [chain_pin_arrivals] {format %.1f $value}]"
 
-# The top's own sym tree is about 300 ps shorter than the trunk and a
-# chain's tree together, which takes more delay buffers than one call adds.
-foreach pass {1 2} {
-  clock_delay_to sym [$block findNet clk_sym_tree] $target(sym) $tolerance $dividers \
-    [clock_branch_pins [$block findNet clk_sym_tree]]
+# The top's own sym tree arrives some 360 ps ahead of its target, now that
+# the grid memories no longer load it while it is tuned. One call adds at
+# most eight delay buffers, so calls repeat until the target is met.
+foreach pass {1 2 3 4} {
+  set mean [clock_delay_to sym [$block findNet clk_sym_tree] $target(sym) $tolerance $dividers \
+              [clock_branch_pins [$block findNet clk_sym_tree]]]
+  if {$target(sym) - $mean <= $tolerance} {
+    break
+  }
 }
 foreach clock {half quarter} {
   clock_delay_to $clock [$block findNet clk_${clock}_tree] $target($clock) $tolerance {} \

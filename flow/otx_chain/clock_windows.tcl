@@ -77,8 +77,22 @@ foreach clock {sym half} {
     }
   }
 }
-clock_delay_to sym $sym_tree $target(sym) $tolerance $divider [clock_branch_pins $sym_tree]
-clock_delay_to half $half_tree $target(half) $tolerance {} [clock_branch_pins $half_tree]
+
+# The ungated trees are no longer slowed by the memories while they are
+# tuned, and one call adds at most eight buffers, so calls repeat until the
+# target is met.
+foreach pass {1 2 3} {
+  set mean [clock_delay_to sym $sym_tree $target(sym) $tolerance $divider [clock_branch_pins $sym_tree]]
+  if {$target(sym) - $mean <= $tolerance} {
+    break
+  }
+}
+foreach pass {1 2 3} {
+  set mean [clock_delay_to half $half_tree $target(half) $tolerance {} [clock_branch_pins $half_tree]]
+  if {$target(half) - $mean <= $tolerance} {
+    break
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Scan clock of the half multiplexer
