@@ -232,24 +232,80 @@ foreach line $domain_lines {
 }
 
 # ----------------------------------------------------------------------------
-# Memories and dividers
+# Domains with their memories
 # ----------------------------------------------------------------------------
 
-# The limits name registers, so a memory clock pin over its domain's
-# insertion limit is flagged but does not fail the report. Memories stay out
-# of the domain skew, and take part in the group pairs.
+# The limits name registers, so these figures are flagged but do not fail
+# the report. A memory pin is over the skew limit where it lies more than
+# the limit from the domain's earliest or latest sink.
+proc counted {count noun} {
+  return [expr {$count == 0 ? "met" : "$count $noun[expr {$count == 1 ? "" : "s"}] over"}]
+}
+
+puts $report ""
+puts $report [format "%-14s %9s %9s %9s %9s %9s %6s %6s  %s" domain memories earliest latest skew registers \
+                insert limit status]
+set spans [dict create]
+foreach line $domain_lines {
+  lassign $line name clock_name region kind
+  if {![dict exists $summary $name]} {
+    continue
+  }
+  set pins [dict get $memories $name]
+  set sorted [lsort -real -index 0 [concat [dict get $members $name] $pins]]
+  set earliest [lindex $sorted 0 0]
+  set latest [lindex $sorted end 0]
+  set skew [expr {$latest - $earliest}]
+  lassign [dict get $summary $name] register_earliest register_latest
+  set register_skew [expr {$register_latest - $register_earliest}]
+  set insertion_limit [dict get $limits $kind]
+  set insertion_over 0
+  set skew_over 0
+  foreach entry $pins {
+    set value [lindex $entry 0]
+    incr insertion_over [expr {$value > $insertion_limit}]
+    incr skew_over [expr {$value - $earliest > $skew_limit || $latest - $value > $skew_limit}]
+  }
+  dict set spans $name [list $earliest $latest]
+  set status "insertion [counted $insertion_over pin], skew [counted $skew_over pin]"
+  if {$insertion_over + $skew_over > 0} {
+    append status ", flagged only"
+  }
+  puts $report [format "%-14s %9d %9.1f %9.1f %9.1f %9.1f %6s %6s  %s" $name [llength $pins] $earliest \
+                  $latest $skew $register_skew $insertion_limit $skew_limit $status]
+  puts $table [join [list memory_domain $name [llength $pins] [format %.1f $earliest] [format %.1f $latest] \
+                       [format %.1f $skew] [format %.1f $register_skew] $insertion_limit $skew_limit \
+                       $insertion_over $skew_over] \t]
+  if {$skew > $skew_limit && $skew_over > 0} {
+    lappend flags [format "skew of %s with its memory pins is %.1f ps (%s to %s), over %s" $name $skew \
+                     [lindex $sorted 0 1] [lindex $sorted end 1] $skew_limit]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Memory and divider clock pins
+# ----------------------------------------------------------------------------
+
 puts $report ""
 puts $report [format "%-14s %-58s %9s %6s  %s" domain "memory clock pin" latency limit status]
 foreach line $domain_lines {
   lassign $line name clock_name region kind
+  if {![dict exists $spans $name]} {
+    continue
+  }
   set insertion_limit [dict get $limits $kind]
+  lassign [dict get $spans $name] earliest latest
   foreach entry [lsort -index 1 [dict get $memories $name]] {
     lassign $entry value pin_name
-    set status [judge $value $insertion_limit]
-    puts $report [format "%-14s %-58s %9.1f %6s  %s" $name $pin_name $value $insertion_limit \
-                    [expr {$status eq "over" ? "over, flagged only" : $status}]]
-    puts $table [join [list memory $name $pin_name [format %.1f $value] $insertion_limit $status] \t]
-    if {$status eq "over"} {
+    set insertion [judge $value $insertion_limit]
+    set skew [judge [expr {max($value - $earliest, $latest - $value)}] $skew_limit]
+    set status "insertion $insertion, skew $skew"
+    if {"over" in [list $insertion $skew]} {
+      append status ", flagged only"
+    }
+    puts $report [format "%-14s %-58s %9.1f %6s  %s" $name $pin_name $value $insertion_limit $status]
+    puts $table [join [list memory $name $pin_name [format %.1f $value] $insertion_limit $insertion $skew] \t]
+    if {$insertion eq "over"} {
       lappend flags [format "insertion of memory pin %s is %.1f ps, over %s" $pin_name $value $insertion_limit]
     }
   }
@@ -268,9 +324,10 @@ foreach entry [lsort -index 2 $dividers] {
 # ----------------------------------------------------------------------------
 
 # Every timed endpoint from the launch clock to the capture clock is found,
-# and each is paired with every register of the launch domain in its fan-in.
-# The skew of a pair is the capture latency less the launch latency. Across
-# a block boundary the search is held to the block's own pins.
+# and each is paired with every register or memory of the launch domain in
+# its fan-in. The skew of a pair is the capture latency less the launch
+# latency. Across a block boundary the search is held to the block's own
+# pins.
 proc domain_line {name} {
   foreach line $::domain_lines {
     if {[lindex $line 0] eq $name} {
@@ -290,7 +347,9 @@ proc boundary_pins {launch_region capture_region} {
   return [get_pins $launch_region/* -filter "direction == output"]
 }
 
-# returns {endpoints pairs memory_pairs capture_late launch_late worst_pair}
+# returns {endpoints pairs memory_pairs memory_over register every}, where
+# register and every are {capture_late launch_late worst_pair} over the
+# register pairs and over all pairs
 proc pair_skew {launch capture pattern} {
   lassign [domain_line $launch] launch_name launch_clock launch_region
   lassign [domain_line $capture] capture_name capture_clock capture_region
@@ -303,10 +362,13 @@ proc pair_skew {launch capture pattern} {
   set endpoints 0
   set pairs 0
   set memory_pairs 0
-  set capture_late -1e9
-  set launch_late -1e9
-  set worst {}
-  set worst_value -1
+  set memory_over 0
+  foreach part {register every} {
+    set capture_late($part) -1e9
+    set launch_late($part) -1e9
+    set worst($part) {}
+    set worst_value($part) -1
+  }
   foreach path_end [find_timing_paths {*}$options] {
     set clock_pin [get_full_name [get_property $path_end endpoint_clock_pin]]
     if {![dict exists $::sinks $clock_pin] || [lindex [dict get $::sinks $clock_pin] 0] ne $capture} {
@@ -324,26 +386,42 @@ proc pair_skew {launch capture pattern} {
       }
       lassign [dict get $::sinks $start_name] - launch_latency launch_kind
       set difference [expr {$capture_latency - $launch_latency}]
+      set parts every
       if {"memory" in [list $launch_kind $capture_kind]} {
         incr memory_pairs
+        incr memory_over [expr {abs($difference) > $::skew_limit}]
+      } else {
+        lappend parts register
       }
-      set capture_late [expr {max($capture_late, $difference)}]
-      set launch_late [expr {max($launch_late, -$difference)}]
-      if {abs($difference) > $worst_value} {
-        set worst_value [expr {abs($difference)}]
-        set worst [list $start_name $clock_pin]
+      foreach part $parts {
+        set capture_late($part) [expr {max($capture_late($part), $difference)}]
+        set launch_late($part) [expr {max($launch_late($part), -$difference)}]
+        if {abs($difference) > $worst_value($part)} {
+          set worst_value($part) [expr {abs($difference)}]
+          set worst($part) [list $start_name $clock_pin]
+        }
       }
       incr pairs
       set paired 1
     }
     incr endpoints $paired
   }
-  return [list $endpoints $pairs $memory_pairs $capture_late $launch_late $worst]
+  set result [list $endpoints $pairs $memory_pairs $memory_over]
+  foreach part {register every} {
+    lappend result [list $capture_late($part) $launch_late($part) $worst($part)]
+  }
+  return $result
 }
 
+proc figure {value} {
+  return [expr {$value eq "-" ? "-" : [format %.1f $value]}]
+}
+
+# A group is judged on its register pairs. Its skew over all pairs is
+# flagged only, as the memory pins of the domains are.
 puts $report ""
-puts $report [format "%-20s %-12s %-12s %6s %6s %6s %9s %9s %9s %9s  %s" group launch capture ends pairs \
-                memory "cap-late" "lau-late" skew window status]
+puts $report [format "%-20s %-12s %-12s %6s %6s %6s %9s %9s %9s %9s %9s  %s" group launch capture ends pairs \
+                memory "cap-late" "lau-late" skew "with-mem" window status]
 foreach line $group_lines {
   lassign $line name first second direction pattern
   foreach domain [list $first $second] {
@@ -362,31 +440,55 @@ foreach line $group_lines {
   set group_pairs 0
   set group_skew 0.0
   set group_worst {}
+  set memory_skew 0.0
+  set memory_worst {}
   foreach pair $directions {
     lassign $pair launch capture
-    lassign [pair_skew $launch $capture $pattern] endpoints pairs memory_pairs capture_late launch_late worst
+    lassign [pair_skew $launch $capture $pattern] endpoints pairs memory_pairs memory_over register every
+    lassign $register capture_late launch_late worst
+    lassign $every every_capture_late every_launch_late every_worst
     lassign [dict get $summary $launch] launch_early launch_latest
     lassign [dict get $summary $capture] capture_early capture_latest
     set window [expr {max($launch_latest - $capture_early, $capture_latest - $launch_early)}]
     if {$pairs == 0} {
-      puts $report [format "%-20s %-12s %-12s %6d %6d %6d %9s %9s %9s %9.1f  no timed pairs" $name $launch \
-                      $capture $endpoints 0 0 - - - $window]
+      puts $report [format "%-20s %-12s %-12s %6d %6d %6d %9s %9s %9s %9s %9.1f  no timed pairs" $name \
+                      $launch $capture $endpoints 0 0 - - - - $window]
       puts $table [join [list group $name $launch $capture $endpoints 0 0 - - - [format %.1f $window] \
-                           $skew_limit -] \t]
+                           $skew_limit - - 0] \t]
       continue
     }
-    set skew [expr {max($capture_late, $launch_late)}]
-    puts $report [format "%-20s %-12s %-12s %6d %6d %6d %9.1f %9.1f %9.1f %9.1f  %s" $name $launch $capture \
-                    $endpoints $pairs $memory_pairs $capture_late $launch_late $skew $window \
-                    [judge $skew $skew_limit]]
-    puts $table [join [list group $name $launch $capture $endpoints $pairs $memory_pairs \
-                         [format %.1f $capture_late] [format %.1f $launch_late] [format %.1f $skew] \
-                         [format %.1f $window] $skew_limit [judge $skew $skew_limit]] \t]
-    incr group_pairs $pairs
-    if {$skew > $group_skew} {
-      set group_skew $skew
-      set group_worst $worst
+
+    # register pairs
+    set status -
+    if {$pairs > $memory_pairs} {
+      set skew [expr {max($capture_late, $launch_late)}]
+      set status [judge $skew $skew_limit]
+      incr group_pairs [expr {$pairs - $memory_pairs}]
+      if {$skew > $group_skew} {
+        set group_skew $skew
+        set group_worst $worst
+      }
+    } else {
+      lassign {- - -} capture_late launch_late skew
     }
+
+    # all pairs
+    set every_skew [expr {max($every_capture_late, $every_launch_late)}]
+    if {$memory_over > 0 && $every_skew > $memory_skew} {
+      set memory_skew $every_skew
+      set memory_worst $every_worst
+    }
+    set text [expr {$status eq "-" ? "no register pairs" : $status}]
+    append text ", with memories [counted $memory_over pair]"
+    if {$memory_over > 0} {
+      append text ", flagged only"
+    }
+    puts $report [format "%-20s %-12s %-12s %6d %6d %6d %9s %9s %9s %9.1f %9.1f  %s" $name $launch $capture \
+                    $endpoints $pairs $memory_pairs [figure $capture_late] [figure $launch_late] [figure $skew] \
+                    $every_skew $window $text]
+    puts $table [join [list group $name $launch $capture $endpoints $pairs $memory_pairs \
+                         [figure $capture_late] [figure $launch_late] [figure $skew] [format %.1f $window] \
+                         $skew_limit $status [format %.1f $every_skew] $memory_over] \t]
   }
   if {$group_pairs == 0} {
     lappend failures "group $name has no timed register pairs"
@@ -394,12 +496,17 @@ foreach line $group_lines {
     lappend failures [format "skew of group %s is %.1f ps (%s to %s), over %s" $name $group_skew \
                         {*}$group_worst $skew_limit]
   }
+  if {$memory_worst ne ""} {
+    lappend flags [format "skew of group %s with its memory pairs is %.1f ps (%s to %s), over %s" $name \
+                     $memory_skew {*}$memory_worst $skew_limit]
+  }
 }
 
 puts $report ""
 puts $report "memory:   pairs with a memory clock pin at either end"
-puts $report "cap-late: capture latency less launch latency, largest over the pairs"
-puts $report "lau-late: launch latency less capture latency, largest over the pairs"
+puts $report "cap-late: capture latency less launch latency, largest over the register pairs"
+puts $report "lau-late: launch latency less capture latency, largest over the register pairs"
+puts $report "with-mem: the skew over all pairs, memory pairs included"
 puts $report "window:   launch domain latest less capture domain earliest, or the reverse, the larger"
 puts $report ""
 foreach failure $failures {
@@ -411,7 +518,7 @@ foreach flag $flags {
 set elapsed [expr {[clock seconds] - $started}]
 puts $report "loaded in $loaded s, reported in $elapsed s"
 close $report
-puts $table [join [list end $corner [llength $failures] $elapsed] \t]
+puts $table [join [list end $corner [llength $failures] $elapsed [llength $flags]] \t]
 close $table
 file rename -force $out.tsv.part $out.tsv
 
@@ -423,5 +530,6 @@ if {[llength $failures] > 0} {
   puts "FAIL skew_report $corner: [llength $failures] figures over their limits, see $out.rpt"
   exit 1
 }
+set pin_flags [llength [lsearch -all -glob $flags "insertion of memory pin *"]]
 puts "PASS skew_report $corner: insertion and skew within limits in every domain and group,\
-  [llength $flags] memory clock pins flagged"
+  $pin_flags memory clock pins and [expr {[llength $flags] - $pin_flags}] skews with memories flagged"
