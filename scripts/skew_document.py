@@ -22,7 +22,8 @@ GROUP_NAMES = {
 
 
 def read_run(path):
-    run = {"domain": [], "memory": [], "group": [], "input": [], "build": None, "end": None}
+    run = {"domain": [], "memory_domain": [], "memory": [], "group": [], "input": [], "build": None,
+           "end": None}
     for line in Path(path).read_text().splitlines():
         fields = line.split("\t")
         kind = fields[0]
@@ -68,53 +69,74 @@ def worst(entries, key):
 
 
 def domain_rows(run):
+    with_memories = {}
+    for name, pins, early, late, skew, register_skew, insert_limit, skew_limit, insert_over, skew_over in run["memory_domain"]:
+        with_memories[name] = (float(skew), int(insert_over), int(skew_over))
     entries = []
     for name, clock, region, kind, count, early, late, skew, insert_limit, skew_limit, insert_ok, skew_ok in run["domain"]:
+        if name not in with_memories:
+            sys.exit(f"FAIL skew_document: domain {name} has no figures with its memories")
         entries.append({"merged": merged(name), "name": name, "count": count, "early": float(early),
                         "late": float(late), "skew": float(skew), "insert_limit": insert_limit,
-                        "skew_limit": skew_limit, "insert_ok": insert_ok, "skew_ok": skew_ok})
+                        "skew_limit": skew_limit, "insert_ok": insert_ok, "skew_ok": skew_ok,
+                        "with_memories": with_memories[name]})
     rows = []
     for entry in worst(entries, lambda e: e["skew"]):
         same = [e for e in entries if e["merged"] == entry["merged"]]
         early = min(e["early"] for e in same)
         late = max(e["late"] for e in same)
         status = "met" if all(e["insert_ok"] == "met" and e["skew_ok"] == "met" for e in same) else "over"
+        memory_skew = max(e["with_memories"][0] for e in same)
+        insert_over = sum(e["with_memories"][1] for e in same)
+        skew_over = sum(e["with_memories"][2] for e in same)
+        memory_status = ", ".join(f"{count} over {limit}" for count, limit in
+                                  ((insert_over, "insertion"), (skew_over, "skew")) if count) or "met"
         rows.append([label(entry["name"]), chain_of(entry["name"]), entry["count"], f"{early:.1f}",
-                     f"{late:.1f}", f"{entry['skew']:.1f}", entry["insert_limit"], entry["skew_limit"], status])
+                     f"{late:.1f}", f"{entry['skew']:.1f}", f"{memory_skew:.1f}", entry["insert_limit"],
+                     entry["skew_limit"], status, memory_status])
     return rows
 
 
 def memory_rows(run):
     grouped = {}
-    for name, pin, value, limit, status in run["memory"]:
-        entry = grouped.setdefault(merged(name), {"name": name, "values": [], "limit": limit, "over": 0})
+    for name, pin, value, limit, insertion, skew in run["memory"]:
+        entry = grouped.setdefault(merged(name), {"name": name, "values": [], "limit": limit, "over": 0,
+                                                  "skew_over": 0})
         entry["values"].append(float(value))
-        entry["over"] += status == "over"
+        entry["over"] += insertion == "over"
+        entry["skew_over"] += skew == "over"
     rows = []
     for key, entry in grouped.items():
         status = f"{entry['over']} over" if entry["over"] else "met"
         rows.append([label(entry["name"]), len(entry["values"]), f"{min(entry['values']):.1f}",
-                     f"{max(entry['values']):.1f}", entry["limit"], status])
+                     f"{max(entry['values']):.1f}", entry["limit"], status,
+                     f"{entry['skew_over']} over" if entry["skew_over"] else "met"])
     return rows
 
 
 def group_rows(run):
     entries = []
-    for name, launch, capture, ends, pairs, memory, capture_late, launch_late, skew, window, limit, status in run["group"]:
+    for (name, launch, capture, ends, pairs, memory, capture_late, launch_late, skew, window, limit, status,
+         memory_skew, memory_over) in run["group"]:
         if pairs == "0":
             continue
         entries.append({"merged": merged(name) + merged(launch), "group": merged(name), "name": name,
                         "launch": launch, "capture": capture, "pairs": pairs, "memory": memory,
-                        "capture_late": capture_late, "launch_late": launch_late, "skew": float(skew),
-                        "window": window, "limit": limit, "status": status})
+                        "capture_late": capture_late, "launch_late": launch_late, "skew": skew,
+                        "window": window, "limit": limit, "status": status, "memory_skew": float(memory_skew),
+                        "memory_over": int(memory_over)})
     rows = []
-    for entry in worst(entries, lambda e: e["skew"]):
+    for entry in worst(entries, lambda e: -1.0 if e["skew"] == "-" else float(e["skew"])):
         same = [e for e in entries if e["merged"] == entry["merged"]]
-        status = "met" if all(e["status"] == "met" for e in same) else "over"
+        statuses = {e["status"] for e in same}
+        status = "no register pairs" if statuses == {"-"} else "over" if "over" in statuses else "met"
+        memory_skew = max(e["memory_skew"] for e in same)
+        memory_over = sum(e["memory_over"] for e in same)
+        memory_status = f"{memory_over} pairs over" if memory_over else "met"
         rows.append([GROUP_NAMES.get(entry["group"], entry["group"]), label(entry["launch"]),
                      label(entry["capture"]), chain_of(entry["name"]), entry["pairs"], entry["memory"],
-                     entry["capture_late"], entry["launch_late"], f"{entry['skew']:.1f}", entry["window"],
-                     entry["limit"], status])
+                     entry["capture_late"], entry["launch_late"], entry["skew"], f"{memory_skew:.1f}",
+                     entry["window"], entry["limit"], status, memory_status])
     return rows
 
 
@@ -139,11 +161,12 @@ def level_folder(path, build):
 
 def section(corner, run, note):
     build, commit, when = run["build"]
-    _, failures, elapsed = run["end"]
+    _, failures, elapsed, flags = run["end"]
     inputs = ", ".join(f"{level_folder(path, build)} {Path(path).name} {digest[:12]}"
                        for path, digest in run["input"])
     source = f" ({note})" if note else ""
     verdict = "every register figure within its limit" if failures == "0" else f"{failures} figures over their limits"
+    verdict += f", with {flags} memory figures flagged" if flags != "0" else ", with no memory figure flagged"
     made = (f"Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the build in "
             f"``{build}``{source}, on {when} at script commit {commit}. The session took {elapsed} s "
             f"and found {verdict}. Inputs by SHA-256 prefix: {inputs}.")
@@ -152,13 +175,15 @@ def section(corner, run, note):
         "The domains at the " + corner + " corner are listed in the table below.",
         "",
     ]
-    lines += table(["Domain", "Chain", "Registers", "Earliest", "Latest", "Skew", "Insertion limit",
-                    "Skew limit", "Status"], domain_rows(run))
+    lines += table(["Domain", "Chain", "Registers", "Earliest", "Latest", "Skew", "With memories",
+                    "Insertion limit", "Skew limit", "Status", "Memory status"], domain_rows(run))
     lines += ["", "The memory clock pins at the " + corner + " corner are listed in the table below.", ""]
-    lines += table(["Domain", "Pins", "Earliest", "Latest", "Insertion limit", "Status"], memory_rows(run))
+    lines += table(["Domain", "Pins", "Earliest", "Latest", "Insertion limit", "Status", "Skew status"],
+                   memory_rows(run))
     lines += ["", "The cross-ratio groups at the " + corner + " corner are listed in the table below.", ""]
     lines += table(["Group", "Launch", "Capture", "Chain", "Pairs", "Memory", "Capture later",
-                    "Launch later", "Skew", "Window", "Limit", "Status"], group_rows(run))
+                    "Launch later", "Skew", "With memories", "Window", "Limit", "Status", "Memory status"],
+                   group_rows(run))
     missing = untimed(run)
     if missing:
         lines += ["", "No timed register pairs were found from " + " or from ".join(missing) + "."]
