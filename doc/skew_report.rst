@@ -49,10 +49,15 @@ domain is its latest latency less its earliest. The divider registers
 (``u_half_divider``, ``u_quarter_divider``) tap the tree early by design, so
 they are left out of the domains, and their latency is listed in the report
 file.
-Memory clock pins are listed apart. They are held to their domain's
-insertion limit and flagged where they exceed it, but they do not fail the
-report, because the limit names registers. They are left out of the domain
-skew and take part in the group pairs.
+
+Every domain is also measured with its memory clock pins counted beside its
+registers. The With memories column gives the latest latency less the
+earliest over registers and memory pins together, next to the skew over
+registers alone. A memory pin is counted over insertion when its latency
+exceeds the domain's insertion limit, and over skew when it lies more than
+the skew limit from the earliest or the latest sink of its domain, memory
+pins included. The memory table gives the range of the memory pins in each
+domain with both counts, and the report file names every pin.
 
 1.3 Cross-Ratio Groups
 ----------------------
@@ -62,8 +67,10 @@ launch clock to the capture clock, and the endpoint is paired with every
 register or memory of the launch domain in its fan-in. Across the chain
 boundary the search runs through the chain's own pins only. The skew of a
 pair is its capture latency less its launch latency. The largest value of
-each sign is given (Capture later, Launch later), and the group skew is the
-larger of the two. The groups are listed in the table below.
+each sign is given (Capture later, Launch later) over the register pairs,
+and the group skew is the larger of the two. The With memories column gives
+the group skew over all pairs, memory pairs included. The groups are listed
+in the table below.
 
 ======================  ===========  ===========  ====================================
 Group                   Launch       Capture      Paths
@@ -78,20 +85,30 @@ tx buses                chain half   top half     ``tx_iq``, ``tx_valid``
 sync, strobe, rst_sync  top sym      chain sym    the chain's three sym inputs
 ======================  ===========  ===========  ====================================
 
-The Memory column counts the pairs with a memory clock pin at either end.
+The Memory column counts the pairs with a memory clock pin at either end,
+and the Memory status column the memory pairs whose skew exceeds the limit.
 The Window column gives the coarser bound, the launch domain's latest
 latency less the capture domain's earliest or the reverse, whichever is
-larger, over registers alone. A group whose pairs include a memory can
-therefore exceed its window.
+larger, over registers alone. A group's skew with memories can therefore
+exceed its window.
 
 1.4 Limits and Verdict
 ----------------------
 
 Insertion is held to 595 ps from the clock pin to every register and to
 714 ps through a divider, and skew to 100 ps within each domain and in every
-group (Flinders-OTX Specification, section 6.1). A run fails when a register
-figure of either kind exceeds its limit, when a domain has no registers, or
-when a group has no timed pair.
+group (Flinders-OTX Specification, section 6.1). The specification names
+registers, and the figures with memories are judged against the same
+limits, because the skew target is read for every sink of a clock.
+
+The verdict is taken on the register figures. A run fails when a register
+insertion or skew exceeds its limit, when a domain has no registers, or
+when a group has no timed register pair. A figure with memories over its
+limit is shown in the Memory status column, with the pins or pairs over,
+and on a ``flagged`` line of the report file, but it does not fail the run.
+The memory clock pins are an open item of the project (row
+``memory-clock-insertion`` of ``signoff/pending``), and the flagged rows
+stay in the report until the layout brings them inside the limits.
 
 1.5 Running
 -----------
@@ -113,7 +130,9 @@ Command                                                Result
 
 Chain rows give the worst of the four chains, named in the Chain column.
 Their earliest and latest latencies span all four chains, and their skew is
-the largest within one chain. The report file lists every chain. All times
+the largest within one chain, as is their skew with memories. The pins and
+pairs over a limit are counted over all four chains. The report file lists
+every chain. All times
 are in ps. Both corners take about two minutes together on four threads.
 
 2 Slow Corner
@@ -122,54 +141,55 @@ are in ps. Both corners take about two minutes together on four threads.
 .. begin generated slow tables
 
 Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the
-build in ``/work/r13/build`` (the routed build of run R13, a make signoff from
-a clean clone of commit 717688f), on 2026-12-21 22:23 UTC at script commit
-717688f. The session took 32 s and found every register figure within its
-limit. Inputs by SHA-256 prefix: otx_chain 6_final.v d32ef261900c, flinders_otx
-6_final.v 23cb16fb1ac3, flinders_otx flinders_otx.spef 5ba02d39054f, otx_chain
-otx_chain.spef ff3d1d9b9a0c.
+build in ``/var/cache/flinders-otx/r13_build`` (the routed build of run R13, a
+make signoff from a clean clone of commit 717688f), on 2026-12-22 01:40 UTC at
+script commit 8146148. The session took 45 s and found every register figure
+within its limit, with 27 memory figures flagged. Inputs by SHA-256 prefix:
+otx_chain 6_final.v d32ef261900c, flinders_otx 6_final.v 23cb16fb1ac3,
+flinders_otx flinders_otx.spef 5ba02d39054f, otx_chain otx_chain.spef
+ff3d1d9b9a0c.
 
 The domains at the slow corner are listed in the table below.
 
-===========  =====  =========  ========  ======  ====  ===============  ==========  ======
-Domain       Chain  Registers  Earliest  Latest  Skew  Insertion limit  Skew limit  Status
-===========  =====  =========  ========  ======  ====  ===============  ==========  ======
-top sym      -      289        556.5     560.6   4.0   595              100         met
-top half     -      1055       576.2     608.8   32.6  714              100         met
-top quarter  -      829        578.9     582.6   3.7   714              100         met
-top fabric   -      90         259.6     263.6   4.0   595              100         met
-chain sym    0      8729       550.5     585.3   28.3  595              100         met
-chain half   0      1450       572.8     600.8   21.5  714              100         met
-===========  =====  =========  ========  ======  ====  ===============  ==========  ======
+===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============================
+Domain       Chain  Registers  Earliest  Latest  Skew  With memories  Insertion limit  Skew limit  Status  Memory status
+===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============================
+top sym      -      289        556.5     560.6   4.0   122.4          595              100         met     4 over insertion, 2 over skew
+top half     -      1055       576.2     608.8   32.6  145.8          714              100         met     1 over insertion, 3 over skew
+top quarter  -      829        578.9     582.6   3.7   3.7            714              100         met     met
+top fabric   -      90         259.6     263.6   4.0   4.0            595              100         met     met
+chain sym    0      8729       550.5     585.3   28.3  64.1           595              100         met     20 over insertion
+chain half   0      1450       572.8     600.8   21.5  30.9           714              100         met     met
+===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============================
 
 The memory clock pins at the slow corner are listed in the table below.
 
-==========  ====  ========  ======  ===============  =======
-Domain      Pins  Earliest  Latest  Insertion limit  Status
-==========  ====  ========  ======  ===============  =======
-top sym     4     604.1     678.9   595              4 over
-top half    6     596.4     722.0   714              1 over
-chain sym   32    577.8     621.1   595              20 over
-chain half  16    584.9     610.2   714              met
-==========  ====  ========  ======  ===============  =======
+==========  ====  ========  ======  ===============  =======  ===========
+Domain      Pins  Earliest  Latest  Insertion limit  Status   Skew status
+==========  ====  ========  ======  ===============  =======  ===========
+top sym     4     604.1     678.9   595              4 over   2 over
+top half    6     596.4     722.0   714              1 over   3 over
+chain sym   32    577.8     621.1   595              20 over  met
+chain half  16    584.9     610.2   714              met      met
+==========  ====  ========  ======  ===============  =======  ===========
 
 The cross-ratio groups at the slow corner are listed in the table below.
 
-======================  ===========  ===========  =====  =====  ======  =============  ============  ====  ======  =====  ======
-Group                   Launch       Capture      Chain  Pairs  Memory  Capture later  Launch later  Skew  Window  Limit  Status
-======================  ===========  ===========  =====  =====  ======  =============  ============  ====  ======  =====  ======
-sym-half                top sym      top half     -      72     0       33.9           -16.7         33.9  52.3    100    met
-sym-quarter             top sym      top quarter  -      772    0       24.0           -19.2         24.0  26.1    100    met
-sym-quarter             top quarter  top sym      -      12095  0       -21.0          26.0          26.0  26.1    100    met
-half-quarter            top half     top quarter  -      9      0       5.3            -4.1          5.3   29.9    100    met
-half-quarter            top quarter  top half     -      230    0       10.1           6.2           10.1  29.9    100    met
-strobe request          top quarter  top sym      -      1      0       -21.0          21.0          21.0  26.1    100    met
-sym-half in a chain     chain sym    chain half   0      2823   1564    41.3           -7.2          41.3  43.8    100    met
-sym-half in a chain     chain half   chain sym    1      211    30      36.6           16.6          36.6  43.8    100    met
-tone and cfg ports      top half     chain half   1      265    0       14.0           12.0          14.0  29.5    100    met
-tx buses                chain half   top half     2      161    0       10.0           1.3           10.0  36.0    100    met
-sync, strobe, rst_sync  top sym      chain sym    1      4      0       9.9            -9.5          9.9   28.8    100    met
-======================  ===========  ===========  =====  =====  ======  =============  ============  ====  ======  =====  ======
+======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
+Group                   Launch       Capture      Chain  Pairs  Memory  Capture later  Launch later  Skew  With memories  Window  Limit  Status  Memory status
+======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
+sym-half                top sym      top half     -      72     0       33.9           -16.7         33.9  33.9           52.3    100    met     met
+sym-quarter             top sym      top quarter  -      772    0       24.0           -19.2         24.0  24.0           26.1    100    met     met
+sym-quarter             top quarter  top sym      -      12095  0       -21.0          26.0          26.0  26.0           26.1    100    met     met
+half-quarter            top half     top quarter  -      9      0       5.3            -4.1          5.3   5.3            29.9    100    met     met
+half-quarter            top quarter  top half     -      230    0       10.1           6.2           10.1  10.1           29.9    100    met     met
+strobe request          top quarter  top sym      -      1      0       -21.0          21.0          21.0  21.0           26.1    100    met     met
+sym-half in a chain     chain sym    chain half   0      2823   1564    15.5           -7.2          15.5  41.3           43.8    100    met     met
+sym-half in a chain     chain half   chain sym    0      211    30      -8.8           16.6          16.6  36.6           43.8    100    met     met
+tone and cfg ports      top half     chain half   1      265    0       14.0           12.0          14.0  14.0           29.5    100    met     met
+tx buses                chain half   top half     2      161    0       10.0           1.3           10.0  10.0           36.0    100    met     met
+sync, strobe, rst_sync  top sym      chain sym    1      4      0       9.9            -9.5          9.9   9.9            28.8    100    met     met
+======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
 
 No timed register pairs were found from top half to top sym.
 
@@ -181,54 +201,55 @@ No timed register pairs were found from top half to top sym.
 .. begin generated fast tables
 
 Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the
-build in ``/work/r13/build`` (the routed build of run R13, a make signoff from
-a clean clone of commit 717688f), on 2026-12-21 22:23 UTC at script commit
-717688f. The session took 28 s and found every register figure within its
-limit. Inputs by SHA-256 prefix: otx_chain 6_final.v d32ef261900c, flinders_otx
-6_final.v 23cb16fb1ac3, flinders_otx flinders_otx.spef 5ba02d39054f, otx_chain
-otx_chain.spef ff3d1d9b9a0c.
+build in ``/var/cache/flinders-otx/r13_build`` (the routed build of run R13, a
+make signoff from a clean clone of commit 717688f), on 2026-12-22 01:41 UTC at
+script commit 8146148. The session took 45 s and found every register figure
+within its limit, with no memory figure flagged. Inputs by SHA-256 prefix:
+otx_chain 6_final.v d32ef261900c, flinders_otx 6_final.v 23cb16fb1ac3,
+flinders_otx flinders_otx.spef 5ba02d39054f, otx_chain otx_chain.spef
+ff3d1d9b9a0c.
 
 The domains at the fast corner are listed in the table below.
 
-===========  =====  =========  ========  ======  ====  ===============  ==========  ======
-Domain       Chain  Registers  Earliest  Latest  Skew  Insertion limit  Skew limit  Status
-===========  =====  =========  ========  ======  ====  ===============  ==========  ======
-top sym      -      289        273.2     290.7   17.4  595              100         met
-top half     -      1055       289.8     308.9   19.2  714              100         met
-top quarter  -      829        288.5     292.9   4.3   714              100         met
-top fabric   -      90         135.9     138.9   3.0   595              100         met
-chain sym    0      8729       303.6     328.0   19.2  595              100         met
-chain half   0      1450       329.6     346.6   11.7  714              100         met
-===========  =====  =========  ========  ======  ====  ===============  ==========  ======
+===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
+Domain       Chain  Registers  Earliest  Latest  Skew  With memories  Insertion limit  Skew limit  Status  Memory status
+===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
+top sym      -      289        273.2     290.7   17.4  64.1           595              100         met     met
+top half     -      1055       289.8     308.9   19.2  80.6           714              100         met     met
+top quarter  -      829        288.5     292.9   4.3   4.3            714              100         met     met
+top fabric   -      90         135.9     138.9   3.0   3.0            595              100         met     met
+chain sym    0      8729       303.6     328.0   19.2  46.0           595              100         met     met
+chain half   0      1450       329.6     346.6   11.7  23.7           714              100         met     met
+===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
 
 The memory clock pins at the fast corner are listed in the table below.
 
-==========  ====  ========  ======  ===============  ======
-Domain      Pins  Earliest  Latest  Insertion limit  Status
-==========  ====  ========  ======  ===============  ======
-top sym     4     297.6     337.3   595              met
-top half    6     301.1     370.4   714              met
-chain sym   32    314.2     354.9   595              met
-chain half  16    337.0     358.6   714              met
-==========  ====  ========  ======  ===============  ======
+==========  ====  ========  ======  ===============  ======  ===========
+Domain      Pins  Earliest  Latest  Insertion limit  Status  Skew status
+==========  ====  ========  ======  ===============  ======  ===========
+top sym     4     297.6     337.3   595              met     met
+top half    6     301.1     370.4   714              met     met
+chain sym   32    314.2     354.9   595              met     met
+chain half  16    337.0     358.6   714              met     met
+==========  ====  ========  ======  ===============  ======  ===========
 
 The cross-ratio groups at the fast corner are listed in the table below.
 
-======================  ===========  ===========  =====  =====  ======  =============  ============  ====  ======  =====  ======
-Group                   Launch       Capture      Chain  Pairs  Memory  Capture later  Launch later  Skew  Window  Limit  Status
-======================  ===========  ===========  =====  =====  ======  =============  ============  ====  ======  =====  ======
-sym-half                top sym      top half     -      72     0       20.8           -4.6          20.8  35.7    100    met
-sym-quarter             top sym      top quarter  -      772    0       15.2           0.8           15.2  19.6    100    met
-sym-quarter             top quarter  top sym      -      12095  0       0.4            17.8          17.8  19.6    100    met
-half-quarter            top half     top quarter  -      9      0       1.4            -0.2          1.4   20.4    100    met
-half-quarter            top quarter  top half     -      230    0       13.1           2.2           13.1  20.4    100    met
-strobe request          top quarter  top sym      -      1      0       -16.8          16.8          16.8  19.6    100    met
-sym-half in a chain     chain sym    chain half   0      2823   1564    37.6           -10.7         37.6  37.7    100    met
-sym-half in a chain     chain half   chain sym    0      211    30      19.0           22.4          22.4  37.7    100    met
-tone and cfg ports      top half     chain half   1      265    0       49.5           -31.0         49.5  56.8    100    met
-tx buses                chain half   top half     1      161    0       -36.7          44.0          44.0  56.8    100    met
-sync, strobe, rst_sync  top sym      chain sym    1      4      0       35.0           -34.6         35.0  54.8    100    met
-======================  ===========  ===========  =====  =====  ======  =============  ============  ====  ======  =====  ======
+======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
+Group                   Launch       Capture      Chain  Pairs  Memory  Capture later  Launch later  Skew  With memories  Window  Limit  Status  Memory status
+======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
+sym-half                top sym      top half     -      72     0       20.8           -4.6          20.8  20.8           35.7    100    met     met
+sym-quarter             top sym      top quarter  -      772    0       15.2           0.8           15.2  15.2           19.6    100    met     met
+sym-quarter             top quarter  top sym      -      12095  0       0.4            17.8          17.8  17.8           19.6    100    met     met
+half-quarter            top half     top quarter  -      9      0       1.4            -0.2          1.4   1.4            20.4    100    met     met
+half-quarter            top quarter  top half     -      230    0       13.1           2.2           13.1  13.1           20.4    100    met     met
+strobe request          top quarter  top sym      -      1      0       -16.8          16.8          16.8  16.8           19.6    100    met     met
+sym-half in a chain     chain sym    chain half   0      2823   1564    26.9           -10.7         26.9  37.6           37.7    100    met     met
+sym-half in a chain     chain half   chain sym    0      211    30      -12.2          22.4          22.4  22.4           37.7    100    met     met
+tone and cfg ports      top half     chain half   1      265    0       49.5           -31.0         49.5  49.5           56.8    100    met     met
+tx buses                chain half   top half     1      161    0       -36.7          44.0          44.0  44.0           56.8    100    met     met
+sync, strobe, rst_sync  top sym      chain sym    1      4      0       35.0           -34.6         35.0  35.0           54.8    100    met     met
+======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
 
 No timed register pairs were found from top half to top sym.
 
@@ -259,6 +280,15 @@ two banks and both clocks of that memory (606 to 615 ps).
 The memories are fed beside the leaves of their domain's ungated tree,
 which the gates have left with few registers, and the top's grid write
 clocks take repeaters over 100 to 200 um. The memories' paths are timed by
-the sign-off command with these latencies, and pass. The memory clock pins
-are flagged here and listed as open in the project's pending list, since
-the insertion limit names registers.
+the sign-off command with these latencies, and pass.
+
+Counted with their memory pins, two domains exceed the skew limit at the
+slow corner. The skew of top sym is 122.4 ps, from its earliest register to
+the write clocks of grids 0 and 3, and that of top half is 145.8 ps, from
+its earliest register to the read clock of grid 3, which also lies over
+100 ps from the clocks of coefficient memory 0 and grid 1.
+Every other figure with memories is within its skew limit at both corners.
+The memory pairs of the chains' sym-half group give 41.3 ps at the slow
+corner, against 16.6 ps over the register pairs, and no memory pair
+exceeds 100 ps. These pins are flagged here and listed as open in the
+project's pending list.
