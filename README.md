@@ -88,8 +88,8 @@ differed was not looked into.
 | Flat timing, both levels, func and shift, slow and fast | 0 ps | worst setup +25.7 ps (func slow), worst hold +1.5 ps (shift fast) | `make checks`, R13 |
 | Insertion delay, pin to register, slow / fast | 595 ps | top sym 556.5-560.6 / 273.2-290.7 ps; chain sym 550.5-585.3 / 303.6-328.0 ps | skew report, R13 |
 | Insertion delay through a divider, slow / fast | 714 ps | top half 576.2-608.8 / 289.8-308.9, quarter 578.9-582.6 / 288.5-292.9; chain half 572.8-600.8 / 329.6-346.6 ps | skew report, R13 |
-| Skew within a domain, slow / fast | 100 ps | at most 32.6 / 19.2 ps (top half at the slow corner; top half and chain sym at the fast) | skew report, R13 |
-| Skew across ratios and levels, slow / fast | 100 ps | at most 41.3 / 49.5 ps (sym-half in a chain / top half to chain half) | [skew report](doc/skew_report.rst), R13 |
+| Skew within a domain, slow / fast | 100 ps | at most 32.6 / 19.2 ps (top half at the slow corner; top half and chain sym at the fast); with memory clock pins counted, top sym 122.4 ps and top half 145.8 ps at the slow corner are over and flagged (`memory-clock-insertion` in `signoff/pending`), at most 80.6 ps at the fast | skew report, R13 |
+| Skew across ratios and levels, slow / fast | 100 ps | at most 33.9 / 49.5 ps over register pairs (top sym-half / top half to chain half); with memory pairs, at most 41.3 / 49.5 ps (sym-half in a chain / top half to chain half) | [skew report](doc/skew_report.rst), R13 |
 | Static IR drop, chain | 1.5% | 0.46% VDD (3.24 mV), 0.51% VSS (3.56 mV) | chain sign-off, R13 |
 | Static IR drop, top | 1.5% | 1.06% VDD (7.45 mV), 1.29% VSS (9.05 mV), worst at the grid memories; the analysis draws each chain's current at its centre (`ir-block-centre` in `signoff/pending`) | top sign-off, R13 |
 | Power at the workload | - | chain 51.0 mW (71.4 mW before the gates); block with chains 247.4 mW (330.1 mW before), the chains taken at 51.0 mW each | sign-off, R13 (before: R10) |
