@@ -33,6 +33,8 @@ def read_run(path):
             run[kind].append(fields[1:])
     if run["build"] is None or run["end"] is None:
         sys.exit(f"FAIL skew_document: {path} is not a finished run")
+    if len(run["end"]) != 4 or not run["memory_domain"]:
+        sys.exit(f"FAIL skew_document: {path} has no memory figures, so make skew-report must be run again")
     return run
 
 
