@@ -96,7 +96,7 @@ skew-doc: $(foreach corner,$(SKEW_CORNERS),$(SKEW_DIR)/$(corner).tsv)
 	$(PYTHON) scripts/skew_document.py --doc doc/skew_report.rst --note '$(SKEW_NOTE)' \
 	  $(foreach corner,$(SKEW_CORNERS),--corner $(corner) $(SKEW_DIR)/$(corner).tsv)
 
-# bad input: a skew limit of 5 ps, which every domain exceeds
+# bad input: a skew limit of 5 ps, which most domains and groups exceed
 skew-report-demo: skew-inputs
 	@mkdir -p $(SKEW_DIR)
 	@$(call skew_run,slow,5,$(SKEW_DIR)/demo,--expect-fail)
