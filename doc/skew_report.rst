@@ -286,7 +286,7 @@ Counted with their memory pins, two domains exceed the skew limit at the
 slow corner. The skew of top sym is 122.4 ps, from its earliest register to
 the write clocks of grids 0 and 3, and that of top half is 145.8 ps, from
 its earliest register to the read clock of grid 3, which also lies over
-100 ps from the clocks of coefficient memory 0 and grid 1.
+100 ps from the clock of coefficient memory 0 and the read clock of grid 1.
 Every other figure with memories is within its skew limit at both corners.
 The memory pairs of the chains' sym-half group give 41.3 ps at the slow
 corner, against 16.6 ps over the register pairs, and no memory pair
