@@ -97,18 +97,14 @@ exceed its window.
 
 Insertion is held to 595 ps from the clock pin to every register and to
 714 ps through a divider, and skew to 100 ps within each domain and in every
-group (Flinders-OTX Specification, section 6.1). The specification names
-registers, and the figures with memories are judged against the same
-limits, because the skew target is read for every sink of a clock.
+group (Flinders-OTX Specification, section 6.1). The figures with memories
+are judged against the same limits, because a clock's targets hold for
+every sink, memory clock pins included.
 
-The verdict is taken on the register figures. A run fails when a register
-insertion or skew exceeds its limit, when a domain has no registers, or
-when a group has no timed register pair. A figure with memories over its
-limit is shown in the Memory status column, with the pins or pairs over,
-and on a ``flagged`` line of the report file, but it does not fail the run.
-The memory clock pins are an open item of the project (row
-``memory-clock-insertion`` of ``signoff/pending``), and the flagged rows
-stay in the report until the layout brings them inside the limits.
+A run fails when a register or memory figure of insertion or skew exceeds
+its limit, when a domain has no registers, or when a group has no timed
+register pair. The Memory status column gives the pins or pairs over, and
+the report file names each figure over its limit on an ``over`` line.
 
 1.5 Running
 -----------

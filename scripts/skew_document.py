@@ -167,8 +167,8 @@ def section(corner, run, note):
     inputs = ", ".join(f"{level_folder(path, build)} {Path(path).name} {digest[:12]}"
                        for path, digest in run["input"])
     source = f" ({note})" if note else ""
-    verdict = "every register figure within its limit" if failures == "0" else f"{failures} figures over their limits"
-    verdict += f", with {flags} memory figures flagged" if flags != "0" else ", with no memory figure flagged"
+    verdict = "every register figure within its limit" if failures == "0" else f"{failures} register figures over their limits"
+    verdict += f", and {flags} figures with memories over" if flags != "0" else ", memory clock pins included"
     made = (f"Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the build in "
             f"``{build}``{source}, on {when} at script commit {commit}. The session took {elapsed} s "
             f"and found {verdict}. Inputs by SHA-256 prefix: {inputs}.")

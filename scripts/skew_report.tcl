@@ -235,9 +235,10 @@ foreach line $domain_lines {
 # Domains with their memories
 # ----------------------------------------------------------------------------
 
-# The limits name registers, so these figures are flagged but do not fail
-# the report. A memory pin is over the skew limit where it lies more than
-# the limit from the domain's earliest or latest sink.
+# The limits are read for every sink of a clock, so these figures fail the
+# report as the register figures do. A memory pin is over the skew limit
+# where it lies more than the limit from the domain's earliest or latest
+# sink.
 proc counted {count noun} {
   return [expr {$count == 0 ? "met" : "$count $noun[expr {$count == 1 ? "" : "s"}] over"}]
 }
@@ -268,9 +269,6 @@ foreach line $domain_lines {
   }
   dict set spans $name [list $earliest $latest]
   set status "insertion [counted $insertion_over pin], skew [counted $skew_over pin]"
-  if {$insertion_over + $skew_over > 0} {
-    append status ", flagged only"
-  }
   puts $report [format "%-14s %9d %9.1f %9.1f %9.1f %9.1f %6s %6s  %s" $name [llength $pins] $earliest \
                   $latest $skew $register_skew $insertion_limit $skew_limit $status]
   puts $table [join [list memory_domain $name [llength $pins] [format %.1f $earliest] [format %.1f $latest] \
@@ -300,9 +298,6 @@ foreach line $domain_lines {
     set insertion [judge $value $insertion_limit]
     set skew [judge [expr {max($value - $earliest, $latest - $value)}] $skew_limit]
     set status "insertion $insertion, skew $skew"
-    if {"over" in [list $insertion $skew]} {
-      append status ", flagged only"
-    }
     puts $report [format "%-14s %-58s %9.1f %6s  %s" $name $pin_name $value $insertion_limit $status]
     puts $table [join [list memory $name $pin_name [format %.1f $value] $insertion_limit $insertion $skew] \t]
     if {$insertion eq "over"} {
@@ -417,8 +412,8 @@ proc figure {value} {
   return [expr {$value eq "-" ? "-" : [format %.1f $value]}]
 }
 
-# A group is judged on its register pairs. Its skew over all pairs is
-# flagged only, as the memory pins of the domains are.
+# A group is judged on its register pairs and on all its pairs, memory
+# pairs included.
 puts $report ""
 puts $report [format "%-20s %-12s %-12s %6s %6s %6s %9s %9s %9s %9s %9s  %s" group launch capture ends pairs \
                 memory "cap-late" "lau-late" skew "with-mem" window status]
@@ -480,9 +475,6 @@ foreach line $group_lines {
     }
     set text [expr {$status eq "-" ? "no register pairs" : $status}]
     append text ", with memories [counted $memory_over pair]"
-    if {$memory_over > 0} {
-      append text ", flagged only"
-    }
     puts $report [format "%-20s %-12s %-12s %6d %6d %6d %9s %9s %9s %9.1f %9.1f  %s" $name $launch $capture \
                     $endpoints $pairs $memory_pairs [figure $capture_late] [figure $launch_late] [figure $skew] \
                     $every_skew $window $text]
@@ -513,7 +505,7 @@ foreach failure $failures {
   puts $report "over: $failure"
 }
 foreach flag $flags {
-  puts $report "flagged: $flag"
+  puts $report "over, with memories: $flag"
 }
 set elapsed [expr {[clock seconds] - $started}]
 puts $report "loaded in $loaded s, reported in $elapsed s"
@@ -526,10 +518,10 @@ set handle [open $out.rpt]
 puts [read $handle]
 close $handle
 
-if {[llength $failures] > 0} {
-  puts "FAIL skew_report $corner: [llength $failures] figures over their limits, see $out.rpt"
+if {[llength $failures] + [llength $flags] > 0} {
+  puts "FAIL skew_report $corner: [llength $failures] register figures and [llength $flags] figures\
+    with memories over their limits, see $out.rpt"
   exit 1
 }
-set pin_flags [llength [lsearch -all -glob $flags "insertion of memory pin *"]]
 puts "PASS skew_report $corner: insertion and skew within limits in every domain and group,\
-  $pin_flags memory clock pins and [expr {[llength $flags] - $pin_flags}] skews with memories flagged"
+  memory clock pins included"
