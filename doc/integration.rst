@@ -286,6 +286,31 @@ SDC           block boundary exceptions for chip timing by the        ``flinders
               views (section 6.2), block only
 ============  ======================================================  =====================================
 
+For release 1.0 (commit ``e63bc2f``), run R14's ``make handoff`` wrote the
+files in the table below, all from the routed layout of that run.
+
+=====================  =========================================  =========================================
+View                   ``build/handoff/otx_chain``                ``build/handoff/flinders_otx``
+=====================  =========================================  =========================================
+GDS                    ``otx_chain.gds``                          ``flinders_otx.gds``
+LEF                    ``otx_chain.lef``                          ``flinders_otx.lef``
+Liberty, functional    ``lib/otx_chain_slow.lib``,                ``lib/flinders_otx_slow.lib``,
+                       ``lib/otx_chain_typical.lib``,             ``lib/flinders_otx_typical.lib``,
+                       ``lib/otx_chain_fast.lib``                 ``lib/flinders_otx_fast.lib``
+Liberty, shift         ``lib/otx_chain_shift_slow.lib``,          ``lib/flinders_otx_shift_slow.lib``,
+                       ``lib/otx_chain_shift_typical.lib``,       ``lib/flinders_otx_shift_typical.lib``,
+                       ``lib/otx_chain_shift_fast.lib``           ``lib/flinders_otx_shift_fast.lib``
+netlist                ``otx_chain.v``                            ``flinders_otx.v``
+SPEF                   ``otx_chain.spef``                         ``flinders_otx.spef``
+SDC                    ``otx_chain.func.sdc``,                    ``flinders_otx.func.sdc``,
+                       ``otx_chain.shift.sdc``                    ``flinders_otx.shift.sdc``
+chip exceptions        none                                       ``flinders_otx.chip_exceptions.sdc``
+=====================  =========================================  =========================================
+
+The netlists are those of R13, byte for byte (SHA-256 prefixes
+``d32ef261900c`` and ``23cb16fb1ac3``), and the SDC files equal those
+committed in ``constraints/handoff``.
+
 The SPEF is extracted from the level's final DEF by OpenROAD's extractor
 with the kit's extraction rules and the kit's via resistances
 (``flow/common/extract.tcl``), the settings of the sign-off's own

@@ -137,13 +137,13 @@ are in ps. Both corners take about two minutes together on four threads.
 .. begin generated slow tables
 
 Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the
-build in ``/var/cache/flinders-otx/r13_build`` (the routed build of run R13, a
-make signoff from a clean clone of commit 717688f), on 2026-12-22 01:40 UTC at
-script commit 8146148. The session took 45 s and found every register figure
-within its limit, with 27 memory figures flagged. Inputs by SHA-256 prefix:
-otx_chain 6_final.v d32ef261900c, flinders_otx 6_final.v 23cb16fb1ac3,
-flinders_otx flinders_otx.spef 5ba02d39054f, otx_chain otx_chain.spef
-ff3d1d9b9a0c.
+build in ``/var/cache/flinders-otx/r14_build`` (the routed build of run R14,
+make signoff from a clean clone of commit e63bc2f, release 1.0), on 2026-12-22
+03:37 UTC at script commit f15db8c. The session took 39 s and found every
+register figure within its limit, and 27 figures with memories over. Inputs by
+SHA-256 prefix: otx_chain 6_final.v d32ef261900c, flinders_otx 6_final.v
+23cb16fb1ac3, flinders_otx flinders_otx.spef 3f4c902b5d3d, otx_chain
+otx_chain.spef 6eb777f1ed25.
 
 The domains at the slow corner are listed in the table below.
 
@@ -197,13 +197,13 @@ No timed register pairs were found from top half to top sym.
 .. begin generated fast tables
 
 Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the
-build in ``/var/cache/flinders-otx/r13_build`` (the routed build of run R13, a
-make signoff from a clean clone of commit 717688f), on 2026-12-22 01:41 UTC at
-script commit 8146148. The session took 45 s and found every register figure
-within its limit, with no memory figure flagged. Inputs by SHA-256 prefix:
-otx_chain 6_final.v d32ef261900c, flinders_otx 6_final.v 23cb16fb1ac3,
-flinders_otx flinders_otx.spef 5ba02d39054f, otx_chain otx_chain.spef
-ff3d1d9b9a0c.
+build in ``/var/cache/flinders-otx/r14_build`` (the routed build of run R14,
+make signoff from a clean clone of commit e63bc2f, release 1.0), on 2026-12-22
+03:37 UTC at script commit f15db8c. The session took 42 s and found every
+register figure within its limit, memory clock pins included. Inputs by SHA-256
+prefix: otx_chain 6_final.v d32ef261900c, flinders_otx 6_final.v 23cb16fb1ac3,
+flinders_otx flinders_otx.spef 3f4c902b5d3d, otx_chain otx_chain.spef
+6eb777f1ed25.
 
 The domains at the fast corner are listed in the table below.
 

@@ -27,6 +27,7 @@ R10    bench build time           make signoff     +32.5       0         +4.8   
 R11    clock gates                both GDS         +40.2       0         +7.8    0         0      top core 107,976
 R12    whole sign-off, gated      make signoff     +40.2       0         +7.8    0         0      top core 107,976
 R13    sign-off's extraction      make signoff     +26.7       0         +1.2    0         0      top core 107,976
+R14    release 1.0                make signoff     +26.7       0         +1.2    0         0      top core 107,976
 =====  =========================  ===============  ==========  ========  ======  ========  =====  ============================
 
 R08 gives the top (R08 b); its DRC count is the top's sign-off, whose
@@ -53,7 +54,10 @@ repeated ``make signoff`` from a clean clone: the chain's layout is R12's,
 and the top, whose flow reads the chain's views, was laid out again. The
 chain passed with R12's figures, and the top ended open on the same tool
 row; its setup and hold (+26.7 and +1.2 ps) are the worst of both levels.
-The figures of R13 are those recorded in ``signoff.csv``.
+R14 repeated ``make signoff`` from a clean clone of the release 1.0 commit
+with nothing changed in the design, and built R13's layout and figures
+again, byte for byte; the figures of R13 and R14 are those recorded in
+``signoff.csv``.
 
 From R05 on, slack and hold are the sign-off command's, on extracted
 parasitics in both modes at every corner. Slack per clock and level is given

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. memory_clock_pins.rst    Memory clock pins brought inside their windows
+.. r15a_memory_clock_pins.rst    Memory clock pins inside their windows
 .. ===========================================================================
 
-Memory Clock Pins
-=================
+R15a Memory Clock Pins
+======================
 
 The skew report of R13 flagged 25 memory clock pins over their domain's
 insertion limit at the slow corner. This layout run moved every memory
