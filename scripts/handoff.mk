@@ -25,14 +25,17 @@ HANDOFF_KIT_LEF    := $(KIT_DIR)/lef
 handoff_lefs = $(KIT_LEFS) $(foreach macro,$(MACROS_$(1)),$(HANDOFF_KIT_LEF)/$(macro).lef) \
                $(if $(filter flinders_otx,$(1)),$(2))
 
-# The top is timed on the chain's functional view of the corner in both
-# modes, as its sign-off does.
-# $(call handoff_libs,LEVEL,CORNER,CHAIN VIEW FOLDER)
+# The top is timed on the chain's view of the same mode and corner, as its
+# sign-off does, whose shift mode has corners of its own.
+# $(call handoff_libs,LEVEL,CORNER,CHAIN VIEW FOLDER,MODE)
 handoff_libs = $(CELL_LIBS_$(2)) $(foreach macro,$(MACROS_$(1)),$(KIT_LIB_DIR)/$(macro).lib) \
-               $(if $(filter flinders_otx,$(1)),$(3)/otx_chain_$(2).lib)
+               $(if $(filter flinders_otx,$(1)),$(3)/otx_chain$(if $(filter shift,$(4)),_shift)_$(2).lib)
 
 HANDOFF_SIGNOFF_CORNER_slow := SS
 HANDOFF_SIGNOFF_CORNER_fast := FF
+
+# $(call handoff_signoff_corner,LEVEL,MODE,CORNER)
+handoff_signoff_corner = $(HANDOFF_SIGNOFF_CORNER_$(3))$(if $(filter flinders_otx-shift,$(1)-$(2)),_shift)
 
 # ----------------------------------------------------------------------------
 # Generated hand-off SDC
@@ -59,7 +62,7 @@ handoff-sdc-$(1)-$(2):
 	  REFERENCE_SCAN_ENABLE=$(if $(filter shift,$(2)),$(HANDOFF_WORK)/reference/$(1).$(2).scan_enable.tcl) \
 	  REFERENCE_CLOCKS='$(HANDOFF_CLOCKS_$(2)_$(1))' \
 	  REFERENCE_LEFS='$(call handoff_lefs,$(1),$(HANDOFF_BUILD)/otx_chain/abstract/otx_chain.lef)' \
-	  $(foreach corner,slow typical fast,REFERENCE_LIBS_$(corner)='$(call handoff_libs,$(1),$(corner),$(HANDOFF_BUILD)/otx_chain/abstract)') \
+	  $(foreach corner,slow typical fast,REFERENCE_LIBS_$(corner)='$(call handoff_libs,$(1),$(corner),$(HANDOFF_BUILD)/otx_chain/abstract,$(2))') \
 	  REFERENCE_NETLIST=$(HANDOFF_RESULTS_$(1))/6_final.v REFERENCE_SPEF=$(HANDOFF_BUILD)/$(1)/$(1).spef \
 	  REFERENCE_OUT=$(HANDOFF_WORK)/reference/$(1).$(2).tsv \
 	  scripts/run_check.sh handoff_reference $(HANDOFF_WORK)/reference/$(1).$(2).log $(HANDOFF_SECONDS) \
@@ -100,11 +103,11 @@ HANDOFF_TOLERANCE_PS         ?= 6
 # $(call handoff_run,LEVEL,MODE,CORNER,SDC,OUT,RUN_CHECK OPTIONS)
 handoff_run = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(4) HANDOFF_OUT=$(5) \
   HANDOFF_SIGNOFF=$(HANDOFF_BUILD)/signoff/$(1)/report.json \
-  HANDOFF_SIGNOFF_CORNER=$(HANDOFF_SIGNOFF_CORNER_$(3)) HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
-  HANDOFF_SIGNOFF_SPEF=$(HANDOFF_BUILD)/signoff/$(1)/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(3)).spef \
+  HANDOFF_SIGNOFF_CORNER=$(call handoff_signoff_corner,$(1),$(2),$(3)) HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+  HANDOFF_SIGNOFF_SPEF=$(HANDOFF_BUILD)/signoff/$(1)/parasitics/$(call handoff_signoff_corner,$(1),$(2),$(3)).spef \
   HANDOFF_SIGNOFF_TOLERANCE_PS=$(HANDOFF_SIGNOFF_TOLERANCE_PS) \
   HANDOFF_LEFS='$(call handoff_lefs,$(1),$(HANDOFF_FOLDER)/otx_chain/otx_chain.lef)' \
-  HANDOFF_LIBS='$(call handoff_libs,$(1),$(3),$(HANDOFF_FOLDER)/otx_chain/lib)' \
+  HANDOFF_LIBS='$(call handoff_libs,$(1),$(3),$(HANDOFF_FOLDER)/otx_chain/lib,$(2))' \
   HANDOFF_NETLIST=$(HANDOFF_FOLDER)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF_FOLDER)/$(1)/$(1).spef \
   scripts/run_check.sh $(6) handoff_timing $(5).log $(HANDOFF_SECONDS) \
   $(HANDOFF_TIMER) scripts/handoff_timing.tcl
