@@ -226,7 +226,7 @@ $(eval $(call tree_stage,flinders_otx,flow/flinders_otx/clock_roots.tcl flow/fli
 
 define route_stages
 $(call flow_stage,$(1),5_1_grt,4_1_cts,Global route,$(MODES_$(1)) $(SHIFT_SDC_$(1)))
-$(call flow_stage,$(1),5_2_route,5_1_grt,Detailed route,flow/common/hold_eco.tcl flow/common/via_resistance.tcl \
+$(call flow_stage,$(1),5_2_route,5_1_grt,Detailed route,flow/common/routed_repair.tcl flow/common/via_resistance.tcl \
   $(MODES_$(1)) $(SHIFT_SDC_$(1)) $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/setRC.tcl)
 $(call flow_stage,$(1),5_3_fillcell,5_2_route,Fill,,do-5_route do-5_route.sdc)
 

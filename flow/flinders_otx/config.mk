@@ -160,9 +160,12 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -verbose
 
 export DETAILED_ROUTE_END_ITERATION = 64
 
-# Hold is repaired once more on the routed wires, extracted as the sign-off
-# extracts them, in both modes (hold_eco.tcl).
-export POST_DETAIL_ROUTE_TCL  = $(COMMON_DIR)/hold_eco.tcl
+# Setup and hold are repaired once more on the routed wires, extracted as
+# the sign-off extracts them, in both modes (routed_repair.tcl). Timing on
+# these wires reads as the sign-off's within 1 ps, so setup keeps a margin
+# of 5 ps there.
+export POST_DETAIL_ROUTE_TCL  = $(COMMON_DIR)/routed_repair.tcl
+export ROUTED_SETUP_MARGIN    = 5
 export ROUTED_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
 export MODES_TCL              = $(FLOW_DIR)modes.tcl
 export EXTRACT_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules

@@ -1,12 +1,12 @@
 # ============================================================================
-# hold_eco.tcl    Hold repair on the extracted routed wires
+# routed_repair.tcl    Timing repair on the extracted routed wires
 # ============================================================================
 
-# Global route leaves each path its hold margin on estimated wires, and the
+# Global route leaves each path its margins on estimated wires, and the
 # routed wires of the clock trees move leaf arrivals by up to 10 ps at the
-# fast corner. This hook extracts the routed level as the sign-off does,
-# times both modes on it, repairs hold to the same margin, and routes the
-# changed nets again.
+# fast corner and more at the slow one. This hook extracts the routed level
+# as the sign-off does, times both modes on it, repairs setup and then hold
+# to the flow's margins, and routes the changed nets again.
 
 source [file join [file dirname [info script]] via_resistance.tcl]
 
@@ -27,13 +27,15 @@ proc extract_routed {spef} {
 set ::modes_spef [file join $::env(RESULTS_DIR) 5_2_route_eco.spef]
 extract_routed $::modes_spef
 source $::env(MODES_TCL)
+report_worst_slack -max
 report_worst_slack -min
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# Pins and places before the repair, to find the nets that it changes.
+# Pins, cells and places before the repair, to find the nets that it
+# changes. A resized cell's pins move with its master.
 proc net_shapes {} {
   set shapes {}
   foreach net [[ord::get_db_block] getNets] {
@@ -42,7 +44,9 @@ proc net_shapes {} {
     }
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                      [$inst getOrient] {*}[$inst getLocation]]
     }
     dict set shapes [$net getName] [lsort $pins]
   }
@@ -51,6 +55,7 @@ proc net_shapes {} {
 
 set before [net_shapes]
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
@@ -67,7 +72,7 @@ dict for {name pins} [net_shapes] {
   }
   incr changed
 }
-utl::info FLW 982 "hold repair on routed wires: $changed nets to route again"
+utl::info FLW 982 "repair on routed wires: $changed nets to route again"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
@@ -78,5 +83,6 @@ if {$changed > 0} {
   detailed_route {*}$::all_args
   extract_routed $::modes_spef
   read_spef $::modes_spef
+  report_worst_slack -max
   report_worst_slack -min
 }
