@@ -327,10 +327,11 @@ models are written on the chain's models of the same mode and corner. In
 shift mode a model times every pin against the scan clock, which enters the
 block at ``clk_scan`` and a chain at ``clk_sym``.
 
-The block's own sign-off times the chains by their functional models in
-both modes, since it takes one model of a hardened block for each corner.
-Flat timing across both levels checks the chain boundary in shift mode on
-the true clocks.
+The block's own sign-off times the chains by their models of the same mode:
+its shift mode has corners of its own, each with the chain's shift model.
+Until release 1.0 it took the functional models in both modes. Flat timing
+across both levels checks the chain boundary in both modes on the true
+clocks as well.
 
 The SRAM macros have typical Liberty only, and timing near them is derated by
 10%, so figures near a macro are estimates. Figures that still rest on the

@@ -50,7 +50,8 @@ unchanged.
 With the references matched, the chain's ``scan_in[6]`` path to a delay-line
 register read +0.4 ps at sign-off: global route had left it just over 10 ps
 on estimated wires, and routing moved its two clock leaves apart. The
-detailed route stage therefore ends with ``flow/common/hold_eco.tcl``, which
+detailed route stage therefore ends with a hook (``hold_eco.tcl`` here,
+``flow/common/routed_repair.tcl`` since R16, which repairs setup too) that
 extracts the routed level as the sign-off does, times every mode on it,
 repairs hold to the flow's margin, and routes the changed nets again.
 

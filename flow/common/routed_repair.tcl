@@ -57,6 +57,12 @@ set before [net_shapes]
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -verbose
+
+# A hold buffer can take a long wire from its driver: in R15 one broke the
+# slew limit at the top. The electrical repair follows, and hold is
+# repaired again behind it.
+repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN) -cap_margin $::env(ROUTED_CAP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
