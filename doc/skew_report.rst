@@ -137,54 +137,54 @@ are in ps. Both corners take about two minutes together on four threads.
 .. begin generated slow tables
 
 Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the
-build in ``/var/cache/flinders-otx/r14_build`` (the routed build of run R14,
-make signoff from a clean clone of commit e63bc2f, release 1.0), on 2026-12-22
-03:37 UTC at script commit f15db8c. The session took 39 s and found every
-register figure within its limit, and 27 figures with memories over. Inputs by
-SHA-256 prefix: otx_chain 6_final.v d32ef261900c, flinders_otx 6_final.v
-23cb16fb1ac3, flinders_otx flinders_otx.spef 3f4c902b5d3d, otx_chain
-otx_chain.spef 6eb777f1ed25.
+build in ``/var/cache/flinders-otx/r16_build`` (the routed build of run R16,
+make signoff from a clean clone of commit abd21c0), on 2026-12-22 05:16 UTC at
+script commit 22aaf92. The session took 49 s and found every register figure
+within its limit, memory clock pins included. Inputs by SHA-256 prefix:
+otx_chain 6_final.v 1dcdbfa216e3, flinders_otx 6_final.v f9b09cc45f87,
+flinders_otx flinders_otx.spef 30cd37d8691c, otx_chain otx_chain.spef
+7bf2ae25ca83.
 
 The domains at the slow corner are listed in the table below.
 
-===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============================
+===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
 Domain       Chain  Registers  Earliest  Latest  Skew  With memories  Insertion limit  Skew limit  Status  Memory status
-===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============================
-top sym      -      289        556.5     560.6   4.0   122.4          595              100         met     4 over insertion, 2 over skew
-top half     -      1055       576.2     608.8   32.6  145.8          714              100         met     1 over insertion, 3 over skew
-top quarter  -      829        578.9     582.6   3.7   3.7            714              100         met     met
-top fabric   -      90         259.6     263.6   4.0   4.0            595              100         met     met
-chain sym    0      8729       550.5     585.3   28.3  64.1           595              100         met     20 over insertion
-chain half   0      1450       572.8     600.8   21.5  30.9           714              100         met     met
-===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============================
+===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
+top sym      -      289        554.6     562.3   7.8   51.8           595              100         met     met
+top half     -      1055       574.9     583.3   8.4   49.2           714              100         met     met
+top quarter  -      829        567.7     572.9   5.2   5.2            714              100         met     met
+top fabric   -      90         250.6     255.0   4.4   4.4            595              100         met     met
+chain sym    0      8729       553.2     584.6   26.4  38.5           595              100         met     met
+chain half   0      1450       576.9     600.7   18.8  45.0           714              100         met     met
+===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
 
 The memory clock pins at the slow corner are listed in the table below.
 
-==========  ====  ========  ======  ===============  =======  ===========
-Domain      Pins  Earliest  Latest  Insertion limit  Status   Skew status
-==========  ====  ========  ======  ===============  =======  ===========
-top sym     4     604.1     678.9   595              4 over   2 over
-top half    6     596.4     722.0   714              1 over   3 over
-chain sym   32    577.8     621.1   595              20 over  met
-chain half  16    584.9     610.2   714              met      met
-==========  ====  ========  ======  ===============  =======  ===========
+==========  ====  ========  ======  ===============  ======  ===========
+Domain      Pins  Earliest  Latest  Insertion limit  Status  Skew status
+==========  ====  ========  ======  ===============  ======  ===========
+top sym     4     510.5     534.6   595              met     met
+top half    6     534.1     579.8   714              met     met
+chain sym   32    541.0     569.2   595              met     met
+chain half  16    550.7     586.3   714              met     met
+==========  ====  ========  ======  ===============  ======  ===========
 
 The cross-ratio groups at the slow corner are listed in the table below.
 
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
 Group                   Launch       Capture      Chain  Pairs  Memory  Capture later  Launch later  Skew  With memories  Window  Limit  Status  Memory status
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
-sym-half                top sym      top half     -      72     0       33.9           -16.7         33.9  33.9           52.3    100    met     met
-sym-quarter             top sym      top quarter  -      772    0       24.0           -19.2         24.0  24.0           26.1    100    met     met
-sym-quarter             top quarter  top sym      -      12095  0       -21.0          26.0          26.0  26.0           26.1    100    met     met
-half-quarter            top half     top quarter  -      9      0       5.3            -4.1          5.3   5.3            29.9    100    met     met
-half-quarter            top quarter  top half     -      230    0       10.1           6.2           10.1  10.1           29.9    100    met     met
-strobe request          top quarter  top sym      -      1      0       -21.0          21.0          21.0  21.0           26.1    100    met     met
-sym-half in a chain     chain sym    chain half   0      2823   1564    15.5           -7.2          15.5  41.3           43.8    100    met     met
-sym-half in a chain     chain half   chain sym    0      211    30      -8.8           16.6          16.6  36.6           43.8    100    met     met
-tone and cfg ports      top half     chain half   1      265    0       14.0           12.0          14.0  14.0           29.5    100    met     met
-tx buses                chain half   top half     2      161    0       10.0           1.3           10.0  10.0           36.0    100    met     met
-sync, strobe, rst_sync  top sym      chain sym    1      4      0       9.9            -9.5          9.9   9.9            28.8    100    met     met
+sym-half                top sym      top half     -      72     0       25.9           -16.2         25.9  25.9           28.7    100    met     met
+sym-quarter             top sym      top quarter  -      772    0       16.5           -11.3         16.5  16.5           18.4    100    met     met
+sym-quarter             top quarter  top sym      -      12095  0       -7.3           18.1          18.1  18.1           18.4    100    met     met
+half-quarter            top half     top quarter  -      9      0       -7.5           8.0           8.0   8.0            15.6    100    met     met
+half-quarter            top quarter  top half     -      230    0       12.0           -6.5          12.0  12.0           15.6    100    met     met
+strobe request          top quarter  top sym      -      1      0       -7.3           7.3           7.3   7.3            18.4    100    met     met
+sym-half in a chain     chain sym    chain half   0      2823   1564    22.2           -1.6          22.2  22.2           42.5    100    met     met
+sym-half in a chain     chain half   chain sym    0      211    30      -12.2          19.8          19.8  41.4           42.5    100    met     met
+tone and cfg ports      top half     chain half   3      265    0       6.8            3.6           6.8   6.8            23.0    100    met     met
+tx buses                chain half   top half     0      161    0       -2.0           5.2           5.2   5.2            25.8    100    met     met
+sync, strobe, rst_sync  top sym      chain sym    0      4      0       19.5           -18.9         19.5  19.5           30.0    100    met     met
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
 
 No timed register pairs were found from top half to top sym.
@@ -197,25 +197,25 @@ No timed register pairs were found from top half to top sym.
 .. begin generated fast tables
 
 Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the
-build in ``/var/cache/flinders-otx/r14_build`` (the routed build of run R14,
-make signoff from a clean clone of commit e63bc2f, release 1.0), on 2026-12-22
-03:37 UTC at script commit f15db8c. The session took 42 s and found every
-register figure within its limit, memory clock pins included. Inputs by SHA-256
-prefix: otx_chain 6_final.v d32ef261900c, flinders_otx 6_final.v 23cb16fb1ac3,
-flinders_otx flinders_otx.spef 3f4c902b5d3d, otx_chain otx_chain.spef
-6eb777f1ed25.
+build in ``/var/cache/flinders-otx/r16_build`` (the routed build of run R16,
+make signoff from a clean clone of commit abd21c0), on 2026-12-22 05:16 UTC at
+script commit 22aaf92. The session took 62 s and found every register figure
+within its limit, memory clock pins included. Inputs by SHA-256 prefix:
+otx_chain 6_final.v 1dcdbfa216e3, flinders_otx 6_final.v f9b09cc45f87,
+flinders_otx flinders_otx.spef 30cd37d8691c, otx_chain otx_chain.spef
+7bf2ae25ca83.
 
 The domains at the fast corner are listed in the table below.
 
 ===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
 Domain       Chain  Registers  Earliest  Latest  Skew  With memories  Insertion limit  Skew limit  Status  Memory status
 ===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
-top sym      -      289        273.2     290.7   17.4  64.1           595              100         met     met
-top half     -      1055       289.8     308.9   19.2  80.6           714              100         met     met
-top quarter  -      829        288.5     292.9   4.3   4.3            714              100         met     met
-top fabric   -      90         135.9     138.9   3.0   3.0            595              100         met     met
-chain sym    0      8729       303.6     328.0   19.2  46.0           595              100         met     met
-chain half   0      1450       329.6     346.6   11.7  23.7           714              100         met     met
+top sym      -      289        282.2     289.2   7.0   30.2           595              100         met     met
+top half     -      1055       283.9     304.5   20.7  35.1           714              100         met     met
+top quarter  -      829        280.4     285.0   4.6   4.6            714              100         met     met
+top fabric   -      90         130.9     134.1   3.2   3.2            595              100         met     met
+chain sym    0      8729       309.6     328.5   14.7  24.0           595              100         met     met
+chain half   0      1450       331.0     346.4   11.1  23.3           714              100         met     met
 ===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
 
 The memory clock pins at the fast corner are listed in the table below.
@@ -223,10 +223,10 @@ The memory clock pins at the fast corner are listed in the table below.
 ==========  ====  ========  ======  ===============  ======  ===========
 Domain      Pins  Earliest  Latest  Insertion limit  Status  Skew status
 ==========  ====  ========  ======  ===============  ======  ===========
-top sym     4     297.6     337.3   595              met     met
-top half    6     301.1     370.4   714              met     met
-chain sym   32    314.2     354.9   595              met     met
-chain half  16    337.0     358.6   714              met     met
+top sym     4     259.0     272.2   595              met     met
+top half    6     269.5     292.0   714              met     met
+chain sym   32    300.2     313.2   595              met     met
+chain half  16    318.8     334.7   714              met     met
 ==========  ====  ========  ======  ===============  ======  ===========
 
 The cross-ratio groups at the fast corner are listed in the table below.
@@ -234,17 +234,17 @@ The cross-ratio groups at the fast corner are listed in the table below.
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
 Group                   Launch       Capture      Chain  Pairs  Memory  Capture later  Launch later  Skew  With memories  Window  Limit  Status  Memory status
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
-sym-half                top sym      top half     -      72     0       20.8           -4.6          20.8  20.8           35.7    100    met     met
-sym-quarter             top sym      top quarter  -      772    0       15.2           0.8           15.2  15.2           19.6    100    met     met
-sym-quarter             top quarter  top sym      -      12095  0       0.4            17.8          17.8  17.8           19.6    100    met     met
-half-quarter            top half     top quarter  -      9      0       1.4            -0.2          1.4   1.4            20.4    100    met     met
-half-quarter            top quarter  top half     -      230    0       13.1           2.2           13.1  13.1           20.4    100    met     met
-strobe request          top quarter  top sym      -      1      0       -16.8          16.8          16.8  16.8           19.6    100    met     met
-sym-half in a chain     chain sym    chain half   0      2823   1564    26.9           -10.7         26.9  37.6           37.7    100    met     met
-sym-half in a chain     chain half   chain sym    0      211    30      -12.2          22.4          22.4  22.4           37.7    100    met     met
-tone and cfg ports      top half     chain half   1      265    0       49.5           -31.0         49.5  49.5           56.8    100    met     met
-tx buses                chain half   top half     1      161    0       -36.7          44.0          44.0  44.0           56.8    100    met     met
-sync, strobe, rst_sync  top sym      chain sym    1      4      0       35.0           -34.6         35.0  35.0           54.8    100    met     met
+sym-half                top sym      top half     -      72     0       15.0           4.4           15.0  15.0           22.3    100    met     met
+sym-quarter             top sym      top quarter  -      772    0       2.0            8.9           8.9   8.9            8.9     100    met     met
+sym-quarter             top quarter  top sym      -      12095  0       8.4            0.5           8.4   8.4            8.9     100    met     met
+half-quarter            top half     top quarter  -      9      0       -1.4           5.6           5.6   5.6            24.2    100    met     met
+half-quarter            top quarter  top half     -      230    0       20.7           -0.6          20.7  20.7           24.2    100    met     met
+strobe request          top quarter  top sym      -      1      0       0.9            -0.9          0.9   0.9            8.9     100    met     met
+sym-half in a chain     chain sym    chain half   0      2823   1564    20.4           -11.6         20.4  20.4           32.5    100    met     met
+sym-half in a chain     chain half   chain sym    0      211    30      -12.7          20.6          20.6  33.1           32.5    100    met     met
+tone and cfg ports      top half     chain half   0      265    0       51.9           -32.3         51.9  51.9           62.5    100    met     met
+tx buses                chain half   top half     0      161    0       -38.0          42.6          42.6  42.6           62.5    100    met     met
+sync, strobe, rst_sync  top sym      chain sym    0      4      0       36.1           -35.4         36.1  36.1           46.3    100    met     met
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
 
 No timed register pairs were found from top half to top sym.

@@ -80,24 +80,24 @@ set_load 4.0 [all_outputs]
 # West: coded-bit link on quarter
 set link_inputs [get_ports {cb_data* cb_valid cb_last cb_end}]
 set link_outputs [get_ports {cb_ready cb_phase}]
-# mean quarter arrival 516.4 / 416.1 / 358.2 ps, this register within 0.1 ps
-set outside [list -clock quarter -reference_pin [get_pins {u_seq/strobe_pending$_DFFE_PP_/CLK}]]
+# mean quarter arrival 505.7 / 406.9 / 350.5 ps, this register within 0.1 ps
+set outside [list -clock quarter -reference_pin [get_pins {u_cb_rx/slot2[116]$_DFFE_PP_/CLK}]]
 set_input_delay  {*}$outside -max 1640 $link_inputs
 set_input_delay  {*}$outside -min 0    $link_inputs
 set_output_delay {*}$outside -max 1640 $link_outputs
 set_output_delay {*}$outside -min 0    $link_outputs
 
 # West: sync from the clock controller on sym
-# mean sym arrival 547.2 / 373.9 / 275.6 ps, this register within 9.3 ps
-set outside [list -clock sym -reference_pin [get_pins {u_mapper/extract_group[4]$_DFFE_PP_/CLK}]]
+# mean sym arrival 545.4 / 373.6 / 275.9 ps, this register within 9.3 ps
+set outside [list -clock sym -reference_pin [get_pins {u_mapper/since_first[3]$_DFFE_PP_/CLK}]]
 set_input_delay {*}$outside -max 360 [get_ports sync]
 set_input_delay {*}$outside -min 0   [get_ports sync]
 
 # North: AHB-Lite on fabric
 set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
 set bus_outputs [get_ports {hrdata* hreadyout hresp}]
-# mean fabric arrival 260.7 / 180.1 / 134.6 ps, this register within 0.2 ps
-set outside [list -clock fabric -reference_pin [get_pins {u_ahb/request_write_data[16]$_DFFE_PP_/CLK}]]
+# mean fabric arrival 252.3 / 174.4 / 129.7 ps, this register within 0.1 ps
+set outside [list -clock fabric -reference_pin [get_pins {u_ahb/request_address[6]$_DFFE_PP_/CLK}]]
 set_input_delay  {*}$outside -max 2000 $bus_inputs
 set_input_delay  {*}$outside -min 0    $bus_inputs
 set_output_delay {*}$outside -max 2000 $bus_outputs
@@ -105,8 +105,8 @@ set_output_delay {*}$outside -min 0    $bus_outputs
 
 # East: converter buses and their phase on half
 set east_outputs [get_ports {tx*_iq* tx*_valid tx_phase}]
-# mean half arrival 520.6 / 424.0 / 368.8 ps, this register within 1.4 ps
-set outside [list -clock half -reference_pin [get_pins {u_core_registers/memory_address[4]$_DFFE_PP_/CLK}]]
+# mean half arrival 515.5 / 420.6 / 366.2 ps, this register within 0.8 ps
+set outside [list -clock half -reference_pin [get_pins {u_reader1/tone_coef1[107]$_DFFE_PP_/CLK}]]
 set_output_delay {*}$outside -max 910 $east_outputs
 set_output_delay {*}$outside -min 0   $east_outputs
 

@@ -66,8 +66,8 @@ set_load 4.0 [all_outputs]
 # chains and the functional ones because the tester holds them during shift.
 set shift_inputs [get_ports {sync cb_data* cb_valid cb_last cb_end hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_in*}]
 set shift_outputs [all_outputs]
-# mean scan arrival 590.9 / 405.2 / 298.7 ps, this register within 6.2 ps
-set outside [list -clock scan -reference_pin [get_pins {u_core_registers/u_packets/count[5]$_DFFE_PP_/CLK}]]
+# mean scan arrival 596.4 / 407.5 / 299.5 ps, this register within 3.8 ps
+set outside [list -clock scan -reference_pin [get_pins {u_cb_rx/slot2[106]$_DFFE_PP_/CLK}]]
 set_input_delay  {*}$outside -max 4000 $shift_inputs
 set_input_delay  {*}$outside -min 0    $shift_inputs
 set_output_delay {*}$outside -max 4000 $shift_outputs

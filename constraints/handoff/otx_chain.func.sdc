@@ -70,15 +70,15 @@ set_load 4.0 [all_outputs]
 
 # sym controls from the top's distribution registers
 set sym_inputs [get_ports {sync rst_sync strobe}]
-# mean sym arrival 311.1 / 219.3 / 166.3 ps, this register within 0.1 ps
-set outside [list -clock sym -reference_pin [get_pins {u_xform/g_lane[3].u_lane/u_stage2/u_delay/g_line.line[30][1]$_DFF_P_/CLK}]]
+# mean sym arrival 314.9 / 221.8 / 168.0 ps, this register within 0.1 ps
+set outside [list -clock sym -reference_pin [get_pins {u_xform/g_lane[2].u_lane/u_stage2/u_delay/g_line.line[21][4]$_DFF_P_/CLK}]]
 set_input_delay {*}$outside -max 450 $sym_inputs
 set_input_delay {*}$outside -min 0   $sym_inputs
 
 # half inputs from the top's reader and settings registers
 set half_inputs [get_ports {cfg_* tone_*}]
-# mean half arrival 305.2 / 251.2 / 220.1 ps, this register within 1.3 ps
-set outside [list -clock half -reference_pin [get_pins {u_out/u_window/tx_iq[74]$_DFF_P_/CLK}]]
+# mean half arrival 308.3 / 254.1 / 222.9 ps, this register within 0.6 ps
+set outside [list -clock half -reference_pin [get_pins {u_out/u_window/mix_weight[11]$_DFF_P_/CLK}]]
 set_input_delay {*}$outside -max 900 $half_inputs
 set_input_delay {*}$outside -min 0   $half_inputs
 
@@ -89,8 +89,8 @@ set_output_delay {*}$outside -min 0    $half_outputs
 
 # Scan ports are idle in this mode. The chain's scan chains start and end on
 # sym or half registers, which both meet a sym budget.
-# mean sym arrival 311.1 / 219.3 / 166.3 ps, this register within 0.1 ps
-set outside [list -clock sym -reference_pin [get_pins {u_xform/g_lane[3].u_lane/u_stage2/u_delay/g_line.line[30][1]$_DFF_P_/CLK}]]
+# mean sym arrival 314.9 / 221.8 / 168.0 ps, this register within 0.1 ps
+set outside [list -clock sym -reference_pin [get_pins {u_xform/g_lane[2].u_lane/u_stage2/u_delay/g_line.line[21][4]$_DFF_P_/CLK}]]
 set_input_delay  {*}$outside -max 450 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
 set_output_delay {*}$outside -max 450 [get_ports scan_out*]

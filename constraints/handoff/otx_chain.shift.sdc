@@ -64,8 +64,8 @@ set_load 4.0 [all_outputs]
 # chains and the functional ones because the tester holds them during shift.
 set shift_inputs [get_ports {sync rst_sync strobe cfg_* tone_* scan_in*}]
 set shift_outputs [get_ports {tx_iq* tx_valid scan_out*}]
-# mean scan arrival 316.7 / 223.6 / 169.9 ps, this register within 1.0 ps
-set outside [list -clock scan -reference_pin [get_pins {u_gear_out/word_packet$_DFFE_PP_/CLK}]]
+# mean scan arrival 320.4 / 226.1 / 171.7 ps, this register within 0.6 ps
+set outside [list -clock scan -reference_pin [get_pins {u_out/u_buffer/read_hold[30]$_DFFE_PP_/CLK}]]
 set_input_delay  {*}$outside -max 4500 $shift_inputs
 set_input_delay  {*}$outside -min 0    $shift_inputs
 set_output_delay {*}$outside -max 4500 $shift_outputs
