@@ -28,6 +28,10 @@ R11    clock gates                both GDS         +40.2       0         +7.8   
 R12    whole sign-off, gated      make signoff     +40.2       0         +7.8    0         0      top core 107,976
 R13    sign-off's extraction      make signoff     +26.7       0         +1.2    0         0      top core 107,976
 R14    release 1.0                make signoff     +26.7       0         +1.2    0         0      top core 107,976
+R15a   memory clock pins          both GDS         +33.1       0         +2.0    0         0      top core 107,976
+R15b   port references, hold      both GDS         +35.5       0         +12.3   0         0      top core 107,976
+R15    changes after 1.0          make signoff     -7.3        -14.8     +12.3   0         0      top core 107,976
+R16    release 1.1                make signoff     +31.5       0         +12.4   0         0      top core 107,976
 =====  =========================  ===============  ==========  ========  ======  ========  =====  ============================
 
 R08 gives the top (R08 b); its DRC count is the top's sign-off, whose
@@ -56,8 +60,17 @@ chain passed with R12's figures, and the top ended open on the same tool
 row; its setup and hold (+26.7 and +1.2 ps) are the worst of both levels.
 R14 repeated ``make signoff`` from a clean clone of the release 1.0 commit
 with nothing changed in the design, and built R13's layout and figures
-again, byte for byte; the figures of R13 and R14 are those recorded in
-``signoff.csv``.
+again, byte for byte; the figures of R13 and R14 were those recorded in
+``signoff.csv`` until R16.
+R15a and R15b were layout runs in working clones, on R13's placement of
+both levels: R15a planned the memory clock pins (the chain's figures are
+given, from its sign-off slack group alone), and R15b matched the port
+references and added the routed hold repair (the chain's setup and hold,
+the top's hold +16.0 ps). R15 ran ``make signoff`` on both changes: the
+chain passed, and the top missed setup by 7.3 ps and the slew limit at one
+hold buffer, and was stopped. R16 added setup and electrical repair to the
+routed repair and ran ``make signoff`` again; its figures are those now
+recorded in ``signoff.csv``.
 
 From R05 on, slack and hold are the sign-off command's, on extracted
 parasitics in both modes at every corner. Slack per clock and level is given

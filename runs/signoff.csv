@@ -3,33 +3,33 @@ flinders_otx,bench_latency,92
 flinders_otx,bench_symbol_interval,88
 flinders_otx,bench_workload_end_ns,43564
 flinders_otx,bench_workload_start_ns,39479
-flinders_otx,cell_area_um2,2272.37
+flinders_otx,cell_area_um2,2197.02
 flinders_otx,core_area_um2,107976
 flinders_otx,die_area_um2,112745
 flinders_otx,excepted_endpoints,3912
 flinders_otx,exceptions,26
-flinders_otx,hold_slack_ns,0.001205
+flinders_otx,hold_slack_ns,0.013359
 flinders_otx,max_delays_ns,7.727
 flinders_otx,multicycles,3
 flinders_otx,period_ns,0.909
-flinders_otx,power_mw,247.415
-flinders_otx,setup_slack_ns,0.026702
+flinders_otx,power_mw,247.505
+flinders_otx,setup_slack_ns,0.032832
 flinders_otx,synth_cells,10501
 flinders_otx,timed_endpoints,14756
-flinders_otx,wire_length_um,270918
+flinders_otx,wire_length_um,267875
 otx_chain,bench_latency,92
 otx_chain,bench_symbol_interval,88
 otx_chain,bench_workload_end_ns,43564
 otx_chain,bench_workload_start_ns,39479
-otx_chain,cell_area_um2,9311.49
+otx_chain,cell_area_um2,9227
 otx_chain,core_area_um2,17321
 otx_chain,die_area_um2,17894.4
 otx_chain,excepted_endpoints,0
 otx_chain,exceptions,4
-otx_chain,hold_slack_ns,0.007794
+otx_chain,hold_slack_ns,0.012392
 otx_chain,period_ns,0.909
-otx_chain,power_mw,50.992
-otx_chain,setup_slack_ns,0.041496
+otx_chain,power_mw,51.2116
+otx_chain,setup_slack_ns,0.031462
 otx_chain,synth_cells,49827
 otx_chain,timed_endpoints,41920
-otx_chain,wire_length_um,253182
+otx_chain,wire_length_um,250926

@@ -18,18 +18,65 @@ with the chain boundaries in the west column, supply wires left out
 
 ## Status
 
-**Release 1.0 is commit `e63bc2f`. The chain partition `otx_chain` is signed
-off; the top `flinders_otx` is not.** Run R14, one `make signoff` from a
-clean clone of `e63bc2f` with an empty build folder, ended `SIGNOFF PASS`
+**Release 1.1 is commit `0cebb87`. The chain partition `otx_chain` is signed
+off; the top `flinders_otx` is not.** Run R16, one `make signoff` from a
+clean clone of `abd21c0` with an empty build folder, ended `SIGNOFF PASS`
 for the chain (28 checks passed, the locked limits compared) and `SIGNOFF
-OPEN` for the top (28 passed, open: mutants), with every figure of R13
-([runs/r14_release.rst](runs/r14_release.rst)). The head after 1.0 holds
-the changes of release 1.1, listed below, whose run is not recorded yet;
-release 1.0 builds from its own commit.
+OPEN` for the top (28 passed, open: mutants)
+([runs/r16_release.rst](runs/r16_release.rst)). The release commit adds to
+`abd21c0` only the hand-off SDCs generated on R16's layout, the skew report
+made on it and the README's picture; later commits change documents and the
+pending list only. Releases 1.0 and 1.1 each build from their own commit.
+
+### Release 1.1
+
+- Commit `0cebb87`, RTL frozen at `16c8c93`, run R16.
+- Signed off: the chain, `SIGNOFF PASS` in R16.
+- Not signed off: the top, open on the mutation draw over all modules alone
+  (25 of 30, the tool row `flinders_otx:mutants:all`, as in release 1.0).
+- Changes from 1.0:
+  - Memory clock pins are planned in the clock scripts from the tree's
+    structure, each hung from a memory root or a branch of its domain's
+    ungated tree and sized by its measured arrival (run R15a). Every memory
+    clock pin of both levels now lies within its domain's insertion limit
+    and within 100 ps of its domain's registers at both corners; R14 had 25
+    pins over at the slow corner.
+  - The layout flow picks each port reference as the sign-off does, at the
+    corners of one mode and on wires with parasitics, and repairs setup,
+    slew and hold once more on the routed wires, extracted as the sign-off
+    extracts them (runs R15b and R15). The top's worst hold went from
+    +1.2 ps to +13.4 ps, and every mode and corner of both levels keeps the
+    flow's 10 ps of hold by the sign-off's reading.
+  - The top's sign-off gives shift mode corners of its own, so that the
+    chains are timed there by their shift-mode views (`chain-views-func`
+    left the pending list).
+  - The skew report gives every figure with the memory clock pins counted
+    beside the register figure, and a memory pin or pair over its limit
+    fails it.
+- Passed on the R16 build as well: the project's checks, the eight-reset
+  run on the routed netlists, the skew report at both corners, the hand-off
+  timing of both levels in all eight mode and corner runs with its bad inputs
+  failing, and `make handoff`. The test command passed from a clean clone
+  of `0cebb87` in 1,009 s.
+- Open in `signoff/pending`, each with its reason: the top's drop analysis
+  drawing each chain's current at its centre (`ir-block-centre`), DRC
+  windows outside the draws of the new layout (`chain-drc-sample`: 135 of
+  the chain's 196 and 236 of the top's 1,180 checked), enable terms that no
+  run isolates (`gate-enable-terms`), the mutation survivors, and interface
+  corners that the testbench does not reach.
+- Known weaknesses that fail nothing: the chain's setup slack fell from
+  +41.5 to +31.5 ps; the top's memory clock pins land up to 52 ps before
+  their domain's registers (top sym, slow), inside the limits; the top's
+  sign-off still takes each chain at its R11 power of 51.0 mW, 0.2 mW under
+  R16's; and the flow's port reference falls back to the bare clock if none
+  of its mode's scenes has a register of that clock, which R16's logs show
+  did not happen at any stage.
 
 ### Release 1.0
 
-- Commit `e63bc2f`, RTL frozen at `16c8c93`, run R14.
+- Commit `e63bc2f`, RTL frozen at `16c8c93`, run R14
+  ([runs/r14_release.rst](runs/r14_release.rst)), a clean-clone `make
+  signoff` that repeated R13's layout and figures byte for byte.
 - Signed off: the chain, `SIGNOFF PASS` in R14.
 - Not signed off: the top. Every check passed but the mutation draw over all
   modules, which caught 25 of 30 mutants against a bar of 85%. The five
@@ -44,74 +91,53 @@ release 1.0 builds from its own commit.
   What stands in: the chain's own draws with their proofs (`SIGNOFF PASS`
   at the chain) and the project's stuck-gate check (`make
   check-gate-stuck`).
-- Passed on the R14 build as well: the project's checks (`make checks`), the
-  eight-reset run on the routed netlists, the hand-off timing in all eight
-  mode and corner runs with its bad inputs failing, and `make handoff`, which
-  wrote every view of both levels (listed in the integration notes, section
-  8.1).
-- Open in `signoff/pending`, each with its reason: 25 memory clock pins over
-  their domain's insertion limit at the slow corner
-  (`memory-clock-insertion`), the top's drop analysis drawing each chain's
-  current at its centre (`ir-block-centre`), DRC windows outside the draws
-  (`chain-drc-sample`: 179 of the chain's 196 and 470 of the top's 1,180
-  checked), the chains timed by their functional models in the top's shift
-  mode (`chain-views-func`, a tool row), enable terms that no run isolates
-  (`gate-enable-terms`), the mutation survivors, and interface corners that
-  the testbench does not reach.
-- A known weakness that fails nothing: the top's hold margin in shift mode
-  at the fast corner is +1.2 ps (hwrite to u_ahb/request_write), where the
-  layout flow aims at 10 ps. Its cause, the flow's port reference, is fixed
-  for release 1.1.
+- Passed on the R14 build as well: the project's checks, the eight-reset run
+  on the routed netlists (1,912 s, the RTL's table), the hand-off timing in
+  all eight mode and corner runs within 4.6 ps with its bad inputs failing,
+  and `make handoff`, which wrote every view of both levels (integration
+  notes, section 8.1). The test command passed from a clean clone of
+  `e63bc2f` in 797 s.
+- Open then, besides the rows above: 25 memory clock pins over their
+  domain's insertion limit at the slow corner, the chains timed by their
+  functional models in the top's shift mode (a tool row then), DRC on 179 of
+  the chain's 196 windows and 470 of the top's 1,180, and a top hold margin
+  of +1.2 ps in shift mode at the fast corner.
 
 The last state signed off at both levels is run R10, at commit `8279024`,
 without clock gates.
 
-### After release 1.0
-
-- Memory clock pins are planned in the clock scripts from the tree's
-  structure, each hung from a memory root or a branch of its domain's
-  ungated tree and sized by its measured arrival
-  ([runs/r15a_memory_clock_pins.rst](runs/r15a_memory_clock_pins.rst), run R15a).
-- The layout flow picks each port reference as the sign-off does, at the
-  corners of one mode and on wires with parasitics, and repairs hold once
-  more on the routed wires, extracted as the sign-off extracts them.
-- The top's sign-off gives shift mode corners of its own, so that the chains
-  are timed there by their shift-mode views.
-- The skew report gives every figure with the memory clock pins counted, and
-  a memory pin over its limit fails it.
-
-Figures below come from run R14 (commit `e63bc2f`) unless a row names
-another; R14 repeated R13's layout byte for byte and every sign-off figure
-of R13. Runs are recorded in [runs/](runs/runs.rst) with the sign-off
-figures in `runs/signoff.csv`.
+Figures below come from run R16 (commit `abd21c0`, release 1.1) unless a
+row names another; release 1.0's are in its record. Runs are recorded in
+[runs/](runs/runs.rst) with the sign-off figures in `runs/signoff.csv`.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Symbol interval at P = 192, back to back | at most 88 half cycles | 88 | bench run `test=workload`, R14 |
-| Latency, last coded bit to first prefix sample | at most 104 half cycles, equal in all chains | 98 (QPSK with pairing), equal in all chains | bench runs, largest over all, R14 |
-| Chain outline (goal) | at most 17,895 um2 | 130.464 x 137.160 um, 17,894 um2 | chain sign-off, R14 |
-| Block outline (goal) | at most 112,746 um2 | 193.860 x 581.580 um, 112,745 um2 | top sign-off, R14 |
-| Chain size | plan 28,000 cells (corrected to 51,000), locked setting 56,000 | 49,827 cells at W = 11 | chain sign-off, R14 |
-| Top's own size | plan 13,000 cells, locked setting 26,000 | 10,501 cells (10,491 logic cells) | top sign-off, R14 |
-| SLVT share per level | at most 25% | chain 2.5% (1,458 of 58,638 cells), top 0.1% (19 of 18,255) | `make checks`, R14 |
-| Chain utilization | outline from 54% of synthesized area | 53.5% from synthesis; 63.4% routed (scan, taps, tree, repair; fill left out) | `make checks`, R14 |
-| Setup and hold, chain, func and shift, slow/typical/fast, clock gating included | 0 ps | setup +41.5 ps, hold +7.8 ps | chain sign-off, R14 |
-| Setup and hold, top, func and shift, slow/typical/fast, clock gating included | 0 ps | setup +26.7 ps, hold +1.2 ps | top sign-off, R14 |
-| Flat timing, both levels, func and shift, slow and fast | 0 ps | worst setup +25.7 ps (func slow), worst hold +1.5 ps (shift fast) | `make checks`, R14 |
-| Insertion delay, pin to register, slow / fast | 595 ps | top sym 556.5-560.6 / 273.2-290.7 ps; chain sym 550.5-585.3 / 303.6-328.0 ps | skew report, R14 build |
-| Insertion delay through a divider, slow / fast | 714 ps | top half 576.2-608.8 / 289.8-308.9, quarter 578.9-582.6 / 288.5-292.9; chain half 572.8-600.8 / 329.6-346.6 ps | skew report, R14 build |
-| Skew within a domain, slow / fast | 100 ps | at most 32.6 / 19.2 ps (top half at the slow corner; top half and chain sym at the fast); with memory clock pins counted, top sym 122.4 ps and top half 145.8 ps at the slow corner are over, and the report fails there (`memory-clock-insertion` in `signoff/pending`), at most 80.6 ps at the fast | skew report, R14 build |
-| Skew across ratios and levels, slow / fast | 100 ps | at most 33.9 / 49.5 ps over register pairs (top sym-half / top half to chain half); with memory pairs, at most 41.3 / 49.5 ps (sym-half in a chain / top half to chain half) | [skew report](doc/skew_report.rst), R14 build |
-| Static IR drop, chain | 1.5% | 0.46% VDD (3.24 mV), 0.51% VSS (3.56 mV) | chain sign-off, R14 |
-| Static IR drop, top | 1.5% | 1.06% VDD (7.45 mV), 1.29% VSS (9.05 mV), worst at the grid memories; the analysis draws each chain's current at its centre (`ir-block-centre` in `signoff/pending`) | top sign-off, R14 |
-| Power at the workload | - | chain 51.0 mW (71.4 mW before the gates); block with chains 247.4 mW (330.1 mW before), the chains taken at 51.0 mW each | sign-off, R14 (before: R10) |
-| Power when idle, clocks running | - | chain 47.9 mW (70.3 mW before); block with chains 234.5 mW (325.5 mW before) | `signoff/*.idle.toml`: the chain on its R11 layout, which R12 and R13 repeat byte for byte; the top on the R13 layout, which R14 repeats byte for byte (before: R10 layout) |
-| Hand-off timing against sign-off, both levels, func and shift, slow and fast | within 6 ps (project check) | all 8 runs pass, within 4.6 ps (port paths; the internal paths agree exactly), the same with the sign-off's parasitics; in R12, on the layout flow's own extraction, the top's func slow setup was 10.4 ps under | `make handoff-timing` on the R14 build |
-| Routing | clean | 0 router violations at both levels | sign-off, R14 |
-| DRC and LVS, chain | clean | pass; DRC on 179 of the chain's 196 windows in twenty draws (seventeen of them on R12's build, the same layout) | chain sign-off, R14, with further DRC draws on the same layout |
-| DRC and LVS, top | clean | pass; DRC on 470 of the top's 1,180 windows in three draws | top sign-off, R14, with two further DRC draws on the same layout (R13) |
-| Mutation draw | at least 85% (all), 70% (control) | chain 86.7% and 70%; top 83.3% (25 of 30, open: `flinders_otx:mutants:all`) and 75% | sign-off, R14 |
-| Coverage (lines / branches) | at least 90% | top 97.9% / 96.4% | top sign-off, R14 |
+| Symbol interval at P = 192, back to back | at most 88 half cycles | 88 | bench run `test=workload`, R16 |
+| Latency, last coded bit to first prefix sample | at most 104 half cycles, equal in all chains | 98 (QPSK with pairing), equal in all chains | bench runs, largest over all, R16 |
+| Chain outline (goal) | at most 17,895 um2 | 130.464 x 137.160 um, 17,894 um2 | chain sign-off, R16 |
+| Block outline (goal) | at most 112,746 um2 | 193.860 x 581.580 um, 112,745 um2 | top sign-off, R16 |
+| Chain size | plan 28,000 cells (corrected to 51,000), locked setting 56,000 | 49,827 cells at W = 11 | chain sign-off, R16 |
+| Top's own size | plan 13,000 cells, locked setting 26,000 | 10,501 cells | top sign-off, R16 |
+| SLVT share per level | at most 25% | chain 2.7% (1,590 of 58,299 cells), top 0.0% (4 of 17,370) | `make checks`, R16 |
+| Chain utilization | outline from 54% of synthesized area | 53.5% from synthesis; 63.0% routed (scan, taps, tree, repair; fill left out) | `make checks`, R16 |
+| Setup and hold, chain, func and shift, slow/typical/fast, clock gating included | 0 ps | setup +31.5 ps, hold +12.4 ps | chain sign-off, R16 |
+| Setup and hold, top, func and shift, slow/typical/fast, clock gating included | 0 ps | setup +32.8 ps, hold +13.4 ps | top sign-off, R16 |
+| Flat timing, both levels, func and shift, slow and fast | 0 ps | worst setup +28.3 ps (func slow), worst hold +12.4 ps (func and shift fast) | `make checks`, R16 |
+| Insertion delay, pin to register, slow / fast | 595 ps | top sym 554.6-562.3 / 282.2-289.2 ps; chain sym 553.2-584.6 / 309.6-328.5 ps | skew report, R16 build |
+| Insertion delay through a divider, slow / fast | 714 ps | top half 574.9-583.3 / 283.9-304.5, quarter 567.7-572.9 / 280.4-285.0; chain half 576.9-600.7 / 331.0-346.4 ps | skew report, R16 build |
+| Memory clock pins, slow / fast | their domain's insertion limit | top sym 510.5-534.6 / 259.0-272.2, top half 534.1-579.8 / 269.5-292.0; chain sym 541.0-569.2 / 300.2-313.2, chain half 550.7-586.3 / 318.8-334.7 ps | skew report, R16 build |
+| Skew within a domain, slow / fast | 100 ps | over registers at most 26.4 / 20.7 ps (chain sym / top half); with memory clock pins at most 51.8 / 35.1 ps (top sym / top half) | skew report, R16 build |
+| Skew across ratios and levels, slow / fast | 100 ps | over register pairs at most 25.9 / 51.9 ps (top sym-half / top half to chain half); with memory pairs at most 41.4 / 51.9 ps | [skew report](doc/skew_report.rst), R16 build |
+| Static IR drop, chain | 1.5% | 0.46% VDD (3.24 mV), 0.51% VSS (3.56 mV) | chain sign-off, R16 |
+| Static IR drop, top | 1.5% | 1.07% VDD (7.45 mV), 1.29% VSS (9.05 mV), worst at the grid memories; the analysis draws each chain's current at its centre (`ir-block-centre` in `signoff/pending`) | top sign-off, R16 |
+| Power at the workload | - | chain 51.2 mW (51.0 in R14, 71.4 before the gates); block with chains 247.5 mW (247.4 in R14, 330.1 before), the chains taken at 51.0 mW each | sign-off, R16 (R14; before: R10) |
+| Power when idle, clocks running | - | chain 48.1 mW (47.9 in release 1.0); block with chains 235.6 mW (234.5) | `signoff/*.idle.toml` on the R16 layout |
+| Hand-off timing against sign-off, both levels, func and shift, slow and fast | within 6 ps (project check) | all 8 runs pass, within 5.0 ps (the top's func fast setup, a port path; the internal paths agree exactly), the same with the sign-off's parasitics; the top's shift runs take the chain's shift views, as its sign-off does | `make handoff-timing` on the R16 build |
+| Routing | clean | 0 router violations at both levels | sign-off, R16 |
+| DRC and LVS, chain | clean | pass; DRC on 135 of the chain's 196 windows in seven draws | chain sign-off, R16, with six further DRC draws on the same layout |
+| DRC and LVS, top | clean | pass; DRC on 236 of the top's 1,180 windows, the whole run's draw | top sign-off, R16 |
+| Mutation draw | at least 85% (all), 70% (control) | chain 86.7% and 70%; top 83.3% (25 of 30, open: `flinders_otx:mutants:all`) and 75% | sign-off, R16 |
+| Coverage (lines / branches) | at least 90% | top 97.9% / 96.4% | top sign-off, R16 |
 
 ## Use
 
@@ -122,7 +148,7 @@ flow folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (.ci/run took 13 minutes (797 s) from a clean clone of the release 1.0 commit `e63bc2f` with an empty HOME, beside other runs; 14 minutes (857 s) at `4a9bcc1` on an idle machine): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
+| `make ci` | the test command (.ci/run took 17 minutes (1,009 s) from a clean clone of the release 1.1 commit `0cebb87` and 13 minutes (797 s) from one of the release 1.0 commit `e63bc2f`, each with an empty HOME beside other runs; 14 minutes (857 s) at `4a9bcc1` on an idle machine): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, scan, placement and pictures of both levels |
 | `make final-otx_chain views-otx_chain` | the chain's clock tree, routing, GDS, abstract and timing models in both modes |
@@ -133,10 +159,10 @@ flow folder.
 | `make clock-report-otx_chain clock-report-flinders_otx` | insertion delay and skew by domain and ratio group at the slow and fast corners |
 | `make skew-report skew-doc` | insertion delay and skew of both levels from flat timing, cross-level groups included, at the slow and fast corners, into [doc/skew_report.rst](doc/skew_report.rst) |
 | `make checks-gates` | every bench run on the RTL with the clock gates held open, digests compared, and every gate stuck at 0 and at 1, with their bad inputs |
-| `make check-sync-rtl check-sync-netlist` | the eight-reset run on the RTL (seconds) and on the routed netlists of both levels (32 minutes on the R14 build) |
+| `make check-sync-rtl check-sync-netlist` | the eight-reset run on the RTL (seconds) and on the routed netlists of both levels (32 minutes on the R14 build, 40 minutes on the R16 build beside other runs) |
 | `make handoff-sdc handoff-timing` | the standalone hand-off constraints from the final layout, and both levels timed with them in the open timer at the slow and fast corners |
 | `make doc-images` | the README's picture of the routed top |
-| `make signoff` | every level to GDS, then the sign-off command at both levels and the project's checks (2 hours 3 minutes from an empty build folder in R14, at 8 threads) |
+| `make signoff` | every level to GDS, then the sign-off command at both levels and the project's checks (2 hours 3 minutes from an empty build folder in R14, at 8 threads, and 2 hours 24 minutes in R16 beside other runs) |
 | `make drc-draws-otx_chain drc-draws-flinders_otx` | after `make signoff`, the sign-off command's DRC on a level once more for each of its seeds (`DRC_SEEDS_otx_chain`, `DRC_SEEDS_flinders_otx`), each on another draw of windows, and the count of windows that all draws covered |
 
 ## Documents
