@@ -264,27 +264,20 @@ crossings to half and sym are asynchronous and bounded by maximum delay.
 4.1 Memory Clock Pins
 ---------------------
 
-The figures of sections 2 and 3 are those of run R13, the first layout whose
-parasitics are extracted as the sign-off extracts them (R11 and R12, on the
-layout flow's own extraction, flagged 21 pins). Every register figure meets
-its limit at both corners. At the slow corner 25 memory clock pins lie over
-their domain's insertion limit: the four grid write clocks at the top (604
-to 679 ps), the read clock of grid 3 (722 ps against 714), in chains 0 and 1
-the read clocks of all four output buffer banks and both clocks of one
-delay-line memory (598 to 621 ps), and in chains 2 and 3 the read clocks of
-two banks and both clocks of that memory (606 to 615 ps).
-The memories are fed beside the leaves of their domain's ungated tree,
-which the gates have left with few registers, and the top's grid write
-clocks take repeaters over 100 to 200 um. The memories' paths are timed by
-the sign-off command with these latencies, and pass.
+The figures of sections 2 and 3 are those of run R16 (release 1.1). Every
+register and memory figure meets its limit at both corners. Each memory
+clock pin is hung from a memory root beside its domain's root buffer or
+from a branching net of the ungated tree, and its buffers are chosen by
+its arrival against the domain's register mean on the placement estimate.
+The long memory branches read faster after extraction than on that
+estimate, so the memory pins land before their registers: the top's sym
+memories at 510.5 to 534.6 ps against registers at 554.6 to 562.3 ps at
+the slow corner, which gives the widest domain with its memories, 51.8 ps.
 
-Counted with their memory pins, two domains exceed the skew limit at the
-slow corner. The skew of top sym is 122.4 ps, from its earliest register to
-the write clocks of grids 0 and 3, and that of top half is 145.8 ps, from
-its earliest register to the read clock of grid 3, which also lies over
-100 ps from the clock of coefficient memory 0 and the read clock of grid 1.
-Every other figure with memories is within its skew limit at both corners.
-The memory pairs of the chains' sym-half group give 41.3 ps at the slow
-corner, against 16.6 ps over the register pairs, and no memory pair
-exceeds 100 ps. These pins are flagged here and listed as open in the
-project's pending list.
+In release 1.0 (runs R13 and R14) the memories were fed beside the leaves
+of their domain's ungated tree, which the gates had left with few
+registers, and at the slow corner 25 memory clock pins lay over their
+domain's insertion limit (the top's grid write clocks at 604 to 679 ps,
+grid 3's read clock at 722 ps against 714, and chain read and delay-line
+clocks at 598 to 621 ps). Counted with their memory pins, top sym then
+spanned 122.4 ps and top half 145.8 ps.

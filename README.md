@@ -11,7 +11,7 @@ holds the shared logic, 6 SRAMs and the four placed copies of `otx_chain` (24 SR
 
 <img src="doc/images/flinders_otx_routed.png" alt="flinders_otx routed" width="130">
 
-The picture shows the routed top level of runs R13 and R14 (one layout), with the clock gates: the four chains in
+The picture shows the routed top level of run R16 (release 1.1), with the clock gates: the four chains in
 the east column (u_chain0 north), the grids and precoding memories of each channel level
 with the chain boundaries in the west column, supply wires left out
 (`make doc-images`).
@@ -58,12 +58,15 @@ pending list only. Releases 1.0 and 1.1 each build from their own commit.
   timing of both levels in all eight mode and corner runs with its bad inputs
   failing, and `make handoff`. The test command passed from a clean clone
   of `0cebb87` in 1,009 s.
-- Open in `signoff/pending`, each with its reason: the top's drop analysis
-  drawing each chain's current at its centre (`ir-block-centre`), DRC
-  windows outside the draws of the new layout (`chain-drc-sample`: 135 of
-  the chain's 196 and 236 of the top's 1,180 checked), enable terms that no
-  run isolates (`gate-enable-terms`), the mutation survivors, and interface
-  corners that the testbench does not reach.
+- Open in `signoff/pending`: the top's mutation draw over all modules
+  (`flinders_otx:mutants:all`, 25 of 30) with its five survivors, each with
+  its reason. Items open under passing checks are listed with their figures
+  in [doc/open_items.rst](doc/open_items.rst): DRC windows outside the draws
+  of the new layout (`chain-drc-sample`: 135 of the chain's 196 and 236 of
+  the top's 1,180 checked), the top's drop analysis drawing each chain's
+  current at its centre (`ir-block-centre`), enable terms that no run
+  isolates (`gate-enable-terms`), the survivors of passing draws, and
+  interface corners that the testbench does not reach.
 - Known weaknesses that fail nothing: the chain's setup slack fell from
   +41.5 to +31.5 ps; the top's memory clock pins land up to 52 ps before
   their domain's registers (top sym, slow), inside the limits; the top's
@@ -129,7 +132,7 @@ row names another; release 1.0's are in its record. Runs are recorded in
 | Skew within a domain, slow / fast | 100 ps | over registers at most 26.4 / 20.7 ps (chain sym / top half); with memory clock pins at most 51.8 / 35.1 ps (top sym / top half) | skew report, R16 build |
 | Skew across ratios and levels, slow / fast | 100 ps | over register pairs at most 25.9 / 51.9 ps (top sym-half / top half to chain half); with memory pairs at most 41.4 / 51.9 ps | [skew report](doc/skew_report.rst), R16 build |
 | Static IR drop, chain | 1.5% | 0.46% VDD (3.24 mV), 0.51% VSS (3.56 mV) | chain sign-off, R16 |
-| Static IR drop, top | 1.5% | 1.07% VDD (7.45 mV), 1.29% VSS (9.05 mV), worst at the grid memories; the analysis draws each chain's current at its centre (`ir-block-centre` in `signoff/pending`) | top sign-off, R16 |
+| Static IR drop, top | 1.5% | 1.07% VDD (7.45 mV), 1.29% VSS (9.05 mV), worst at the grid memories; the analysis draws each chain's current at its centre (`ir-block-centre` in [doc/open_items.rst](doc/open_items.rst)) | top sign-off, R16 |
 | Power at the workload | - | chain 51.2 mW (51.0 in R14, 71.4 before the gates); block with chains 247.5 mW (247.4 in R14, 330.1 before), the chains taken at 51.0 mW each | sign-off, R16 (R14; before: R10) |
 | Power when idle, clocks running | - | chain 48.1 mW (47.9 in release 1.0); block with chains 235.6 mW (234.5) | `signoff/*.idle.toml` on the R16 layout |
 | Hand-off timing against sign-off, both levels, func and shift, slow and fast | within 6 ps (project check) | all 8 runs pass, within 5.0 ps (the top's func fast setup, a port path; the internal paths agree exactly), the same with the sign-off's parasitics; the top's shift runs take the chain's shift views, as its sign-off does | `make handoff-timing` on the R16 build |
@@ -172,4 +175,5 @@ flow folder.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [doc/skew_report.rst](doc/skew_report.rst): insertion delay and skew by domain and cross-ratio group, both levels, slow and fast corners
+- [doc/open_items.rst](doc/open_items.rst): items open under passing checks, with their figures and reasons
 - [runs/runs.rst](runs/runs.rst): the layout and sign-off runs, each with its record
