@@ -181,7 +181,7 @@ foreach pattern $memory_cells {
 # ----------------------------------------------------------------------------
 
 set failures {}
-set flags {}
+set memory_failures {}
 set table [open $out.tsv.part w]
 puts $table [join [list build $::env(SKEW_BUILD_DIR) $::env(SKEW_COMMIT) \
                      [clock format $started -gmt 1 -format "%Y-%m-%d %H:%M UTC"]] \t]
@@ -275,7 +275,7 @@ foreach line $domain_lines {
                        [format %.1f $skew] [format %.1f $register_skew] $insertion_limit $skew_limit \
                        $insertion_over $skew_over] \t]
   if {$skew > $skew_limit && $skew_over > 0} {
-    lappend flags [format "skew of %s with its memory pins is %.1f ps (%s to %s), over %s" $name $skew \
+    lappend memory_failures [format "skew of %s with its memory pins is %.1f ps (%s to %s), over %s" $name $skew \
                      [lindex $sorted 0 1] [lindex $sorted end 1] $skew_limit]
   }
 }
@@ -301,7 +301,7 @@ foreach line $domain_lines {
     puts $report [format "%-14s %-58s %9.1f %6s  %s" $name $pin_name $value $insertion_limit $status]
     puts $table [join [list memory $name $pin_name [format %.1f $value] $insertion_limit $insertion $skew] \t]
     if {$insertion eq "over"} {
-      lappend flags [format "insertion of memory pin %s is %.1f ps, over %s" $pin_name $value $insertion_limit]
+      lappend memory_failures [format "insertion of memory pin %s is %.1f ps, over %s" $pin_name $value $insertion_limit]
     }
   }
 }
@@ -489,7 +489,7 @@ foreach line $group_lines {
                         {*}$group_worst $skew_limit]
   }
   if {$memory_worst ne ""} {
-    lappend flags [format "skew of group %s with its memory pairs is %.1f ps (%s to %s), over %s" $name \
+    lappend memory_failures [format "skew of group %s with its memory pairs is %.1f ps (%s to %s), over %s" $name \
                      $memory_skew {*}$memory_worst $skew_limit]
   }
 }
@@ -504,13 +504,13 @@ puts $report ""
 foreach failure $failures {
   puts $report "over: $failure"
 }
-foreach flag $flags {
-  puts $report "over, with memories: $flag"
+foreach failure $memory_failures {
+  puts $report "over, with memories: $failure"
 }
 set elapsed [expr {[clock seconds] - $started}]
 puts $report "loaded in $loaded s, reported in $elapsed s"
 close $report
-puts $table [join [list end $corner [llength $failures] $elapsed [llength $flags]] \t]
+puts $table [join [list end $corner [llength $failures] $elapsed [llength $memory_failures]] \t]
 close $table
 file rename -force $out.tsv.part $out.tsv
 
@@ -518,8 +518,8 @@ set handle [open $out.rpt]
 puts [read $handle]
 close $handle
 
-if {[llength $failures] + [llength $flags] > 0} {
-  puts "FAIL skew_report $corner: [llength $failures] register figures and [llength $flags] figures\
+if {[llength $failures] + [llength $memory_failures] > 0} {
+  puts "FAIL skew_report $corner: [llength $failures] register figures and [llength $memory_failures] figures\
     with memories over their limits, see $out.rpt"
   exit 1
 }

@@ -161,9 +161,9 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -verbose
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # Setup and hold are repaired once more on the routed wires, extracted as
-# the sign-off extracts them, in both modes (routed_repair.tcl). Timing on
-# these wires reads as the sign-off's within 1 ps, so setup keeps a margin
-# of 5 ps there.
+# the sign-off extracts them, in both modes (routed_repair.tcl). On these
+# wires the paths compared with the sign-off agreed within 1 ps, and setup
+# keeps a margin of 5 ps there.
 export POST_DETAIL_ROUTE_TCL  = $(COMMON_DIR)/routed_repair.tcl
 export ROUTED_SETUP_MARGIN    = 5
 export ROUTED_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
