@@ -151,7 +151,7 @@ flow folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (.ci/run took 17 minutes (1,009 s) from a clean clone of the release 1.1 commit `0cebb87` and 13 minutes (797 s) from one of the release 1.0 commit `e63bc2f`, each with an empty HOME beside other runs; 14 minutes (857 s) at `4a9bcc1` on an idle machine): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
+| `make ci` | the test command (.ci/run passed in 15 minutes (885 s) from a clean clone of `c9b5618` with an empty HOME, which differs from the head only in a variable name of the skew report script and two comments; 17 minutes (1,009 s) at the release 1.1 commit `0cebb87` and 13 minutes (797 s) at the release 1.0 commit `e63bc2f`, each beside other runs): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, scan, placement and pictures of both levels |
 | `make final-otx_chain views-otx_chain` | the chain's clock tree, routing, GDS, abstract and timing models in both modes |
