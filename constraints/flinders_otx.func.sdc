@@ -117,9 +117,9 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer resolves the release, so no hold relation to sym exists.
 set_false_path -hold -from [get_ports rst_n]
 
-# rst_fabric_n clears the fabric reset synchronizer and, while it is low,
-# holds hreadyout high through the AHB slave's output mux. Both paths are
-# bounded to one fabric cycle.
+# rst_fabric_n clears only the fabric reset synchronizer, whose output the AHB
+# slave takes through two more flops. Only the wire delay is bounded, to one
+# fabric cycle.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_fabric_n]
 # The synchronizer resolves the release, so no hold relation to fabric exists.
 set_false_path -hold -from [get_ports rst_fabric_n]

@@ -73,8 +73,8 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer resolves the release, so no hold relation to scan exists.
 set_false_path -hold -from [get_ports rst_n]
 
-# rst_fabric_n clears the fabric reset synchronizer and reaches hreadyout
-# through the AHB slave's output mux, bounded alike.
+# rst_fabric_n clears only the fabric reset synchronizer, now clocked by scan,
+# whose output shift mode holds inactive. Only the wire delay is bounded.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_fabric_n]
 # The synchronizer resolves the release, so no hold relation to scan exists.
 set_false_path -hold -from [get_ports rst_fabric_n]

@@ -436,7 +436,6 @@ module flinders_otx #(
   otx_ahb u_ahb (
     .clk_fabric         (clk_fabric_root),
     .reset_fabric       (reset_fabric),
-    .rst_fabric_n       (rst_fabric_n),
     .hsel               (hsel),
     .haddr              (haddr),
     .htrans             (htrans),

@@ -5,7 +5,6 @@
 module otx_ahb (
   input  logic        clk_fabric,
   input  logic        reset_fabric,
-  input  logic        rst_fabric_n,
   input  logic        hsel,
   input  logic [15:0] haddr,
   input  logic [1:0]  htrans,
@@ -34,6 +33,16 @@ module otx_ahb (
 
   logic acknowledge_sync;
   logic core_reset_sync;
+  logic reset_bus;
+
+  // The fabric reset synchronizer's output rises asynchronously with
+  // rst_fabric_n. Every register here takes it through two more flops, so
+  // that the bus outputs change only at fabric edges.
+  otx_bit_sync u_reset_bus_sync (
+    .clk      (clk_fabric),
+    .data_in  (reset_fabric),
+    .data_out (reset_bus)
+  );
 
   otx_bit_sync u_acknowledge_sync (
     .clk      (clk_fabric),
@@ -71,6 +80,11 @@ module otx_ahb (
   // A core access first waits a few cycles for the synchronized rst_n state
   // to settle. Still in reset then, it gets ERROR without a request, which
   // also answers while the divided clocks have not started.
+  //
+  // While the fabric reset holds the slave, every transfer that the bus
+  // takes gets ERROR and an access of its own that is still open ends with
+  // ERROR, so no transfer is answered OKAY and lost. With no data phase of
+  // its own open, hreadyout stays 1.
 
   typedef enum logic [2:0] {
     PHASE_IDLE,
@@ -93,12 +107,29 @@ module otx_ahb (
   assign data_phase_open = (phase == PHASE_IDLE) || (phase == PHASE_ERROR_SECOND);
 
   always_ff @(posedge clk_fabric) begin
-    if (reset_fabric) begin
-      phase              <= PHASE_IDLE;
-      hreadyout_register <= 1'b1;
-      hresp_register     <= 1'b0;
-      hrdata_register    <= 32'h0;
-      request            <= 1'b0;
+    if (reset_bus) begin
+      request <= 1'b0;
+      case (phase)
+        PHASE_CORE_DATA, PHASE_CORE_CHECK, PHASE_CORE_REQUEST, PHASE_CORE_WAIT: begin
+          phase          <= PHASE_ERROR_FIRST;
+          hresp_register <= 1'b1;
+        end
+        PHASE_ERROR_FIRST: begin
+          phase              <= PHASE_ERROR_SECOND;
+          hreadyout_register <= 1'b1;
+        end
+        default: begin
+          hrdata_register    <= 32'h0;
+          hresp_register     <= 1'b0;
+          hreadyout_register <= 1'b1;
+          phase              <= PHASE_IDLE;
+          if (data_phase_open && address_phase) begin
+            phase              <= PHASE_ERROR_FIRST;
+            hreadyout_register <= 1'b0;
+            hresp_register     <= 1'b1;
+          end
+        end
+      endcase
     end else begin
       case (phase)
         PHASE_CORE_DATA: begin
@@ -163,14 +194,14 @@ module otx_ahb (
   // Request payload, held while the request is up. It has no reset, so a
   // fabric reset never changes it under an access still running in the core.
   always_ff @(posedge clk_fabric) begin
-    if (data_phase_open && address_phase && !reset_fabric) begin
+    if (data_phase_open && address_phase && !reset_bus) begin
       request_address <= haddr[12:2];
       request_write   <= hwrite;
     end
   end
 
   always_ff @(posedge clk_fabric) begin
-    if (phase == PHASE_CORE_DATA && !reset_fabric) begin
+    if (phase == PHASE_CORE_DATA && !reset_bus) begin
       request_write_data <= hwdata;
     end
   end
@@ -179,11 +210,9 @@ module otx_ahb (
   // Outputs
   // ==========================================================================
 
-  // Idle while rst_fabric_n is low. Once the pin is high but the synchronized
-  // reset has not yet ended, hreadyout is held low so that a transfer in the
-  // first cycle after the reset waits instead of being lost.
-  assign hreadyout = reset_fabric ? !rst_fabric_n : hreadyout_register;
-  assign hresp     = hresp_register && !reset_fabric;
-  assign hrdata    = reset_fabric ? 32'h0 : hrdata_register;
+  // registers only, so the bus outputs change only at fabric edges
+  assign hreadyout = hreadyout_register;
+  assign hresp     = hresp_register;
+  assign hrdata    = hrdata_register;
 
 endmodule
