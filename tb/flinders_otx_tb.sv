@@ -34,6 +34,8 @@ module flinders_otx_tb;
   localparam int          DIVIDER_SETTLE      = 8;      // sym cycles after the sync edge
   localparam int          PHASE_RESTART       = 48;     // sym cycles after rst_n rises
   localparam int          AHB_WAIT_LIMIT      = 200;    // fabric cycles
+  localparam int          FABRIC_RESET_ENTRY  = 3;      // first fabric edge in reset after rst_fabric_n falls
+  localparam int          FABRIC_RESET_EXIT   = 4;      // last fabric edge in reset after rst_fabric_n rises
   localparam int          LATENCY_LIMIT       = 104;    // half cycles
   localparam int          WORD_LENGTH         = 11;     // transform word length W
   localparam int          INTERVAL_LIMIT      = 88;     // half cycles at a 192-sample prefix
@@ -129,8 +131,19 @@ module flinders_otx_tb;
   wire          tx3_valid;
   wire          tx_phase;
 
-  // single slave, so the bus ready is the slave's own
-  assign hready = hreadyout;
+  // Interconnect. The slave selected at the last address phase taken owns the data phase and
+  // drives hready through its hreadyout. Any other slave on the bus answers with no wait state.
+  // The owner changes with the other bus inputs, not at the edge, to keep hold at the pins.
+  bit           slave_data_phase;
+
+  assign hready = slave_data_phase ? hreadyout : 1'b1;
+
+  always @(posedge clk_fabric) begin : bus_interconnect
+    bit owner;
+    owner = hready === 1'b1 ? hsel === 1'b1 : slave_data_phase;
+    #(FABRIC_DRIVE);
+    slave_data_phase = owner;
+  end
 
   flinders_otx dut (
     .clk_sym      (clk_sym),
@@ -216,9 +229,9 @@ module flinders_otx_tb;
   longint         reset_rise_cycle;
   bit             flushing;
   bit             fabric_reset_held;
-  int             fabric_release_waits;
-  int             fabric_reset_cycles;
-  bit             abort_ahb;
+  longint         fabric_edge;
+  longint         fabric_fall_edge;
+  longint         fabric_rise_edge;
 
   // divided clocks seen through the phase outputs and the tx buses
   logic           previous_cb_phase;
@@ -401,6 +414,7 @@ module flinders_otx_tb;
   endtask
 
   always @(posedge clk_sym) cycle <= cycle + 1;
+  always @(posedge clk_fabric) fabric_edge <= fabric_edge + 1;
 
   // ==========================================================================
   // Sync and resets
@@ -457,21 +471,48 @@ module flinders_otx_tb;
     if (judging) $display("%t: rst_n rises", $realtime);
   endtask
 
+  // rst_fabric_n changes at a fabric drive point, so edges after the change count from the next one
   task automatic fabric_reset_assert();
     fabric_align();
     rst_fabric_n = 1'b0;
     fabric_reset_held = 1;
-    fabric_reset_cycles = 0;
+    fabric_fall_edge = fabric_edge;
     $display("%t: rst_fabric_n falls", $realtime);
   endtask
 
-  task automatic fabric_reset_release();
+  // returns at the drive point whose address phase meets the given fabric edge after the rise
+  task automatic fabric_reset_release(int first_edge);
     fabric_align();
     rst_fabric_n = 1'b1;
     fabric_reset_held = 0;
-    fabric_release_waits = 2;
+    fabric_rise_edge = fabric_edge;
     $display("%t: rst_fabric_n rises", $realtime);
+    fabric_wait_edge(first_edge);
   endtask
+
+  task automatic fabric_wait_edge(int edge_after_rise);
+    fabric_align();
+    while (fabric_edge + 1 < fabric_rise_edge + edge_after_rise) fabric_drive();
+  endtask
+
+  // response allowed to an address phase taken at a fabric edge
+  typedef enum {FABRIC_SERVED, FABRIC_REFUSED, FABRIC_EITHER} fabric_outcome_t;
+
+  function automatic fabric_outcome_t fabric_outcome(longint edge_index);
+    if (edge_index >= fabric_fall_edge + FABRIC_RESET_ENTRY
+        && (fabric_reset_held || edge_index <= fabric_rise_edge + FABRIC_RESET_EXIT)) begin
+      return FABRIC_REFUSED;
+    end
+    if (edge_index > fabric_fall_edge && edge_index < fabric_fall_edge + FABRIC_RESET_ENTRY) return FABRIC_EITHER;
+    return FABRIC_SERVED;
+  endfunction
+
+  function automatic string fabric_edge_text(longint edge_index);
+    if (!fabric_reset_held && edge_index > fabric_rise_edge) begin
+      return $sformatf("fabric edge %0d after rst_fabric_n rises", edge_index - fabric_rise_edge);
+    end
+    return $sformatf("fabric edge %0d after rst_fabric_n falls", edge_index - fabric_fall_edge);
+  endfunction
 
   // ==========================================================================
   // AHB-Lite master
@@ -491,6 +532,7 @@ module flinders_otx_tb;
   ahb_request_t ahb_requests[$];
   logic [31:0]  ahb_read_data[$];
   bit           ahb_error[$];
+  longint       ahb_edge[$];
   event         ahb_start;
 
   task automatic ahb_run(ahb_request_t requests[$]);
@@ -536,9 +578,11 @@ module flinders_otx_tb;
 
     ahb_read_data.delete();
     ahb_error.delete();
+    ahb_edge.delete();
     foreach (ahb_requests[index]) begin
       ahb_read_data.push_back('x);
       ahb_error.push_back(1);
+      ahb_edge.push_back(-1);
     end
     fabric_align();
     ahb_address_phase(0);
@@ -550,24 +594,20 @@ module flinders_otx_tb;
     forever begin
       fabric_sample();
 
-      // With no transfer before it in flight, the slave must not stretch the address phase,
-      // except in the two fabric cycles after rst_fabric_n rises, when its reset synchronizer
-      // still holds it and hreadyout is 0 so that the transfer waits instead of being lost.
+      // With no transfer before it in flight, the slave owns no data phase and must be ready,
+      // in reset or not.
       if (in_data < 0) begin
         address = ahb_requests[offered].address;
+        if (hreadyout !== 1'b1) begin
+          fail($sformatf("AHB: hreadyout %b at the address phase of 0x%04h", hreadyout, address));
+        end
         if (hready !== 1'b1 && waits < AHB_WAIT_LIMIT) begin
-          if (waits >= fabric_release_waits) fail($sformatf("AHB: hready %b at the address phase of 0x%04h", hready, address));
           waits++;
           fabric_drive();
           continue;
         end
-        fabric_release_waits = 0;
       end else begin
         address = ahb_requests[in_data].address;
-        if (abort_ahb) begin
-          fabric_drive();
-          break;
-        end
         if (hreadyout !== 1'b1) begin
           if (hreadyout !== 1'b0) begin
             fail($sformatf("AHB: hreadyout unknown during 0x%04h", address));
@@ -604,7 +644,10 @@ module flinders_otx_tb;
 
       // hready is high, so the address phase on the bus is taken at this edge
       in_data = offered < ahb_requests.size() ? offered : -1;
-      if (in_data >= 0) offered++;
+      if (in_data >= 0) begin
+        ahb_edge[in_data] = fabric_edge + 1;
+        offered++;
+      end
       fabric_drive();
       if (in_data < 0) break;
       ahb_address_phase(offered);
@@ -1256,16 +1299,20 @@ module flinders_otx_tb;
     for (int chain = 0; chain < 4; chain++) previous_tx[chain] = {tx_valid[chain], tx_iq[chain]};
   end
 
-  // AHB outputs while rst_fabric_n holds the slave
+  // AHB outputs set at a fabric edge where the slave is in reset. With no data phase of its own
+  // open it is ready, and a data phase of its own never ends OKAY.
   always @(negedge clk_fabric) begin : fabric_monitor
     #(FABRIC_SAMPLE);
     if (digesting) fabric_digest = digest_step(fabric_digest, {30'd0, hreadyout, hresp, hrdata});
     if (judging && !finished) begin
       if ($isunknown({hreadyout, hresp})) fail($sformatf("AHB: hreadyout %b hresp %b", hreadyout, hresp));
-      if (fabric_reset_held) begin
-        fabric_reset_cycles++;
-        if (fabric_reset_cycles > 2 && (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== '0)) begin
-          fail($sformatf("AHB: hreadyout %b hresp %b hrdata %h during rst_fabric_n", hreadyout, hresp, hrdata));
+      if (fabric_outcome(fabric_edge) == FABRIC_REFUSED) begin
+        if (!slave_data_phase && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+          fail($sformatf("AHB: hreadyout %b hresp %b with no data phase open, set at %s", hreadyout, hresp,
+                         fabric_edge_text(fabric_edge)));
+        end
+        if (slave_data_phase && hreadyout === 1'b1 && hresp === 1'b0) begin
+          fail($sformatf("AHB: data phase ends OKAY, set at %s", fabric_edge_text(fabric_edge)));
         end
       end
     end
@@ -1706,52 +1753,183 @@ module flinders_otx_tb;
     check_counters();
   endtask
 
-  // rst_fabric_n alone while a packet runs and a SETTINGS write is in its wait states.
-  task automatic test_fabric_reset();
+  // valid SETTINGS word unlike both given values
+  function automatic logic [31:0] other_settings(logic [31:0] first, logic [31:0] second);
     logic [31:0] value;
-    bit error;
-    logic [31:0] written;
+    do begin
+      value = settings_word(int'($urandom % 3), 1'($urandom), int'($urandom % 3), int'($urandom % 3));
+    end while (value === first || value === second);
+    return value;
+  endfunction
+
+  // ERROR while the slave is in reset, normal service outside it, either at the first two edges of the fall
+  function automatic void check_fabric_outcome(string what, longint edge_index, bit error);
+    case (fabric_outcome(edge_index))
+      FABRIC_REFUSED: begin
+        if (!error) fail($sformatf("fabric reset: %s at %s got OKAY, not ERROR", what, fabric_edge_text(edge_index)));
+      end
+      FABRIC_SERVED: begin
+        if (error) fail($sformatf("fabric reset: %s at %s got ERROR", what, fabric_edge_text(edge_index)));
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // The register may hold either value while a cut write can still complete in the core.
+  function automatic void check_fabric_read(string what, longint edge_index, bit error, logic [31:0] value,
+                                            logic [31:0] register_value, logic [31:0] alternative_value);
+    check_fabric_outcome(what, edge_index, error);
+    if (!error && value !== register_value && value !== alternative_value) begin
+      fail($sformatf("fabric reset: %s at %s got OKAY with 0x%08h, the register holds 0x%08h", what,
+                     fabric_edge_text(edge_index), value, register_value));
+    end
+  endfunction
+
+  // One rst_fabric_n pulse with a transfer whose address phase is at the given fabric edge after
+  // the fall or the rise, and an ID read straight after it. Kind 0 writes a new SETTINGS value,
+  // kind 1 reads SETTINGS and kind 2 reads ID.
+  task automatic fabric_reset_trial(bit falling, int offset, int kind);
+    ahb_request_t requests[$];
+    logic [31:0]  original;
+    logic [31:0]  written;
+    logic [31:0]  value;
+    logic [31:0]  read_data[$];
+    bit           error[$];
+    longint       edge_index[$];
+    longint       change_edge;
+    string        what;
+
+    original = settings_value;
+    written = other_settings(original, original);
+    case (kind)
+      0:       requests.push_back('{1, ADDR_SETTINGS, written, SIZE_WORD});
+      1:       requests.push_back('{0, ADDR_SETTINGS, 'x, SIZE_WORD});
+      default: requests.push_back('{0, ADDR_ID, 'x, SIZE_WORD});
+    endcase
+    requests.push_back('{0, ADDR_ID, 'x, SIZE_WORD});
+    what = kind == 0 ? "SETTINGS write" : (kind == 1 ? "SETTINGS read" : "ID read");
+
+    fabric_reset_assert();
+    if (falling) begin
+      repeat (offset - 1) fabric_drive();
+      ahb_run(requests);
+      while (fabric_edge < fabric_fall_edge + 8) fabric_drive();
+      fabric_reset_release(FABRIC_RESET_EXIT + 1);
+    end else begin
+      repeat (8) fabric_drive();
+      fabric_reset_release(offset);
+      ahb_run(requests);
+    end
+    read_data = ahb_read_data;
+    error = ahb_error;
+    edge_index = ahb_edge;
+    change_edge = falling ? fabric_fall_edge : fabric_rise_edge;
+    if (edge_index[0] != change_edge + offset) begin
+      fail($sformatf("bench: %s placed at %s, not at edge %0d", what, fabric_edge_text(edge_index[0]), offset));
+    end
+
+    // response
+    if (kind == 0) begin
+      check_fabric_outcome(what, edge_index[0], error[0]);
+    end else begin
+      check_fabric_read(what, edge_index[0], error[0], read_data[0], kind == 1 ? original : ID_VALUE,
+                        kind == 1 ? original : ID_VALUE);
+    end
+    check_fabric_read("ID read after it", edge_index[1], error[1], read_data[1], ID_VALUE, ID_VALUE);
+
+    // An ERROR at the first two edges of the fall can be a write cut in its wait states, which may
+    // still have completed in the core.
+    fabric_wait_edge(FABRIC_RESET_EXIT + 1);
+    reg_read(ADDR_SETTINGS, value);
+    if (kind == 0 && !error[0] && value !== written) begin
+      fail($sformatf("fabric reset: %s at %s got OKAY, but SETTINGS reads 0x%08h, not 0x%08h", what,
+                     fabric_edge_text(edge_index[0]), value, written));
+    end else if (kind == 0 && error[0] && fabric_outcome(edge_index[0]) == FABRIC_EITHER) begin
+      if (value !== original && value !== written) begin
+        fail($sformatf("fabric reset: SETTINGS reads 0x%08h after the %s at %s, neither 0x%08h nor 0x%08h", value,
+                       what, fabric_edge_text(edge_index[0]), original, written));
+      end
+    end else if ((kind != 0 || error[0]) && value !== original) begin
+      fail($sformatf("fabric reset: SETTINGS reads 0x%08h after the %s at %s, not 0x%08h", value, what,
+                     fabric_edge_text(edge_index[0]), original));
+    end
+    settings_value = value & SETTINGS_FIELDS;
+    $display("FABRIC  %s  %4d  %s  %s  %5d  %s  %08h", falling ? "falls" : "rises", offset, pad(what, 14),
+             pad(error[0] ? "ERROR" : "OKAY", 5), edge_index[1] - change_edge, pad(error[1] ? "ERROR" : "OKAY", 5),
+             value);
+  endtask
+
+  // rst_fabric_n while a packet runs: a SETTINGS write cut in its wait states, transfers taken
+  // during the reset, then one transfer at each of the first fabric edges after a release.
+  task automatic test_fabric_reset();
+    ahb_request_t requests[$];
+    logic [31:0]  value;
+    logic [31:0]  original;
+    logic [31:0]  written;
+    logic [31:0]  refused;
+    bit           cut_done;
+    bit           cut_error;
 
     load_coefficients(COEF_DATA_FIRST, COEF_DATA_LAST);
     write_settings(2, 0, 2, 1);
     queue_packet(2, 0, 6);
     wait_symbols(1);
 
-    // interrupt a SETTINGS write after its first wait state
+    // cut a SETTINGS write after its first wait state
+    original = settings_value;
     written = settings_word(0, 1, 1, 2);
+    cut_done = 0;
     fork
-      ahb_access(1, ADDR_SETTINGS, written, SIZE_WORD, value, error);
+      begin
+        ahb_access(1, ADDR_SETTINGS, written, SIZE_WORD, value, cut_error);
+        cut_done = 1;
+      end
     join_none
     repeat (3) fabric_drive();
     if (hreadyout !== 1'b0) fail("bench: the SETTINGS write ended before rst_fabric_n could interrupt it");
-    abort_ahb = 1;
     fabric_reset_assert();
-    fabric_drive();
-    abort_ahb = 0;
+    while (!cut_done) fabric_drive();
+    $display("%t: interrupted SETTINGS write answered %s", $realtime, cut_error ? "ERROR" : "OKAY");
 
-    // a transfer offered during the reset is ignored
-    hsel = 1'b1;
-    htrans = TRANS_NONSEQ;
-    haddr = ADDR_SETTINGS;
-    hwrite = 1'b1;
-    hsize = SIZE_WORD;
-    fabric_drive();
-    hsel = 1'b0;
-    htrans = TRANS_IDLE;
-    hwdata = settings_word(1, 0, 0, 0);
-    repeat (8) fabric_drive();
+    // transfers taken in reset
+    while (fabric_edge < fabric_fall_edge + 8) fabric_drive();
+    refused = other_settings(original, written);
+    requests.push_back('{1, ADDR_SETTINGS, refused, SIZE_WORD});
+    requests.push_back('{0, ADDR_SETTINGS, 'x, SIZE_WORD});
+    requests.push_back('{0, ADDR_ID, 'x, SIZE_WORD});
+    ahb_run(requests);
+    check_fabric_outcome("SETTINGS write", ahb_edge[0], ahb_error[0]);
+    check_fabric_read("SETTINGS read", ahb_edge[1], ahb_error[1], ahb_read_data[1], original, written);
+    check_fabric_read("ID read", ahb_edge[2], ahb_error[2], ahb_read_data[2], ID_VALUE, ID_VALUE);
+    $display("%t: SETTINGS write, SETTINGS read and ID read from %s answered %s, %s, %s", $realtime,
+             fabric_edge_text(ahb_edge[0]), ahb_error[0] ? "ERROR" : "OKAY", ahb_error[1] ? "ERROR" : "OKAY",
+             ahb_error[2] ? "ERROR" : "OKAY");
+    repeat (4) fabric_drive();
 
-    // First access in the cycle the reset ends. The interrupted write either reached the core
-    // and completed there, or never left the slave: nothing else may show.
-    fabric_reset_release();
+    // The cut write either completed in the core or was never made. An OKAY means it completed.
+    fabric_reset_release(FABRIC_RESET_EXIT + 1);
     reg_read(ADDR_SETTINGS, value);
-    if (value !== written && value !== settings_value) begin
+    if (value === refused) begin
+      fail($sformatf("fabric reset: the SETTINGS write of 0x%08h taken in reset took effect", refused));
+    end else if (value !== written && value !== original) begin
       fail($sformatf("AHB: SETTINGS reads 0x%08h after rst_fabric_n, neither 0x%08h before nor 0x%08h written",
-                     value, settings_value, written));
+                     value, original, written));
+    end else if (!cut_error && value !== written) begin
+      fail($sformatf("fabric reset: the cut SETTINGS write got OKAY, but SETTINGS reads 0x%08h, not 0x%08h", value,
+                     written));
     end
     $display("%t: interrupted SETTINGS write %s", $realtime, value === written ? "completed" : "was dropped");
     settings_value = value & SETTINGS_FIELDS;
     reg_expect(ADDR_ID, ID_VALUE, "ID after rst_fabric_n");
+
+    // first transfers after each pin change
+    $display("FABRIC  pin    edge  transfer        reply  ID at  reply  SETTINGS");
+    for (int offset = 1; offset <= FABRIC_RESET_ENTRY; offset++) begin
+      for (int kind = 0; kind < 3; kind++) fabric_reset_trial(1, offset, kind);
+    end
+    for (int offset = 1; offset <= FABRIC_RESET_EXIT + 1; offset++) begin
+      for (int kind = 0; kind < 3; kind++) fabric_reset_trial(0, offset, kind);
+    end
     wait_quiet(10000);
 
     queue_packet(field(settings_value, 0, 2), settings_value[4], 3);
@@ -2018,7 +2196,7 @@ module flinders_otx_tb;
       end else begin
         fabric_reset_assert();
         repeat (8) fabric_drive();
-        fabric_reset_release();
+        fabric_reset_release(FABRIC_RESET_EXIT + 1);
       end
       wake_packet(index % 2 == 0 ? "rst_n" : "rst_fabric_n", index % 3, 1'(index == 3), 0, index == 2 ? 1 : 2, 1);
     end
@@ -2178,8 +2356,10 @@ module flinders_otx_tb;
     reset_rise_cycle = 0;
     flushing = 1;
     fabric_reset_held = 1;
-    fabric_reset_cycles = 0;
-    abort_ahb = 0;
+    fabric_edge = 0;
+    fabric_fall_edge = 0;
+    fabric_rise_edge = 0;
+    slave_data_phase = 0;
     previous_cb_phase = 1'b0;
     previous_tx_phase = 1'b0;
     for (int chain = 0; chain < 4; chain++) begin
@@ -2314,13 +2494,12 @@ module flinders_otx_tb;
     sym_step(DIVIDER_SETTLE + RESET_RESPONSE);
     judging = 1;
     sym_step(16);
-    fabric_drive();
-    rst_fabric_n = 1'b1;
-    fabric_reset_held = 0;
+    fabric_reset_release(1);
     #(reset_offset);
     core_reset_release();
     digesting = 1;
     sym_step(8);
+    fabric_wait_edge(FABRIC_RESET_EXIT + 1);
 
     test_go = 1;
     wait (test_done);

@@ -1062,21 +1062,19 @@ module top_tb;
     disable fork;
     hsel   = 1'b0;
     htrans = 2'd0;
-    @(posedge clk_fabric);
+
+    // the cut read has ended by the sixth edge after the fall
+    repeat (6) @(posedge clk_fabric);
     #1000;
-    if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0) begin
+    if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
       fail("AHB outputs not idle in rst_fabric_n");
     end
-    error = 1'b0;
-    hsel   = 1'b1;
-    htrans = 2'd2;
-    haddr  = ADDRESS_SETTINGS;
-    hwrite = 1'b1;
-    @(posedge clk_fabric);
-    #1000;
-    hsel   = 1'b0;
-    htrans = 2'd0;
-    hwdata = 32'h0000_0001;
+
+    // a write taken in the reset gets ERROR and has no effect
+    ahb_access(1'b1, ADDRESS_SETTINGS, 32'h0000_0001, 3'd2, data, error);
+    if (!error) begin
+      fail("write in rst_fabric_n not answered with ERROR");
+    end
     repeat (6) begin
       @(posedge clk_fabric);
       #1000;
@@ -1084,9 +1082,10 @@ module top_tb;
         fail("AHB outputs move in rst_fabric_n");
       end
     end
-    @(posedge clk_fabric);
-    #1000;
+
+    // first address phase served, at the fifth edge after the rise
     rst_fabric_n = 1'b1;
+    repeat (3) @(posedge clk_fabric);
     ahb_check(ADDRESS_SETTINGS, 32'h0000_0012 | 32'h0200);
     wait_packet_end();
     ahb_read(ADDRESS_PACKETS, data, 1'b0);
