@@ -38,7 +38,8 @@ PYTHON         ?= python3
 
 .PHONY: checks checks-demo check-scan check-reset check-slvt check-utilization check-flat
 
-checks: check-scan check-reset check-slvt check-utilization check-flat check-gates-open check-gate-stuck check-sync-rtl
+checks: check-scan check-reset check-slvt check-utilization check-flat check-gates-open check-gate-stuck check-sync-rtl \
+        check-bus-paths
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -348,6 +349,29 @@ check-flat: | check-tools
 	else echo "FAIL flat_timing: $$failed of 4 mode and corner runs"; exit 1; fi
 
 # ============================================================================
+# AHB outputs
+# ============================================================================
+
+# Every path, constrained or not, from rst_fabric_n and from the fabric reset
+# synchronizer's flops to hreadyout, hresp and hrdata, on the routed top
+# netlist. There must be none, so that the bus outputs change only at fabric
+# edges.
+CHECK_BUS_PATHS := $(CHECK_BUILD)/bus_paths
+BUS_PATHS_SECONDS ?= 300
+
+# $(call bus_paths_run,NETLIST,OUT,RUN_CHECK OPTIONS)
+bus_paths_run = PATHS_LIBS='$(CHECK_LIBS_slow) $(CHECK_CHAIN_VIEWS)/otx_chain_slow.lib' PATHS_NETLIST=$(1) \
+                  PATHS_SDC=constraints/flinders_otx.func.sdc PATHS_REPORT=$(2)/bus_paths.rpt \
+                  $(RUN_CHECK) $(3) bus_output_paths $(2)/bus_paths.log $(BUS_PATHS_SECONDS) \
+                  $(call pnr_batch,scripts/bus_output_paths.tcl)
+
+check-bus-paths: | check-tools
+	@mkdir -p $(CHECK_BUS_PATHS)
+	@$(call bus_paths_run,$(CHECK_TOP_NETLIST),$(CHECK_BUS_PATHS))
+
+.PHONY: check-bus-paths
+
+# ============================================================================
 # Bad inputs
 # ============================================================================
 
@@ -368,7 +392,8 @@ patched_rtl = sed "$(2)" $(1) > $(3)/$(notdir $(1)) && \
 rtl_with = $(patsubst $(1),$(2)/$(notdir $(1)),$(CHECK_RTL_FILES))
 
 .PHONY: demo-scan demo-reset demo-slvt demo-utilization demo-flat
-checks-demo: demo-scan demo-reset demo-slvt demo-utilization demo-flat demo-gates-open demo-gate-stuck demo-sync
+checks-demo: demo-scan demo-reset demo-slvt demo-utilization demo-flat demo-gates-open demo-gate-stuck demo-sync \
+             demo-bus-paths
 
 demo-scan: $(CHECK_CELL_SIM) | check-tools
 	@mkdir -p $(CHECK_DEMO)/scan
@@ -386,6 +411,19 @@ demo-reset: | check-tools
 	@mkdir -p $(CHECK_DEMO)/reset
 	@$(call patched_rtl,$(DEMO_RESET_FILE),s/cb_ready <= 1'b0;/cb_ready <= cb_ready;/,$(CHECK_DEMO)/reset,reset_x,the cb_ready reset)
 	@$(call reset_run,$(CHECK_DEMO)/reset/reset_x.log,$(call rtl_with,$(DEMO_RESET_FILE),$(CHECK_DEMO)/reset),--expect-fail)
+
+# A top synthesized from an RTL copy whose hreadyout is also gated by the
+# fabric reset synchronizer's output.
+DEMO_BUS_FILE := rtl/top/otx_ahb.sv
+demo-bus-paths: | check-tools
+	@mkdir -p $(CHECK_DEMO)/bus_paths
+	@$(call patched_rtl,$(DEMO_BUS_FILE),s/assign hreadyout = hreadyout_register;/assign hreadyout = hreadyout_register \&\& !reset_fabric;/,$(CHECK_DEMO)/bus_paths,bus_output_paths,the hreadyout assignment)
+	@printf '%s\n' $(abspath $(call rtl_with,$(DEMO_BUS_FILE),$(CHECK_DEMO)/bus_paths)) > $(CHECK_DEMO)/bus_paths/files.f
+	@$(call synth_run,flinders_otx,$(CHECK_DEMO)/bus_paths/files.f,constraints/flinders_otx.func.sdc,$(CHECK_LIBS_slow),$(CHECK_DEMO)/bus_paths,otx_chain) \
+	  > $(CHECK_DEMO)/bus_paths/synth.log 2>&1 || { echo "FAIL demo bus_output_paths: synthesis, see $(CHECK_DEMO)/bus_paths/synth.log"; exit 1; }
+	@$(call bus_paths_run,$(CHECK_DEMO)/bus_paths/flinders_otx.next.v,$(CHECK_DEMO)/bus_paths,--expect-fail)
+
+.PHONY: demo-bus-paths
 
 demo-slvt: | check-tools
 	@mkdir -p $(CHECK_DEMO)
