@@ -53,7 +53,8 @@ The start-up sequence is as follows:
 2. Send one sync pulse.
 3. Keep ``rst_n`` low for at least 8 sym cycles after the pulse, while the
    dividers settle.
-4. Raise ``rst_n``. ``rst_fabric_n`` can rise at any time.
+4. Raise ``rst_n``. ``rst_fabric_n`` can rise at any time, and AHB transfers
+   are served from the fifth fabric edge after it rises.
 5. Wait until ``tx_phase`` toggles, which shows that the core has left reset.
    STATUS bit 1 reads 1 once the phase has been set.
 6. Load the precoding memories and SETTINGS over AHB.
@@ -99,8 +100,10 @@ integration are these:
 * During ``rst_n`` every AHB access except to ID gets ERROR. ID can be read to
   probe the block.
 * ``rst_fabric_n`` resets only the AHB slave. A packet in flight continues.
+  While the slave is in reset, every transfer gets ERROR, so none is lost
+  (Interface, section 10.2).
 * The core leaves reset at most 32 sym cycles after ``rst_n`` rises. The AHB
-  slave serves transfers from the fourth fabric edge after ``rst_fabric_n``
+  slave serves transfers from the fifth fabric edge after ``rst_fabric_n``
   rises.
 
 5 Port Budgets
@@ -123,11 +126,13 @@ north   fabric   2.0         2.0          AHB-Lite (hsel to hresp)
 east    half                 0.91         tx0 to tx3 buses, tx_phase
 ======  =======  ==========  ===========  ====================================================
 
-``rst_n`` and ``rst_fabric_n`` are asynchronous. Their wire delay is bounded
-to one cycle of the clock they reset, 0.909 ns and 5.0 ns, with no hold
-check. The scan ports carry no data in functional mode and are bounded to
-0.909 ns in the same way. In shift mode every data port, the scan ports
-included, has a budget of 4.0 ns in and out against the scan clock.
+``rst_n`` and ``rst_fabric_n`` are asynchronous. Each reaches only its reset
+synchronizer, and its wire delay is bounded to one cycle of the clock it
+resets, 0.909 ns and 5.0 ns, with no hold check. The AHB outputs come from
+fabric registers, so no path leads from ``rst_fabric_n`` to them. The scan
+ports carry no data in functional mode and are bounded to 0.909 ns in the same
+way. In shift mode every data port, the scan ports included, has a budget of
+4.0 ns in and out against the scan clock.
 
 5.2 Chain Pins
 --------------

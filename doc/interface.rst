@@ -117,7 +117,7 @@ clk_fabric              in   1               AHB clock, 200 MHz
 clk_scan                in   1               scan shift clock
 sync                    in   1      sym      divider phase pulse from the clock controller
 rst_n                   in   1      async    reset of all sym-derived logic, active low
-rst_fabric_n            in   1      async    reset of the fabric domain, active low
+rst_fabric_n            in   1      async    reset of the AHB slave, active low (section 10.2)
 scan_mode               in   1               test mode, static
 scan_en                 in   1               scan shift enable
 scan_in                 in   56     scan     bits [12n+11:12n] to chain n, bits [55:48] to the top's own chains
@@ -567,16 +567,15 @@ port sample                  10-bit signed                      round half up, s
 The slave follows AHB-Lite. It takes a transfer at a fabric rising edge at
 which ``hsel``, ``hready`` and ``htrans[1]`` are 1. NONSEQ and SEQ transfers
 are treated alike, and ``hburst`` and ``hprot`` are ignored. IDLE and BUSY
-transfers get a zero-wait OKAY, except in the two cycles after a fabric reset
-(section 10.2).
+transfers get a zero-wait OKAY. The bus outputs are driven from fabric
+registers and change only at fabric rising edges.
 
 Only 32-bit transfers are supported. A transfer with ``hsize`` other than 2,
 with ``haddr[1:0]`` other than 0, or to an unmapped address gets the
 two-cycle ERROR response and has no effect. Every register except ID sits in
 the half domain behind a four-phase request and acknowledge handshake, so
 these accesses have wait states whose number is not fixed. ``hrdata`` is
-defined in the last cycle of an OKAY read and during a fabric reset
-(section 10.2), and is not specified otherwise.
+defined in the last cycle of an OKAY read and is not specified otherwise.
 
 9.2 Register Map
 ----------------
@@ -700,18 +699,25 @@ normal response.
 10.2 Fabric Reset
 -----------------
 
-``rst_fabric_n`` resets the AHB slave alone. While it is low, ``hreadyout`` is
-1, ``hresp`` is OKAY, ``hrdata`` is 0 and transfers are ignored. For the two
-fabric cycles after it rises, while the slave's reset synchronizer still holds
-the slave in reset, ``hreadyout`` is 0, so a transfer started then waits and is
-served instead of being lost. A packet in flight continues,
-and the half-domain registers keep their values. A half-domain access whose
-request had already reached the core completes there, so a write takes
-effect, and its result is dropped. One cut before its request was sent is
-never made.
+``rst_fabric_n`` resets the AHB slave alone. The slave sees the pin through
+its reset synchronizer and two further flops, so it is in reset from the
+third fabric edge after the pin falls to the fourth edge after it rises. Edges
+are counted from the first one after the pin changes, and a change inside
+the synchronizer's setup window can add one edge. At power-up with the pin
+low, the bus outputs are defined from the fifth fabric edge.
 
-The first transfer after ``rst_fabric_n`` rises is served, whichever cycle it
-starts in.
+While the slave is in reset, every transfer whose address phase it takes gets
+the two-cycle ERROR response and has no effect, and an access of its own
+that is still in its wait states ends with ERROR. With no data phase of the
+slave open, ``hreadyout`` is 1. A transfer taken at the first or second edge
+after the pin falls gets its normal response or ERROR. The first transfer
+served after the reset is one whose address phase is at the fifth fabric edge
+after the pin rises.
+
+A packet in flight continues, and the half-domain registers keep their
+values. A half-domain access whose request had already reached the core
+completes there, so a write takes effect, and its result is dropped. One cut
+before its request was sent is never made.
 
 11 Concurrent Requests
 ======================
@@ -761,9 +767,9 @@ testbench must accept each of them.
        memory word holds either its old or its new value, and its other
        lanes are unchanged.
    * - ``rst_fabric_n`` during an AHB access
-     - Order free. The bus side is reset at once. The access either completes
-       in the core, with its result dropped, or is never made, so a cut write
-       may or may not take effect.
+     - Order free. The access ends with ERROR or with its normal response.
+       A cut access either completes in the core, with its result dropped, or
+       is never made, so a cut write may or may not take effect.
    * - ``rst_fabric_n`` during a packet
      - The packet continues unchanged.
    * - Link gap inside a symbol

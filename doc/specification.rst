@@ -89,7 +89,10 @@ sync, through one top register to every chain's ``rst_sync`` pin in one sym
 cycle. Each clock domain registers the distributed reset once more in its own
 clock before fanning it out, and uses it as a synchronous reset, since the
 kit's scan flop has no asynchronous reset. Shift mode holds both synchronizers
-inactive. ``rst_fabric_n`` has its own synchronizer on the fabric root.
+inactive. ``rst_fabric_n`` has its own synchronizer on the fabric root. The
+AHB slave takes that synchronizer's output through one more ``otx_bit_sync``,
+so its registers, and the bus outputs that they drive, see the fabric reset
+only at fabric edges.
 
 The dividers are never reset. If a reset reloaded them, the block's quarter
 and half edges would move against the encoder's and the converter's copies of
@@ -651,7 +654,9 @@ The self-checking top-level testbench is written from the Interface,
 independently of the RTL. It tests the chains where they stand
 and compares every port beat with the reference model. It asserts that every
 divider is in phase after a sync, that all four chains emit each symbol on
-the same half edge, and the port rules of the Interface. Every run prints
+the same half edge, and the port rules of the Interface. Its AHB bus has a
+second slave, so ``hready`` follows ``hreadyout`` only while the block owns
+the data phase. Every run prints
 ``FIGURE latency N``, the largest latency of the run in half cycles. The
 workload run also prints ``FIGURE symbol_interval N``, the half cycles between
 symbol starts in steady state, and gives the activity for the power analysis.
@@ -665,7 +670,7 @@ workload            back-to-back 64-QAM packets at P = 192 with a 16-sample over
 latency             every modulation with and without pairing, back to back, last beats spread over all grids
 window              the largest overlap with back-to-back symbols at each prefix length
 core reset          rst_n mid-packet, phase outputs unchanged across it, a beat and an AHB access in the first cycle after
-fabric reset        rst_fabric_n mid-access and mid-packet, an AHB access in the first cycle after
+fabric reset        rst_fabric_n mid-access and mid-packet, transfers taken in the reset and at each of the first three fabric edges after the fall and five after the rise
 sync                eight resets with the sync at different offsets, then a packet each, and syncs during a packet
 ahb                 register map, sizes, alignment, reserved codes, counter clears, COEF access during a packet, COEF access before a first beat
 settings            a new packet right after the cb_end symbol, with other settings
