@@ -56,7 +56,6 @@ The start-up sequence is as follows:
 4. Raise ``rst_n``. ``rst_fabric_n`` can rise at any time, and AHB transfers
    are served from the fifth fabric edge after it rises.
 5. Wait until ``tx_phase`` toggles, which shows that the core has left reset.
-   STATUS bit 1 reads 1 once the phase has been set.
 6. Load the precoding memories and SETTINGS over AHB.
 7. Start the first packet on the link.
 

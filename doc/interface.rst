@@ -61,6 +61,8 @@ sym. Let e0 be the sym rising edge at which the top's sync port register
 captures ``sync`` = 1. After an honoured sync, every half divider (the top's
 and each chain's) gives rising edges at the sym edges e0 + 2n, and the quarter
 divider at e0 + 4n. The dividers have settled at most 8 sym cycles after e0.
+Until then the encoder offers no beat, apart from a packet whose first beat
+meets the sync (section 11).
 Each divider compensates for the register stages by which the sync reaches
 it, so all six dividers agree.
 
@@ -312,9 +314,10 @@ A gap on the link inside a symbol that outlasts the slack becomes an
 underrun. The reader sets the null flag on each group of a grid that the
 transform reads before the mapper has written it. A data tone with the null
 flag on either of its two labels goes out as zero in both chains of the
-channel. The symbol goes on, and labels that arrive later are still written and
-sent if their group has not yet been read. UNDERRUNS counts one for each
-symbol with at least one such group.
+channel. The symbol goes on, and the mapper goes on writing in frequency
+order at its usual rate and does not catch up within the symbol, so every
+group whose write completes after its read goes out as zero. UNDERRUNS counts
+one for each symbol with at least one such group.
 
 A gap between two symbols of a packet delays the strobe of the later symbol.
 The chains then send nothing (``tx*_valid`` = 0) between the two symbols, and
@@ -628,7 +631,8 @@ The status bits are listed below.
 Bit   Field          Meaning
 ====  =============  ========================================================
 [0]   packet active  from a packet's first beat until its last sample has left all chains
-[1]   phase set      set by the first honoured sync, never cleared, not reset
+[1]   phase set      undefined from power-up until the first honoured sync, set by it,
+                     never cleared, not reset
 ====  =============  ========================================================
 
 UNDERRUNS counts one for each symbol with at least one group sent as zero.
@@ -655,9 +659,11 @@ contents survive ``rst_n``. Entries of groups without data tones are never
 used.
 
 An access to COEF0 or COEF1 while a packet is active gets ERROR and has no
-effect. An access accepted while no packet is active holds off the next
-packet's first beat (``cb_ready`` = 0) until it has finished. Register
-accesses are allowed at any time.
+effect. An access holds off the next packet's first beat (``cb_ready`` = 0)
+until it has finished, once its request has reached the core, which takes
+up to about four fabric cycles (20 ns) after its address phase. A first beat
+offered before then may start the packet, and the access then gets ERROR.
+Register accesses are allowed at any time.
 
 10 Resets
 =========
@@ -677,7 +683,9 @@ Item                             During rst_n
 cb_ready                         0 within 12 sym cycles of rst_n falling, until the reset ends
 tx0_valid to tx3_valid           0 within 12 sym cycles of rst_n falling, with tx*_iq = 0
 cb_phase, tx_phase               0 while their domain is in reset
-packet in flight                 abandoned, no further samples are sent
+packet in flight                 abandoned, with every beat taken before cb_ready falls, and no
+                                 further samples are sent. After the reset the encoder starts
+                                 again at the first beat of a packet.
 grids, sequencer, chains         return to idle, with empty pipelines and output buffers
 SETTINGS, STATUS[0], counters    return to 0
 STATUS[1]                        kept
@@ -740,8 +748,10 @@ testbench must accept each of them.
        uses the memory as the access left it.
    * - Precoding-memory access and a packet's first beat in the same few
        cycles
-     - Order free. Either the access completes and the beat waits, or the
-       packet starts and the access gets ERROR.
+     - Order free. An access holds off the first beat once its request has
+       reached the core, which takes up to about four fabric cycles (20 ns)
+       after its address phase. A first beat offered before then may start
+       the packet, and the access then gets ERROR.
    * - SETTINGS write during a packet
      - The write completes normally and takes effect at the next packet.
    * - SETTINGS write and a packet's first beat in the same few cycles
@@ -756,6 +766,9 @@ testbench must accept each of them.
        first beat
      - Order free. The sync is either honoured, and the packet is sent
        intact after the dividers settle, or ignored and counted.
+   * - sync captured by its port register up to 5 sym cycles after the half
+       edge at which a packet's last beat appears on ``tx*_iq``
+     - Order free. The sync is either honoured, or ignored and counted.
    * - sync while ``rst_n`` is asserted
      - Honoured. The dividers take the new phase.
    * - ``rst_n`` during a packet
