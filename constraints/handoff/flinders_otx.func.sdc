@@ -80,24 +80,24 @@ set_load 4.0 [all_outputs]
 # West: coded-bit link on quarter
 set link_inputs [get_ports {cb_data* cb_valid cb_last cb_end}]
 set link_outputs [get_ports {cb_ready cb_phase}]
-# mean quarter arrival 505.7 / 406.9 / 350.5 ps, this register within 0.1 ps
-set outside [list -clock quarter -reference_pin [get_pins {u_cb_rx/slot2[116]$_DFFE_PP_/CLK}]]
+# mean quarter arrival 514.4 / 411.9 / 352.8 ps, this register within 0.1 ps
+set outside [list -clock quarter -reference_pin [get_pins {u_cb_rx/slot2[113]$_DFFE_PP_/CLK}]]
 set_input_delay  {*}$outside -max 1640 $link_inputs
 set_input_delay  {*}$outside -min 0    $link_inputs
 set_output_delay {*}$outside -max 1640 $link_outputs
 set_output_delay {*}$outside -min 0    $link_outputs
 
 # West: sync from the clock controller on sym
-# mean sym arrival 545.4 / 373.6 / 275.9 ps, this register within 9.3 ps
-set outside [list -clock sym -reference_pin [get_pins {u_mapper/since_first[3]$_DFFE_PP_/CLK}]]
+# mean sym arrival 551.0 / 378.3 / 280.0 ps, this register within 9.7 ps
+set outside [list -clock sym -reference_pin [get_pins {u_clocks/reset_sym$_DFF_P_/CLK}]]
 set_input_delay {*}$outside -max 360 [get_ports sync]
 set_input_delay {*}$outside -min 0   [get_ports sync]
 
 # North: AHB-Lite on fabric
 set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
 set bus_outputs [get_ports {hrdata* hreadyout hresp}]
-# mean fabric arrival 252.3 / 174.4 / 129.7 ps, this register within 0.1 ps
-set outside [list -clock fabric -reference_pin [get_pins {u_ahb/request_address[6]$_DFFE_PP_/CLK}]]
+# mean fabric arrival 244.9 / 175.3 / 134.4 ps, this register within 0.1 ps
+set outside [list -clock fabric -reference_pin [get_pins {u_ahb/hrdata_register[21]$_DFFE_PP_/CLK}]]
 set_input_delay  {*}$outside -max 2000 $bus_inputs
 set_input_delay  {*}$outside -min 0    $bus_inputs
 set_output_delay {*}$outside -max 2000 $bus_outputs
@@ -105,8 +105,8 @@ set_output_delay {*}$outside -min 0    $bus_outputs
 
 # East: converter buses and their phase on half
 set east_outputs [get_ports {tx*_iq* tx*_valid tx_phase}]
-# mean half arrival 515.5 / 420.6 / 366.2 ps, this register within 0.8 ps
-set outside [list -clock half -reference_pin [get_pins {u_reader1/tone_coef1[107]$_DFFE_PP_/CLK}]]
+# mean half arrival 524.2 / 424.7 / 367.3 ps, this register within 1.4 ps
+set outside [list -clock half -reference_pin [get_pins {u_reader1/tone_lab0[54]$_DFFE_PP_/CLK}]]
 set_output_delay {*}$outside -max 910 $east_outputs
 set_output_delay {*}$outside -min 0   $east_outputs
 
@@ -119,9 +119,9 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer resolves the release, so no hold relation to sym exists.
 set_false_path -hold -from [get_ports rst_n]
 
-# rst_fabric_n clears the fabric reset synchronizer and, while it is low,
-# holds hreadyout high through the AHB slave's output mux. Both paths are
-# bounded to one fabric cycle.
+# rst_fabric_n clears only the fabric reset synchronizer, whose output the AHB
+# slave takes through two more flops. Only the wire delay is bounded, to one
+# fabric cycle.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_fabric_n]
 # The synchronizer resolves the release, so no hold relation to fabric exists.
 set_false_path -hold -from [get_ports rst_fabric_n]

@@ -66,8 +66,8 @@ set_load 4.0 [all_outputs]
 # chains and the functional ones because the tester holds them during shift.
 set shift_inputs [get_ports {sync cb_data* cb_valid cb_last cb_end hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_in*}]
 set shift_outputs [all_outputs]
-# mean scan arrival 596.4 / 407.5 / 299.5 ps, this register within 3.8 ps
-set outside [list -clock scan -reference_pin [get_pins {u_cb_rx/slot2[106]$_DFFE_PP_/CLK}]]
+# mean scan arrival 586.1 / 402.9 / 298.0 ps, this register within 0.2 ps
+set outside [list -clock scan -reference_pin [get_pins {u_mapper/grid_write_labels[11]$_DFFE_PP_/CLK}]]
 set_input_delay  {*}$outside -max 4000 $shift_inputs
 set_input_delay  {*}$outside -min 0    $shift_inputs
 set_output_delay {*}$outside -max 4000 $shift_outputs
@@ -82,8 +82,8 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer resolves the release, so no hold relation to scan exists.
 set_false_path -hold -from [get_ports rst_n]
 
-# rst_fabric_n clears the fabric reset synchronizer and reaches hreadyout
-# through the AHB slave's output mux, bounded alike.
+# rst_fabric_n clears only the fabric reset synchronizer, now clocked by scan,
+# whose output shift mode holds inactive. Only the wire delay is bounded.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_fabric_n]
 # The synchronizer resolves the release, so no hold relation to scan exists.
 set_false_path -hold -from [get_ports rst_fabric_n]
