@@ -127,7 +127,10 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/dont_use.tcl
 # the placement estimate reads them. The clock report of the routed top
 # (make clock-report-flinders_otx) reads the trunk 65 ps earlier, half
 # 20 ps earlier and quarter 10 ps later, so those targets stand that far
-# from the window centres of 250 ps (trunk) and 595 ps (half, quarter).
+# from the window centres of 250 ps (trunk) and 595 ps (half, quarter). The
+# trunk's delay comes in whole buffers of 10 ps and more, and the chains' sym
+# registers have only 5 ps between their window and the insertion limit, so
+# the trunk aims 5 ps under its centre.
 # The scan inputs of the divided multiplexers load the sym delay line after
 # it is tuned and undo its 24 ps, so the sym target is the centre, 567 ps.
 # With the readers' gates the ungated half tree keeps only 249 registers,
@@ -138,7 +141,7 @@ export PRE_CTS_TCL            = $(FLOW_DIR)clock_roots.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)clock_windows.tcl
 export CTS_ARGS               = -clk_nets {clk_sym_tree clk_half_tree clk_quarter_tree clk_fabric_tree} \
                                 -max_skew 25
-export CLOCK_TARGETS          = trunk 315 sym 568 half 600 quarter 585
+export CLOCK_TARGETS          = trunk 310 sym 568 half 600 quarter 585
 export CLOCK_TOLERANCE        = 5
 
 export SKIP_CTS_REPAIR_TIMING = 1
