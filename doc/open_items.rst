@@ -44,7 +44,15 @@ The interface cases that the testbench leaves open are listed below.
    * - ``scan-shift``
      - Shift mode is not run here (scan_mode and scan_en stay 0); the scan shift simulation covers it.
    * - ``interrupted-write``
-     - A SETTINGS write cut by rst_fabric_n may show as written or as never sent, since the bench cannot see whether it reached the core.
+     - A SETTINGS write cut by rst_fabric_n may show as written or as never sent, since the bench cannot see whether it reached the core. One answered OKAY must show as written.
+   * - ``fabric-reset-window``
+     - rst_fabric_n changes 1 ns after a fabric edge in every run, so the extra edge that a change inside the synchronizer's setup window can add is never exercised.
+   * - ``fabric-error-waits``
+     - A transfer taken while the slave is in reset must get ERROR, but wait states ahead of that ERROR are accepted as for any other response, and a cut access is only bounded by the bench's limit of 200 fabric cycles.
+   * - ``core-reset-access``
+     - Interface 10.1 allows ERROR or the normal response for an access after rst_n rises and before tx_phase first rises, but the bench's start-up and its access in the first cycle after rst_n demand the normal response there, so a correct design could fail the bench.
+   * - ``ready-outside-reset``
+     - The bench demands hreadyout 1 at every address phase with no transfer of the block in flight, and hresp 0 in fabric reset with no data phase of the block open; Interface 10.2 states the first only in fabric reset and neither states the second.
 
 2 Mutants and Enable Terms
 ==========================
