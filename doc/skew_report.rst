@@ -137,25 +137,24 @@ are in ps. Both corners take about two minutes together on four threads.
 .. begin generated slow tables
 
 Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the
-build in ``/var/cache/flinders-otx/r16_build`` (the routed build of run R16,
-make signoff from a clean clone of commit abd21c0), on 2026-12-22 05:16 UTC at
-script commit 22aaf92. The session took 49 s and found every register figure
-within its limit, memory clock pins included. Inputs by SHA-256 prefix:
-otx_chain 6_final.v 1dcdbfa216e3, flinders_otx 6_final.v f9b09cc45f87,
-flinders_otx flinders_otx.spef 30cd37d8691c, otx_chain otx_chain.spef
-7bf2ae25ca83.
+build in ``/work/main/build`` (the routed build of run R18), on 2026-12-22
+16:30 UTC at script commit f0fe2f2. The session took 18 s and found every
+register figure within its limit, memory clock pins included. Inputs by SHA-256
+prefix: otx_chain 6_final.v 1dcdbfa216e3, flinders_otx 6_final.v a7ab3b7cd597,
+flinders_otx flinders_otx.spef 4ce20f565a1b, otx_chain otx_chain.spef
+35fb48825cd8.
 
 The domains at the slow corner are listed in the table below.
 
 ===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
 Domain       Chain  Registers  Earliest  Latest  Skew  With memories  Insertion limit  Skew limit  Status  Memory status
 ===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
-top sym      -      289        554.6     562.3   7.8   51.8           595              100         met     met
-top half     -      1055       574.9     583.3   8.4   49.2           714              100         met     met
-top quarter  -      829        567.7     572.9   5.2   5.2            714              100         met     met
-top fabric   -      90         250.6     255.0   4.4   4.4            595              100         met     met
-chain sym    0      8729       553.2     584.6   26.4  38.5           595              100         met     met
-chain half   0      1450       576.9     600.7   18.8  45.0           714              100         met     met
+top sym      -      289        540.3     561.3   21.0  29.9           595              100         met     met
+top half     -      1055       577.4     592.3   14.8  50.5           714              100         met     met
+top quarter  -      829        576.0     581.3   5.3   5.3            714              100         met     met
+top fabric   -      92         236.0     244.4   8.4   8.4            595              100         met     met
+chain sym    0      8729       552.3     581.4   26.4  38.5           595              100         met     met
+chain half   0      1450       576.0     597.5   18.8  45.0           714              100         met     met
 ===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
 
 The memory clock pins at the slow corner are listed in the table below.
@@ -163,10 +162,10 @@ The memory clock pins at the slow corner are listed in the table below.
 ==========  ====  ========  ======  ===============  ======  ===========
 Domain      Pins  Earliest  Latest  Insertion limit  Status  Skew status
 ==========  ====  ========  ======  ===============  ======  ===========
-top sym     4     510.5     534.6   595              met     met
-top half    6     534.1     579.8   714              met     met
-chain sym   32    541.0     569.2   595              met     met
-chain half  16    550.7     586.3   714              met     met
+top sym     4     531.5     552.4   595              met     met
+top half    6     541.7     585.4   714              met     met
+chain sym   32    540.1     566.0   595              met     met
+chain half  16    549.8     583.1   714              met     met
 ==========  ====  ========  ======  ===============  ======  ===========
 
 The cross-ratio groups at the slow corner are listed in the table below.
@@ -174,17 +173,17 @@ The cross-ratio groups at the slow corner are listed in the table below.
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
 Group                   Launch       Capture      Chain  Pairs  Memory  Capture later  Launch later  Skew  With memories  Window  Limit  Status  Memory status
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
-sym-half                top sym      top half     -      72     0       25.9           -16.2         25.9  25.9           28.7    100    met     met
-sym-quarter             top sym      top quarter  -      772    0       16.5           -11.3         16.5  16.5           18.4    100    met     met
-sym-quarter             top quarter  top sym      -      12095  0       -7.3           18.1          18.1  18.1           18.4    100    met     met
-half-quarter            top half     top quarter  -      9      0       -7.5           8.0           8.0   8.0            15.6    100    met     met
-half-quarter            top quarter  top half     -      230    0       12.0           -6.5          12.0  12.0           15.6    100    met     met
-strobe request          top quarter  top sym      -      1      0       -7.3           7.3           7.3   7.3            18.4    100    met     met
+sym-half                top sym      top half     -      72     0       45.0           -19.8         45.0  45.0           51.9    100    met     met
+sym-quarter             top sym      top quarter  -      772    0       35.8           -15.7         35.8  35.8           41.0    100    met     met
+sym-quarter             top quarter  top sym      -      12095  0       -15.4          37.0          37.0  37.0           41.0    100    met     met
+half-quarter            top half     top quarter  -      9      0       -5.0           7.5           7.5   7.5            16.3    100    met     met
+half-quarter            top quarter  top half     -      230    0       8.2            1.6           8.2   8.2            16.3    100    met     met
+strobe request          top quarter  top sym      -      1      0       -37.0          37.0          37.0  37.0           41.0    100    met     met
 sym-half in a chain     chain sym    chain half   0      2823   1564    22.2           -1.6          22.2  22.2           42.5    100    met     met
 sym-half in a chain     chain half   chain sym    0      211    30      -12.2          19.8          19.8  41.4           42.5    100    met     met
-tone and cfg ports      top half     chain half   3      265    0       6.8            3.6           6.8   6.8            23.0    100    met     met
-tx buses                chain half   top half     0      161    0       -2.0           5.2           5.2   5.2            25.8    100    met     met
-sync, strobe, rst_sync  top sym      chain sym    0      4      0       19.5           -18.9         19.5  19.5           30.0    100    met     met
+tone and cfg ports      top half     chain half   2      265    0       0.3            15.7          15.7  15.7           17.3    100    met     met
+tx buses                chain half   top half     1      161    0       8.0            -4.8          8.0   8.0            17.4    100    met     met
+sync, strobe, rst_sync  top sym      chain sym    0      4      0       35.1           -34.7         35.1  35.1           41.1    100    met     met
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
 
 No timed register pairs were found from top half to top sym.
@@ -197,25 +196,24 @@ No timed register pairs were found from top half to top sym.
 .. begin generated fast tables
 
 Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the
-build in ``/var/cache/flinders-otx/r16_build`` (the routed build of run R16,
-make signoff from a clean clone of commit abd21c0), on 2026-12-22 05:16 UTC at
-script commit 22aaf92. The session took 62 s and found every register figure
-within its limit, memory clock pins included. Inputs by SHA-256 prefix:
-otx_chain 6_final.v 1dcdbfa216e3, flinders_otx 6_final.v f9b09cc45f87,
-flinders_otx flinders_otx.spef 30cd37d8691c, otx_chain otx_chain.spef
-7bf2ae25ca83.
+build in ``/work/main/build`` (the routed build of run R18), on 2026-12-22
+16:30 UTC at script commit f0fe2f2. The session took 19 s and found every
+register figure within its limit, memory clock pins included. Inputs by SHA-256
+prefix: otx_chain 6_final.v 1dcdbfa216e3, flinders_otx 6_final.v a7ab3b7cd597,
+flinders_otx flinders_otx.spef 4ce20f565a1b, otx_chain otx_chain.spef
+35fb48825cd8.
 
 The domains at the fast corner are listed in the table below.
 
 ===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
 Domain       Chain  Registers  Earliest  Latest  Skew  With memories  Insertion limit  Skew limit  Status  Memory status
 ===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
-top sym      -      289        282.2     289.2   7.0   30.2           595              100         met     met
-top half     -      1055       283.9     304.5   20.7  35.1           714              100         met     met
-top quarter  -      829        280.4     285.0   4.6   4.6            714              100         met     met
-top fabric   -      90         130.9     134.1   3.2   3.2            595              100         met     met
-chain sym    0      8729       309.6     328.5   14.7  24.0           595              100         met     met
-chain half   0      1450       331.0     346.4   11.1  23.3           714              100         met     met
+top sym      -      289        273.7     292.6   18.9  22.8           595              100         met     met
+top half     -      1055       292.6     306.3   13.6  35.2           714              100         met     met
+top quarter  -      829        286.7     292.3   5.5   5.5            714              100         met     met
+top fabric   -      92         129.4     141.4   12.0  12.0           595              100         met     met
+chain sym    0      8729       308.9     326.1   14.7  24.0           595              100         met     met
+chain half   0      1450       330.3     344.0   11.1  23.3           714              100         met     met
 ===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
 
 The memory clock pins at the fast corner are listed in the table below.
@@ -223,10 +221,10 @@ The memory clock pins at the fast corner are listed in the table below.
 ==========  ====  ========  ======  ===============  ======  ===========
 Domain      Pins  Earliest  Latest  Insertion limit  Status  Skew status
 ==========  ====  ========  ======  ===============  ======  ===========
-top sym     4     259.0     272.2   595              met     met
-top half    6     269.5     292.0   714              met     met
-chain sym   32    300.2     313.2   595              met     met
-chain half  16    318.8     334.7   714              met     met
+top sym     4     269.8     279.9   595              met     met
+top half    6     271.1     305.8   714              met     met
+chain sym   32    299.5     310.8   595              met     met
+chain half  16    318.1     332.3   714              met     met
 ==========  ====  ========  ======  ===============  ======  ===========
 
 The cross-ratio groups at the fast corner are listed in the table below.
@@ -234,17 +232,17 @@ The cross-ratio groups at the fast corner are listed in the table below.
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
 Group                   Launch       Capture      Chain  Pairs  Memory  Capture later  Launch later  Skew  With memories  Window  Limit  Status  Memory status
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
-sym-half                top sym      top half     -      72     0       15.0           4.4           15.0  15.0           22.3    100    met     met
-sym-quarter             top sym      top quarter  -      772    0       2.0            8.9           8.9   8.9            8.9     100    met     met
-sym-quarter             top quarter  top sym      -      12095  0       8.4            0.5           8.4   8.4            8.9     100    met     met
-half-quarter            top half     top quarter  -      9      0       -1.4           5.6           5.6   5.6            24.2    100    met     met
-half-quarter            top quarter  top half     -      230    0       20.7           -0.6          20.7  20.7           24.2    100    met     met
-strobe request          top quarter  top sym      -      1      0       0.9            -0.9          0.9   0.9            8.9     100    met     met
+sym-half                top sym      top half     -      72     0       29.2           -8.0          29.2  29.2           32.6    100    met     met
+sym-quarter             top sym      top quarter  -      772    0       15.4           4.6           15.4  15.4           18.6    100    met     met
+sym-quarter             top quarter  top sym      -      12095  0       4.9            17.1          17.1  17.1           18.6    100    met     met
+half-quarter            top half     top quarter  -      9      0       -10.5          12.5          12.5  12.5           19.6    100    met     met
+half-quarter            top quarter  top half     -      230    0       12.9           -5.4          12.9  12.9           19.6    100    met     met
+strobe request          top quarter  top sym      -      1      0       -17.1          17.1          17.1  17.1           18.6    100    met     met
 sym-half in a chain     chain sym    chain half   0      2823   1564    20.4           -11.6         20.4  20.4           32.5    100    met     met
-sym-half in a chain     chain half   chain sym    0      211    30      -12.7          20.6          20.6  33.1           32.5    100    met     met
-tone and cfg ports      top half     chain half   0      265    0       51.9           -32.3         51.9  51.9           62.5    100    met     met
-tx buses                chain half   top half     0      161    0       -38.0          42.6          42.6  42.6           62.5    100    met     met
-sync, strobe, rst_sync  top sym      chain sym    0      4      0       36.1           -35.4         36.1  36.1           46.3    100    met     met
+sym-half in a chain     chain half   chain sym    0      211    30      -12.7          20.6          20.6  33.2           32.5    100    met     met
+tone and cfg ports      top half     chain half   3      265    0       42.7           -29.1         42.7  42.7           49.7    100    met     met
+tx buses                chain half   top half     0      161    0       -32.4          37.0          37.0  37.0           51.4    100    met     met
+sync, strobe, rst_sync  top sym      chain sym    0      4      0       42.1           -41.7         42.1  42.1           52.4    100    met     met
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
 
 No timed register pairs were found from top half to top sym.
@@ -264,15 +262,18 @@ crossings to half and sym are asynchronous and bounded by maximum delay.
 4.1 Memory Clock Pins
 ---------------------
 
-The figures of sections 2 and 3 are those of run R16 (release 1.1). Every
+The figures of sections 2 and 3 are those of run R18 (release 1.2). Every
 register and memory figure meets its limit at both corners. Each memory
 clock pin is hung from a memory root beside its domain's root buffer or
 from a branching net of the ungated tree, and its buffers are chosen by
 its arrival against the domain's register mean on the placement estimate.
 The long memory branches read faster after extraction than on that
-estimate, so the memory pins land before their registers: the top's sym
-memories at 510.5 to 534.6 ps against registers at 554.6 to 562.3 ps at
-the slow corner, which gives the widest domain with its memories, 51.8 ps.
+estimate, so the memory pins land before their registers: the top's half
+memories at 541.7 to 585.4 ps against registers at 577.4 to 592.3 ps at
+the slow corner, which gives the widest domain with its memories, 50.5 ps.
+In release 1.1 (run R16) the earliest of the top's sym memories came 44 ps
+before the earliest register (510.5 to 534.6 against 554.6 to 562.3 ps),
+for a span of 51.8 ps.
 
 In release 1.0 (runs R13 and R14) the memories were fed beside the leaves
 of their domain's ungated tree, which the gates had left with few
