@@ -131,8 +131,10 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/dont_use.tcl
 # trunk's delay comes in whole buffers of 10 ps and more, and the chains' sym
 # registers have only 5 ps between their window and the insertion limit, so
 # the trunk aims 5 ps under its centre.
-# The scan inputs of the divided multiplexers load the sym delay line after
-# it is tuned and undo its 24 ps, so the sym target is the centre, 567 ps.
+# The routed top reads the sym registers' mean some 10 ps under the sym
+# target (558.2 ps for 568 in run R18, where the 26 registers of the ungated
+# branch began at 540.3 ps, under the window's 545), so the sym target
+# stands 10 ps over the window centre of 567 ps.
 # With the readers' gates the ungated half tree keeps only 249 registers,
 # and the coefficient memories' read registers on it land some 33 ps after
 # the domain's mean, so the half target stands 15 ps lower to keep them
@@ -141,7 +143,7 @@ export PRE_CTS_TCL            = $(FLOW_DIR)clock_roots.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)clock_windows.tcl
 export CTS_ARGS               = -clk_nets {clk_sym_tree clk_half_tree clk_quarter_tree clk_fabric_tree} \
                                 -max_skew 25
-export CLOCK_TARGETS          = trunk 310 sym 568 half 600 quarter 585
+export CLOCK_TARGETS          = trunk 310 sym 578 half 600 quarter 585
 export CLOCK_TOLERANCE        = 5
 
 export SKIP_CTS_REPAIR_TIMING = 1
