@@ -10,9 +10,9 @@ The items below are open but fail no check: corners that the testbench does
 not reach, mutants that survive a draw which meets its bar, and limits of
 what a passing layout check measures. The sign-off's pending list
 (``signoff/pending``) holds only what fails, the top's mutation draw over
-all modules with its survivors. The mutants are those of runs R14 and R16,
-which drew the same ones at both levels, and the layout figures are those
-of R16.
+all modules with its survivors. The mutants are those of run R18, whose
+top draws number them after the AHB slave's new mutation points, and the
+layout figures are those of R19.
 
 1 Testbench
 ===========
@@ -69,10 +69,10 @@ The survivors of passing draws (the chain's draws and the top's control draw) an
      - A survivor of the mutation check: the chain's half divider count stuck at 1; with a ratio of 2 the next count always equals the next reference phase, so no port can show it.
    * - ``mutant-91``
      - A survivor: the reader reloads read_symbol every half cycle; the symbol index changes only after the last word's read, so no port can show it.
-   * - ``mutant-100``
+   * - ``mutant-102``
      - A survivor: the window's high-half tail capture stuck on; beat 1 overwrites it in the same symbol, so no port can show it.
    * - ``mutant-107``
-     - A survivor: the reader's gate enable without its reset terms; a reset while the reader's gate is closed leaves its registers as its last work left them, and every bench run, the reset runs included, passes, since the reader takes its state from the strobe request before it reads; this was not proved.
+     - A survivor of the top's control draw in R14 and R16, which R18's draw no longer holds: the reader's gate enable without its reset terms; a reset while the reader's gate is closed leaves its registers as its last work left them, and every bench run, the reset runs included, passes, since the reader takes its state from the strobe request before it reads; this was not proved.
    * - ``mutant-chain-2``
      - A chain-level survivor: bit 6 of the stage-6 counter inverted; the counter is read only at 1 and 127, which the changed sequence hits on the same cycles, so no port can show it.
    * - ``mutant-chain-100``
@@ -98,4 +98,4 @@ The limits of the passing drop and DRC checks are listed below.
    * - ``ir-block-centre``
      - The top's drop analysis draws each chain's current at the chain's centre, from each M6 supply pin strap at the point nearest it, and an M7 pair of the top straddles that line; a chain's real current, spread along its straps, is not what the top's figure measures.
    * - ``chain-drc-sample``
-     - The sign-off command's DRC checks a draw of windows, 40 of the chain's 196 and 236 of the top's 1,180 in a whole run, so a sparse fault can lie outside the draw, as the M4.S.2 fault at the chain's output-buffer memories did in R08; release 1.1 laid both levels out again, and on its layout (R16) the chain's whole-run draw and six further draws (seeds 2 to 7), all passing, cover 135 of its 196 windows, and the top has its whole run's draw alone, passing, on 236 of its 1,180; the further draws of release 1.0's layout (179 of the chain's windows and 470 of the top's) do not carry over, and the other windows of the 1.1 layout were not checked.
+     - The sign-off command's DRC checks a draw of windows, 40 of the chain's 196 and 236 of the top's 1,180 in a whole run, so a sparse fault can lie outside the draw, as the M4.S.2 fault at the chain's output-buffer memories did in R08; release 1.2 laid both levels out again, and on its layout (R19) each level has its whole run's draw alone, passing; no further draw was run on it, so 156 of the chain's windows and 944 of the top's were not checked there (release 1.1's further draws covered 135 of the chain's windows on a chain built from the same inputs).

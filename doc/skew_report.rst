@@ -137,11 +137,11 @@ are in ps. Both corners take about two minutes together on four threads.
 .. begin generated slow tables
 
 Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the
-build in ``/work/main/build`` (the routed build of run R18), on 2026-12-22
-16:30 UTC at script commit f0fe2f2. The session took 18 s and found every
+build in ``/work/main/build`` (the routed build of run R19), on 2026-12-22
+17:57 UTC at script commit d379183. The session took 14 s and found every
 register figure within its limit, memory clock pins included. Inputs by SHA-256
-prefix: otx_chain 6_final.v 1dcdbfa216e3, flinders_otx 6_final.v a7ab3b7cd597,
-flinders_otx flinders_otx.spef 4ce20f565a1b, otx_chain otx_chain.spef
+prefix: otx_chain 6_final.v 1dcdbfa216e3, flinders_otx 6_final.v 13258d5ef955,
+flinders_otx flinders_otx.spef 756af3c73c7c, otx_chain otx_chain.spef
 35fb48825cd8.
 
 The domains at the slow corner are listed in the table below.
@@ -149,12 +149,12 @@ The domains at the slow corner are listed in the table below.
 ===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
 Domain       Chain  Registers  Earliest  Latest  Skew  With memories  Insertion limit  Skew limit  Status  Memory status
 ===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
-top sym      -      289        540.3     561.3   21.0  29.9           595              100         met     met
-top half     -      1055       577.4     592.3   14.8  50.5           714              100         met     met
-top quarter  -      829        576.0     581.3   5.3   5.3            714              100         met     met
-top fabric   -      92         236.0     244.4   8.4   8.4            595              100         met     met
-chain sym    0      8729       552.3     581.4   26.4  38.5           595              100         met     met
-chain half   0      1450       576.0     597.5   18.8  45.0           714              100         met     met
+top sym      -      289        558.8     567.8   9.1   35.3           595              100         met     met
+top half     -      1055       578.5     597.0   18.5  49.7           714              100         met     met
+top quarter  -      829        577.4     582.1   4.7   4.7            714              100         met     met
+top fabric   -      92         239.6     247.8   8.2   8.2            595              100         met     met
+chain sym    0      8729       555.8     587.2   26.4  38.5           595              100         met     met
+chain half   0      1450       579.5     603.3   18.8  45.0           714              100         met     met
 ===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
 
 The memory clock pins at the slow corner are listed in the table below.
@@ -162,10 +162,10 @@ The memory clock pins at the slow corner are listed in the table below.
 ==========  ====  ========  ======  ===============  ======  ===========
 Domain      Pins  Earliest  Latest  Insertion limit  Status  Skew status
 ==========  ====  ========  ======  ===============  ======  ===========
-top sym     4     531.5     552.4   595              met     met
-top half    6     541.7     585.4   714              met     met
-chain sym   32    540.1     566.0   595              met     met
-chain half  16    549.8     583.1   714              met     met
+top sym     4     532.6     560.7   595              met     met
+top half    6     547.3     589.7   714              met     met
+chain sym   32    543.7     571.8   595              met     met
+chain half  16    553.3     588.9   714              met     met
 ==========  ====  ========  ======  ===============  ======  ===========
 
 The cross-ratio groups at the slow corner are listed in the table below.
@@ -173,17 +173,17 @@ The cross-ratio groups at the slow corner are listed in the table below.
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
 Group                   Launch       Capture      Chain  Pairs  Memory  Capture later  Launch later  Skew  With memories  Window  Limit  Status  Memory status
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
-sym-half                top sym      top half     -      72     0       45.0           -19.8         45.0  45.0           51.9    100    met     met
-sym-quarter             top sym      top quarter  -      772    0       35.8           -15.7         35.8  35.8           41.0    100    met     met
-sym-quarter             top quarter  top sym      -      12095  0       -15.4          37.0          37.0  37.0           41.0    100    met     met
-half-quarter            top half     top quarter  -      9      0       -5.0           7.5           7.5   7.5            16.3    100    met     met
-half-quarter            top quarter  top half     -      230    0       8.2            1.6           8.2   8.2            16.3    100    met     met
-strobe request          top quarter  top sym      -      1      0       -37.0          37.0          37.0  37.0           41.0    100    met     met
+sym-half                top sym      top half     -      72     0       29.8           -13.4         29.8  29.8           38.2    100    met     met
+sym-quarter             top sym      top quarter  -      772    0       18.3           -10.6         18.3  18.3           23.3    100    met     met
+sym-quarter             top quarter  top sym      -      12095  0       -9.8           19.3          19.3  19.3           23.3    100    met     met
+half-quarter            top half     top quarter  -      9      0       -6.9           9.9           9.9   9.9            19.6    100    met     met
+half-quarter            top quarter  top half     -      230    0       10.2           1.8           10.2  10.2           19.6    100    met     met
+strobe request          top quarter  top sym      -      1      0       -19.3          19.3          19.3  19.3           23.3    100    met     met
 sym-half in a chain     chain sym    chain half   0      2823   1564    22.2           -1.6          22.2  22.2           42.5    100    met     met
 sym-half in a chain     chain half   chain sym    0      211    30      -12.2          19.8          19.8  41.4           42.5    100    met     met
-tone and cfg ports      top half     chain half   2      265    0       0.3            15.7          15.7  15.7           17.3    100    met     met
-tx buses                chain half   top half     1      161    0       8.0            -4.8          8.0   8.0            17.4    100    met     met
-sync, strobe, rst_sync  top sym      chain sym    0      4      0       35.1           -34.7         35.1  35.1           41.1    100    met     met
+tone and cfg ports      top half     chain half   2      265    0       -0.9           16.9          16.9  16.9           19.8    100    met     met
+tx buses                chain half   top half     2      161    0       7.1            -3.9          7.1   7.1            19.8    100    met     met
+sync, strobe, rst_sync  top sym      chain sym    3      4      0       22.1           -22.0         22.1  22.1           28.4    100    met     met
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
 
 No timed register pairs were found from top half to top sym.
@@ -196,11 +196,11 @@ No timed register pairs were found from top half to top sym.
 .. begin generated fast tables
 
 Made by ``scripts/skew_report.tcl`` through ``make skew-report``, from the
-build in ``/work/main/build`` (the routed build of run R18), on 2026-12-22
-16:30 UTC at script commit f0fe2f2. The session took 19 s and found every
+build in ``/work/main/build`` (the routed build of run R19), on 2026-12-22
+17:57 UTC at script commit d379183. The session took 14 s and found every
 register figure within its limit, memory clock pins included. Inputs by SHA-256
-prefix: otx_chain 6_final.v 1dcdbfa216e3, flinders_otx 6_final.v a7ab3b7cd597,
-flinders_otx flinders_otx.spef 4ce20f565a1b, otx_chain otx_chain.spef
+prefix: otx_chain 6_final.v 1dcdbfa216e3, flinders_otx 6_final.v 13258d5ef955,
+flinders_otx flinders_otx.spef 756af3c73c7c, otx_chain otx_chain.spef
 35fb48825cd8.
 
 The domains at the fast corner are listed in the table below.
@@ -208,12 +208,12 @@ The domains at the fast corner are listed in the table below.
 ===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
 Domain       Chain  Registers  Earliest  Latest  Skew  With memories  Insertion limit  Skew limit  Status  Memory status
 ===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
-top sym      -      289        273.7     292.6   18.9  22.8           595              100         met     met
-top half     -      1055       292.6     306.3   13.6  35.2           714              100         met     met
-top quarter  -      829        286.7     292.3   5.5   5.5            714              100         met     met
-top fabric   -      92         129.4     141.4   12.0  12.0           595              100         met     met
-chain sym    0      8729       308.9     326.1   14.7  24.0           595              100         met     met
-chain half   0      1450       330.3     344.0   11.1  23.3           714              100         met     met
+top sym      -      289        279.8     294.2   14.4  23.9           595              100         met     met
+top half     -      1055       295.1     307.6   12.6  35.1           714              100         met     met
+top quarter  -      829        287.6     292.6   5.0   5.0            714              100         met     met
+top fabric   -      92         131.1     143.4   12.3  12.3           595              100         met     met
+chain sym    0      8729       311.6     330.7   14.7  24.0           595              100         met     met
+chain half   0      1450       333.0     348.6   11.1  23.3           714              100         met     met
 ===========  =====  =========  ========  ======  ====  =============  ===============  ==========  ======  =============
 
 The memory clock pins at the fast corner are listed in the table below.
@@ -221,10 +221,10 @@ The memory clock pins at the fast corner are listed in the table below.
 ==========  ====  ========  ======  ===============  ======  ===========
 Domain      Pins  Earliest  Latest  Insertion limit  Status  Skew status
 ==========  ====  ========  ======  ===============  ======  ===========
-top sym     4     269.8     279.9   595              met     met
-top half    6     271.1     305.8   714              met     met
-chain sym   32    299.5     310.8   595              met     met
-chain half  16    318.1     332.3   714              met     met
+top sym     4     270.3     285.4   595              met     met
+top half    6     272.5     306.7   714              met     met
+chain sym   32    302.2     315.4   595              met     met
+chain half  16    320.8     336.9   714              met     met
 ==========  ====  ========  ======  ===============  ======  ===========
 
 The cross-ratio groups at the fast corner are listed in the table below.
@@ -232,17 +232,17 @@ The cross-ratio groups at the fast corner are listed in the table below.
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
 Group                   Launch       Capture      Chain  Pairs  Memory  Capture later  Launch later  Skew  With memories  Window  Limit  Status  Memory status
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
-sym-half                top sym      top half     -      72     0       29.2           -8.0          29.2  29.2           32.6    100    met     met
-sym-quarter             top sym      top quarter  -      772    0       15.4           4.6           15.4  15.4           18.6    100    met     met
-sym-quarter             top quarter  top sym      -      12095  0       4.9            17.1          17.1  17.1           18.6    100    met     met
-half-quarter            top half     top quarter  -      9      0       -10.5          12.5          12.5  12.5           19.6    100    met     met
-half-quarter            top quarter  top half     -      230    0       12.9           -5.4          12.9  12.9           19.6    100    met     met
-strobe request          top quarter  top sym      -      1      0       -17.1          17.1          17.1  17.1           18.6    100    met     met
+sym-half                top sym      top half     -      72     0       24.9           -5.8          24.9  24.9           27.8    100    met     met
+sym-quarter             top sym      top quarter  -      772    0       9.9            5.5           9.9   9.9            12.7    100    met     met
+sym-quarter             top quarter  top sym      -      12095  0       6.4            11.5          11.5  11.5           12.7    100    met     met
+half-quarter            top half     top quarter  -      9      0       -11.8          13.3          13.3  13.3           20.0    100    met     met
+half-quarter            top quarter  top half     -      230    0       13.8           -6.2          13.8  13.8           20.0    100    met     met
+strobe request          top quarter  top sym      -      1      0       -11.5          11.5          11.5  11.5           12.7    100    met     met
 sym-half in a chain     chain sym    chain half   0      2823   1564    20.4           -11.6         20.4  20.4           32.5    100    met     met
 sym-half in a chain     chain half   chain sym    0      211    30      -12.7          20.6          20.6  33.2           32.5    100    met     met
-tone and cfg ports      top half     chain half   3      265    0       42.7           -29.1         42.7  42.7           49.7    100    met     met
-tx buses                chain half   top half     0      161    0       -32.4          37.0          37.0  37.0           51.4    100    met     met
-sync, strobe, rst_sync  top sym      chain sym    0      4      0       42.1           -41.7         42.1  42.1           52.4    100    met     met
+tone and cfg ports      top half     chain half   3      265    0       46.6           -33.7         46.6  46.6           53.5    100    met     met
+tx buses                chain half   top half     3      161    0       -35.9          40.5          40.5  40.5           53.5    100    met     met
+sync, strobe, rst_sync  top sym      chain sym    3      4      0       40.5           -40.4         40.5  40.5           50.9    100    met     met
 ======================  ===========  ===========  =====  =====  ======  =============  ============  ====  =============  ======  =====  ======  =============
 
 No timed register pairs were found from top half to top sym.
@@ -262,15 +262,15 @@ crossings to half and sym are asynchronous and bounded by maximum delay.
 4.1 Memory Clock Pins
 ---------------------
 
-The figures of sections 2 and 3 are those of run R18 (release 1.2). Every
+The figures of sections 2 and 3 are those of run R19 (release 1.2). Every
 register and memory figure meets its limit at both corners. Each memory
 clock pin is hung from a memory root beside its domain's root buffer or
 from a branching net of the ungated tree, and its buffers are chosen by
 its arrival against the domain's register mean on the placement estimate.
 The long memory branches read faster after extraction than on that
 estimate, so the memory pins land before their registers: the top's half
-memories at 541.7 to 585.4 ps against registers at 577.4 to 592.3 ps at
-the slow corner, which gives the widest domain with its memories, 50.5 ps.
+memories at 547.3 to 589.7 ps against registers at 578.5 to 597.0 ps at
+the slow corner, which gives the widest domain with its memories, 49.7 ps.
 In release 1.1 (run R16) the earliest of the top's sym memories came 44 ps
 before the earliest register (510.5 to 534.6 against 554.6 to 562.3 ps),
 for a span of 51.8 ps.
