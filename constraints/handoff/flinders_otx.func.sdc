@@ -80,24 +80,24 @@ set_load 4.0 [all_outputs]
 # West: coded-bit link on quarter
 set link_inputs [get_ports {cb_data* cb_valid cb_last cb_end}]
 set link_outputs [get_ports {cb_ready cb_phase}]
-# mean quarter arrival 515.8 / 413.4 / 354.3 ps, this register within 0.1 ps
-set outside [list -clock quarter -reference_pin [get_pins {u_cb_rx/slot2[232]$_DFFE_PP_/CLK}]]
+# mean quarter arrival 516.9 / 414.2 / 355.1 ps, this register within 0.0 ps
+set outside [list -clock quarter -reference_pin [get_pins {u_cb_rx/slot0[107]$_DFFE_PP_/CLK}]]
 set_input_delay  {*}$outside -max 1640 $link_inputs
 set_input_delay  {*}$outside -min 0    $link_inputs
 set_output_delay {*}$outside -max 1640 $link_outputs
 set_output_delay {*}$outside -min 0    $link_outputs
 
 # West: sync from the clock controller on sym
-# mean sym arrival 547.1 / 375.6 / 278.0 ps, this register within 8.8 ps
-set outside [list -clock sym -reference_pin [get_pins {u_clocks/reset_sym$_DFF_P_/CLK}]]
+# mean sym arrival 554.7 / 379.6 / 280.2 ps, this register within 6.6 ps
+set outside [list -clock sym -reference_pin [get_pins {u_clocks/reset_stretch[1]$_DFFE_PP_/CLK}]]
 set_input_delay {*}$outside -max 360 [get_ports sync]
 set_input_delay {*}$outside -min 0   [get_ports sync]
 
 # North: AHB-Lite on fabric
 set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
 set bus_outputs [get_ports {hrdata* hreadyout hresp}]
-# mean fabric arrival 243.0 / 174.0 / 133.4 ps, this register within 0.1 ps
-set outside [list -clock fabric -reference_pin [get_pins {u_ahb/hrdata_register[23]$_DFFE_PP_/CLK}]]
+# mean fabric arrival 246.7 / 176.5 / 135.2 ps, this register within 0.2 ps
+set outside [list -clock fabric -reference_pin [get_pins {u_ahb/hrdata_register[1]$_DFFE_PP_/CLK}]]
 set_input_delay  {*}$outside -max 2000 $bus_inputs
 set_input_delay  {*}$outside -min 0    $bus_inputs
 set_output_delay {*}$outside -max 2000 $bus_outputs
@@ -105,8 +105,8 @@ set_output_delay {*}$outside -min 0    $bus_outputs
 
 # East: converter buses and their phase on half
 set east_outputs [get_ports {tx*_iq* tx*_valid tx_phase}]
-# mean half arrival 522.9 / 423.3 / 366.0 ps, this register within 0.8 ps
-set outside [list -clock half -reference_pin [get_pins {u_core_registers/response_data[1]$_DFFE_PP_/CLK}]]
+# mean half arrival 524.8 / 425.3 / 368.0 ps, this register within 0.9 ps
+set outside [list -clock half -reference_pin [get_pins {u_core_registers/memory_data[15]$_DFFE_PP_/CLK}]]
 set_output_delay {*}$outside -max 910 $east_outputs
 set_output_delay {*}$outside -min 0   $east_outputs
 

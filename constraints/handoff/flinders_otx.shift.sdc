@@ -66,8 +66,8 @@ set_load 4.0 [all_outputs]
 # chains and the functional ones because the tester holds them during shift.
 set shift_inputs [get_ports {sync cb_data* cb_valid cb_last cb_end hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_in*}]
 set shift_outputs [all_outputs]
-# mean scan arrival 585.5 / 402.5 / 297.7 ps, this register within 0.9 ps
-set outside [list -clock scan -reference_pin [get_pins {u_mapper/group[2]$_DFFE_PP_/CLK}]]
+# mean scan arrival 587.7 / 403.8 / 298.4 ps, this register within 0.8 ps
+set outside [list -clock scan -reference_pin [get_pins {u_mapper/extract_bits[83]$_DFFE_PP_/CLK}]]
 set_input_delay  {*}$outside -max 4000 $shift_inputs
 set_input_delay  {*}$outside -min 0    $shift_inputs
 set_output_delay {*}$outside -max 4000 $shift_outputs
