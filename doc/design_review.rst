@@ -243,7 +243,7 @@ The tests and runs named above are those of the top testbench (runs given
 by their ``+test`` name), the reference model's timing script, and the layout
 runs of the run record. Their state at the time of writing is listed below.
 Rows 12 to 14 were added with the clock gates and run in R11 and again in
-R12 to R16, where every bench run of rows 1 to 11 passed again. The layout figures of rows 3 and 6
+R12 to R16, R18 and R19, where every bench run of rows 1 to 11 passed again. The layout figures of rows 3 and 6
 are from the runs that they name.
 
 =======  ==========================================================  ===========================================
@@ -254,24 +254,24 @@ Finding  Test or run                                                 Result
 2        ``core_reset``, ``fabric_reset``; four-state reset check    pass; pass
 3        top timing with the chain views; flat timing script         pass: sign-off slack of the routed top in
                                                                      both modes at every corner, with the
-                                                                     chain's views of the same mode (R16); flat
+                                                                     chain's views of the same mode (R19); flat
                                                                      timing of both routed levels in func and
                                                                      shift at the slow and fast corners, no
-                                                                     boundary problem, worst hold +12.4 ps (R16)   
+                                                                     boundary problem, worst hold +12.4 ps (R19)   
 4        ``prefixes`` (V = 16 back to back at each prefix)           pass
 5        first synthesis and placement (runs R01 to R04)             done: outline recomputed, W = 11
 6        slack of the first stage in the routed chain (runs R05,     met, every chain path has at least
-         R07, R09, R12, R13, R16)                                    +31.5 ps of setup slack (R16)
+         R07, R09, R12, R13, R16, R19)                               +31.5 ps of setup slack (R19)
 7        ``qpsk`` with pairing                                       pass, latency 98
 8        ``core_reset`` and ``sync_offsets`` with the always-on      pass
          phase check
 9        ``qpsk``, ``qam16``, ``qam64``                              pass, largest latency 98
 10       ``framing`` (prefix 192, then 48, then 192 after cb_end)    pass
 11       ``registers`` (precoding access during a packet)            pass
-12       ``wake`` (idle until every gate is closed, then P = 48,     pass in the sign-off bench of R16, every
+12       ``wake`` (idle until every gate is closed, then P = 48,     pass in the sign-off bench of R19, every
          96 and 192); every gate stuck at 0 (``make                  symbol equal to the model; each gate stuck
          checks-gates``)                                             at 0 fails ``wake``
-13       ``wake`` (first packet after each reset and after a gap,    pass in R16, all four ``tx*_valid`` rise on
+13       ``wake`` (first packet after each reset and after a gap,    pass in R19, all four ``tx*_valid`` rise on
          overlap 0, 8 and 16)                                        one edge, latency equal within each setting
-14       ``registers`` (back-to-back reads and writes)               pass in R16
+14       ``registers`` (back-to-back reads and writes)               pass in R19
 =======  ==========================================================  ===========================================

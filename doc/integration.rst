@@ -318,7 +318,9 @@ committed in ``constraints/handoff``.
 Release 1.1 (commit ``0cebb87``) delivers the same files from the layout of
 run R16 (netlist SHA-256 prefixes ``1dcdbfa216e3`` for the chain and
 ``f9b09cc45f87`` for the block), with the SDC files generated again on that
-layout.
+layout. Release 1.2 delivers them from the layout of run R19 (the chain's
+netlist R16's, byte for byte, and ``13258d5ef955`` for the block), with the
+block's SDC files generated again; the chain's came out unchanged.
 
 The SPEF is extracted from the level's final DEF by OpenROAD's extractor
 with the kit's extraction rules and the kit's via resistances
@@ -371,10 +373,8 @@ register and the top's functional SDC without its scan input bound each fail.
 ``HANDOFF_BUILD=DIR`` points these targets at another build folder, which they
 only read.
 
-The worst slack of the layout of run R16 (release 1.1) is compared below in
-ps, against that run's sign-off, with the hand-off SDC. The session timed
-each run a second time with the sign-off's own parasitics and read the same
-figures, since the hand-off SPEF is the same extraction. The top's shift
+The worst slack of the layout of run R19 (release 1.2) is compared below in
+ps, against that run's sign-off, with the hand-off SDC. The top's shift
 runs take the chain's shift views and compare with the sign-off's shift
 corners.
 
@@ -386,13 +386,13 @@ otx_chain     func   slow    31.5       31.5      35.1       35.1
 otx_chain     func   fast    271.6      270.5     12.4       12.4
 otx_chain     shift  slow    4717.9     4717.6    35.1       35.1
 otx_chain     shift  fast    4969.1     4972.7    12.4       12.4
-flinders_otx  func   slow    32.8       32.8      36.3       36.3
-flinders_otx  func   fast    373.2      368.3     13.4       13.4
-flinders_otx  shift  slow    564.0      564.0     36.3       36.3
-flinders_otx  shift  fast    775.2      775.2     13.4       13.4
+flinders_otx  func   slow    24.9       24.9      49.1       49.1
+flinders_otx  func   fast    387.6      388.8     15.9       15.9
+flinders_otx  shift  slow    898.6      898.6     49.1       49.1
+flinders_otx  shift  fast    902.3      902.3     15.9       15.9
 ============  =====  ======  =========  ========  =========  ========
 
-The internal paths agree exactly. Port paths differ by up to 5.0 ps,
+The internal paths agree exactly. Port paths differ by up to 3.6 ps,
 because the hand-off SDC holds one reference register for all corners,
 while the sign-off picks one at each corner. Unloaded driver pins, such as
 unused memory outputs and tie cells, carry no parasitics in the SPEF. In
@@ -434,24 +434,25 @@ bench. The workload is the bench's ``workload`` run, back-to-back 64-QAM
 packets at P = 192. Idle is the ``idle`` run, 20,000 sym cycles with the
 clocks running and no packet or register access (``signoff/*.idle.toml``).
 The workload figures with the gates are those of the sign-off in runs R13
-(release 1.0, which R14 repeated) and R16 (release 1.1). The idle figures
-of release 1.0 were measured on the chain's layout of R11, which R12 to R14
-rebuilt byte for byte, and on the top's layout of R13; those of release 1.1
-on the layout of R16.
+(release 1.0, which R14 repeated), R16 (release 1.1) and R19 (release 1.2).
+The idle figures of release 1.0 were measured on the chain's layout of R11,
+which R12 to R14 rebuilt byte for byte, and on the top's layout of R13;
+those of release 1.1 on the layout of R16, and those of release 1.2 on the
+layout of R19.
 
-===========================  ======================  ======================  ======================
-Figure                       Before the gates (R10)  Release 1.0 (R13)       Release 1.1 (R16)
-===========================  ======================  ======================  ======================
-chain, workload              71.4 mW                 51.0 mW                 51.2 mW
-chain, idle                  70.3 mW                 47.9 mW                 48.1 mW
-block with chains, workload  330.1 mW                247.4 mW                247.5 mW
-block with chains, idle      325.5 mW                234.5 mW                235.6 mW
-===========================  ======================  ======================  ======================
+===========================  ======================  ======================  ======================  ======================
+Figure                       Before the gates (R10)  Release 1.0 (R13)       Release 1.1 (R16)       Release 1.2 (R19)
+===========================  ======================  ======================  ======================  ======================
+chain, workload              71.4 mW                 51.0 mW                 51.2 mW                 51.2 mW
+chain, idle                  70.3 mW                 47.9 mW                 48.1 mW                 48.1 mW
+block with chains, workload  330.1 mW                247.4 mW                247.5 mW                247.5 mW
+block with chains, idle      325.5 mW                234.5 mW                235.6 mW                235.6 mW
+===========================  ======================  ======================  ======================  ======================
 
 The memory clock branches of release 1.1 raised the chain's clock tree power
 from 1.03 to 1.26 mW at the workload. The top's sign-off takes each chain at
-51.0 mW, its figure of R11, so its block figures of release 1.1 are 0.8 mW
-low against the chain's own 51.2 mW.
+51.0 mW, its figure of R11, so its block figures of releases 1.1 and 1.2
+are 0.8 mW low against the chain's own 51.2 mW.
 
 The block's idle figures add four chains at their own idle power to the
 top's own idle power, because the top's power analysis takes each chain's

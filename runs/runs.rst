@@ -32,6 +32,9 @@ R15a   memory clock pins          both GDS         +33.1       0         +2.0   
 R15b   port references, hold      both GDS         +35.5       0         +12.3   0         0      top core 107,976
 R15    changes after 1.0          make signoff     -7.3        -14.8     +12.3   0         0      top core 107,976
 R16    release 1.1                make signoff     +31.5       0         +12.4   0         0      top core 107,976
+R17    AHB slave mend             make signoff     see record  0         -       0         0      top core 107,976
+R18    trunk target               make signoff     +31.5       0         +12.4   0         0      top core 107,976
+R19    release 1.2                make signoff     +24.9       0         +12.4   0         0      top core 107,976
 =====  =========================  ===============  ==========  ========  ======  ========  =====  ============================
 
 R08 gives the top (R08 b); its DRC count is the top's sign-off, whose
@@ -69,8 +72,16 @@ references and added the routed hold repair (the chain's setup and hold,
 the top's hold +16.0 ps). R15 ran ``make signoff`` on both changes: the
 chain passed, and the top missed setup by 7.3 ps and the slew limit at one
 hold buffer, and was stopped. R16 added setup and electrical repair to the
-routed repair and ran ``make signoff`` again; its figures are those now
-recorded in ``signoff.csv``.
+routed repair and ran ``make signoff`` again.
+R17 laid out the AHB slave's mend and was stopped during the chain's
+sign-off when the skew report found the chains' sym registers at up to
+596.3 ps, over the 595 ps limit. R18 aimed the trunk lower and ran ``make
+signoff``: the chain passed, the top ended open on the mutation tool row
+alone, and the project's clock report failed on the top's ungated sym
+registers, from 540.3 ps against the 545 ps window. R19 raised the top's
+sym target and passed every target; its figures are those now recorded in
+``signoff.csv`` (the worst setup is the top's, the worst hold the
+chain's).
 
 From R05 on, slack and hold are the sign-off command's, on extracted
 parasitics in both modes at every corner. Slack per clock and level is given
