@@ -11,22 +11,79 @@ holds the shared logic, 6 SRAMs and the four placed copies of `otx_chain` (24 SR
 
 <img src="doc/images/flinders_otx_routed.png" alt="flinders_otx routed" width="130">
 
-The picture shows the routed top level of run R16 (release 1.1), with the clock gates: the four chains in
+The picture shows the routed top level of run R19 (release 1.2), with the clock gates: the four chains in
 the east column (u_chain0 north), the grids and precoding memories of each channel level
 with the chain boundaries in the west column, supply wires left out
 (`make doc-images`).
 
 ## Status
 
-**Release 1.1 is commit `0cebb87`. The chain partition `otx_chain` is signed
-off; the top `flinders_otx` is not.** Run R16, one `make signoff` from a
-clean clone of `abd21c0` with an empty build folder, ended `SIGNOFF PASS`
+**Release 1.2 is commit `a302155`. The chain partition `otx_chain` is signed
+off; the top `flinders_otx` is not.** Run R19, one `make signoff` from a
+clean clone of `5683b00` with an empty build folder, ended `SIGNOFF PASS`
 for the chain (28 checks passed, the locked limits compared) and `SIGNOFF
 OPEN` for the top (28 passed, open: mutants)
-([runs/r16_release.rst](runs/r16_release.rst)). The release commit adds to
-`abd21c0` only the hand-off SDCs generated on R16's layout, the skew report
-made on it and the README's picture; later commits change documents and the
-pending list only. Releases 1.0 and 1.1 each build from their own commit.
+([runs/r19_release.rst](runs/r19_release.rst)). The release commit adds to
+`5683b00` the hand-off SDCs generated on R19's layout, the skew report made
+on it, documents, the pending list's new mutant numbers, the run records and
+this README. Releases 1.0, 1.1 and 1.2 each build from their own commit.
+
+### Release 1.2
+
+- Commit `a302155`, run R19 ([runs/r19_release.rst](runs/r19_release.rst)),
+  after run R17, stopped on the project's skew report, and run R18, whose
+  project clock report failed
+  ([runs/r17_fabric_reset.rst](runs/r17_fabric_reset.rst),
+  [runs/r18_signoff.rst](runs/r18_signoff.rst)).
+- RTL: frozen at `16c8c93` but for one change, `a26bc85`, whose reason is
+  given in its commit message. The AHB slave answered a transfer taken
+  while `rst_fabric_n` held it in reset OKAY and lost it, and drove
+  `hreadyout`, `hresp` and `hrdata` from the fabric reset synchronizer and
+  the pin between fabric edges. It now sees the reset through two more
+  flops, answers every transfer taken in reset with ERROR, and drives the
+  three outputs from registers (Interface, section 10.2).
+- Signed off: the chain, `SIGNOFF PASS` in R19. Its inputs are release
+  1.1's, and it gave release 1.1's timing figures exactly.
+- Not signed off: the top, open on the mutation draw over all modules alone
+  (25 of 30, the tool row `flinders_otx:mutants:all`, as in releases 1.0 and
+  1.1).
+- Changes from 1.1:
+  - The AHB slave's mend above. The testbench now models a second slave on
+    the bus and checks every transfer taken around `rst_fabric_n`; its
+    fabric reset run fails with 20 errors on the RTL before the mend.
+  - A project check, `make check-bus-paths`, finds no path from
+    `rst_fabric_n` or its synchronizer to the AHB outputs on the routed
+    top (179 on a top synthesized from the RTL before the mend).
+  - The top's clock targets: the trunk aims 5 ps under its window centre
+    and the top's sym tree 10 ps over its centre. On R17's layout, the first
+    on the mend, the chains' sym registers reached 596.3 ps against the
+    595 ps insertion limit, and on R18's the top's ungated sym registers
+    began at 540.3 ps, under the plan's 545 ps window; on R19's the chains'
+    sym registers read 555.8 to 587.2 ps and the top's 558.8 to 567.8 ps.
+  - Interface and integration notes state six port behaviours that were
+    left open: the mapper after a link gap, a sync at the end of a packet,
+    a precoding access against a first beat, beats taken as `rst_n` falls,
+    STATUS bit 1 before the first sync, and the link while the dividers
+    settle.
+- The layout is a new run of both levels (the chain came out as in
+  release 1.1, byte for byte); no ECO script or metal patch was written.
+- Passed on the R19 layout as well: the project's checks, the eight-reset
+  run on the routed netlists (the RTL's table), the skew report at both
+  corners, the hand-off timing of both levels in all eight mode and corner
+  runs with its bad inputs failing, and `make handoff`. The test command
+  passed from a clean clone of `c776805` with an empty HOME in 702 s.
+- Open in `signoff/pending`: the top's mutation draw over all modules with
+  its five survivors, each with its reason. Items open under passing checks
+  are listed with their figures in [doc/open_items.rst](doc/open_items.rst),
+  among them the testbench's limits around the fabric reset and DRC
+  windows outside the draws of the new layout.
+- Known weaknesses that fail nothing: the chain's setup slack is +31.5 ps
+  (+41.5 in release 1.0), and the top's +24.9 ps (+32.8 in release 1.1); the top's half memory clock pins land up to
+  31 ps before their domain's registers, inside the limits; the top's
+  sign-off still takes each chain at its R11 power of 51.0 mW, 0.2 mW under
+  R19's; the flow's port reference falls back to the bare clock if none of
+  its mode's scenes has a register of that clock, which R19's logs show did
+  not happen; and no further DRC draw was run on this layout.
 
 ### Release 1.1
 
@@ -109,38 +166,40 @@ pending list only. Releases 1.0 and 1.1 each build from their own commit.
 The last state signed off at both levels is run R10, at commit `8279024`,
 without clock gates.
 
-Figures below come from run R16 (commit `abd21c0`, release 1.1) unless a
-row names another; release 1.0's are in its record. Runs are recorded in
-[runs/](runs/runs.rst) with the sign-off figures in `runs/signoff.csv`.
+Figures below come from run R19 (commit `5683b00`, release 1.2) unless a
+row names another; those of releases 1.0 and 1.1 are in their records. Runs
+are recorded in [runs/](runs/runs.rst) with the sign-off figures in
+`runs/signoff.csv`.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Symbol interval at P = 192, back to back | at most 88 half cycles | 88 | bench run `test=workload`, R16 |
-| Latency, last coded bit to first prefix sample | at most 104 half cycles, equal in all chains | 98 (QPSK with pairing), equal in all chains | bench runs, largest over all, R16 |
-| Chain outline (goal) | at most 17,895 um2 | 130.464 x 137.160 um, 17,894 um2 | chain sign-off, R16 |
-| Block outline (goal) | at most 112,746 um2 | 193.860 x 581.580 um, 112,745 um2 | top sign-off, R16 |
-| Chain size | plan 28,000 cells (corrected to 51,000), locked setting 56,000 | 49,827 cells at W = 11 | chain sign-off, R16 |
-| Top's own size | plan 13,000 cells, locked setting 26,000 | 10,501 cells | top sign-off, R16 |
-| SLVT share per level | at most 25% | chain 2.7% (1,590 of 58,299 cells), top 0.0% (4 of 17,370) | `make checks`, R16 |
-| Chain utilization | outline from 54% of synthesized area | 53.5% from synthesis; 63.0% routed (scan, taps, tree, repair; fill left out) | `make checks`, R16 |
-| Setup and hold, chain, func and shift, slow/typical/fast, clock gating included | 0 ps | setup +31.5 ps, hold +12.4 ps | chain sign-off, R16 |
-| Setup and hold, top, func and shift, slow/typical/fast, clock gating included | 0 ps | setup +32.8 ps, hold +13.4 ps | top sign-off, R16 |
-| Flat timing, both levels, func and shift, slow and fast | 0 ps | worst setup +28.3 ps (func slow), worst hold +12.4 ps (func and shift fast) | `make checks`, R16 |
-| Insertion delay, pin to register, slow / fast | 595 ps | top sym 554.6-562.3 / 282.2-289.2 ps; chain sym 553.2-584.6 / 309.6-328.5 ps | skew report, R16 build |
-| Insertion delay through a divider, slow / fast | 714 ps | top half 574.9-583.3 / 283.9-304.5, quarter 567.7-572.9 / 280.4-285.0; chain half 576.9-600.7 / 331.0-346.4 ps | skew report, R16 build |
-| Memory clock pins, slow / fast | their domain's insertion limit | top sym 510.5-534.6 / 259.0-272.2, top half 534.1-579.8 / 269.5-292.0; chain sym 541.0-569.2 / 300.2-313.2, chain half 550.7-586.3 / 318.8-334.7 ps | skew report, R16 build |
-| Skew within a domain, slow / fast | 100 ps | over registers at most 26.4 / 20.7 ps (chain sym / top half); with memory clock pins at most 51.8 / 35.1 ps (top sym / top half) | skew report, R16 build |
-| Skew across ratios and levels, slow / fast | 100 ps | over register pairs at most 25.9 / 51.9 ps (top sym-half / top half to chain half); with memory pairs at most 41.4 / 51.9 ps | [skew report](doc/skew_report.rst), R16 build |
-| Static IR drop, chain | 1.5% | 0.46% VDD (3.24 mV), 0.51% VSS (3.56 mV) | chain sign-off, R16 |
-| Static IR drop, top | 1.5% | 1.07% VDD (7.45 mV), 1.29% VSS (9.05 mV), worst at the grid memories; the analysis draws each chain's current at its centre (`ir-block-centre` in [doc/open_items.rst](doc/open_items.rst)) | top sign-off, R16 |
-| Power at the workload | - | chain 51.2 mW (51.0 in R14, 71.4 before the gates); block with chains 247.5 mW (247.4 in R14, 330.1 before), the chains taken at 51.0 mW each | sign-off, R16 (R14; before: R10) |
-| Power when idle, clocks running | - | chain 48.1 mW (47.9 in release 1.0); block with chains 235.6 mW (234.5) | `signoff/*.idle.toml` on the R16 layout |
-| Hand-off timing against sign-off, both levels, func and shift, slow and fast | within 6 ps (project check) | all 8 runs pass, within 5.0 ps (the top's func fast setup, a port path; the internal paths agree exactly), the same with the sign-off's parasitics; the top's shift runs take the chain's shift views, as its sign-off does | `make handoff-timing` on the R16 build |
-| Routing | clean | 0 router violations at both levels | sign-off, R16 |
-| DRC and LVS, chain | clean | pass; DRC on 135 of the chain's 196 windows in seven draws | chain sign-off, R16, with six further DRC draws on the same layout |
-| DRC and LVS, top | clean | pass; DRC on 236 of the top's 1,180 windows, the whole run's draw | top sign-off, R16 |
-| Mutation draw | at least 85% (all), 70% (control) | chain 86.7% and 70%; top 83.3% (25 of 30, open: `flinders_otx:mutants:all`) and 75% | sign-off, R16 |
-| Coverage (lines / branches) | at least 90% | top 97.9% / 96.4% | top sign-off, R16 |
+| Symbol interval at P = 192, back to back | at most 88 half cycles | 88 | bench run `test=workload`, R19 |
+| Latency, last coded bit to first prefix sample | at most 104 half cycles, equal in all chains | 98, equal in all chains | bench runs, largest over all, R19 |
+| Chain outline (goal) | at most 17,895 um2 | 130.464 x 137.160 um, 17,894 um2 | chain sign-off, R19 |
+| Block outline (goal) | at most 112,746 um2 | 193.860 x 581.580 um, 112,745 um2 | top sign-off, R19 |
+| Chain size | plan 28,000 cells (corrected to 51,000), locked setting 56,000 | 49,827 cells at W = 11 | chain sign-off, R19 |
+| Top's own size | plan 13,000 cells, locked setting 26,000 | 10,463 cells | top sign-off, R19 |
+| SLVT share per level | at most 25% | chain 2.7% (1,590 of 58,299 cells), top 0.0% (0 of 17,585) | `make checks`, R19 |
+| Chain utilization | outline from 54% of synthesized area | 53.5% from synthesis; 63.0% routed (scan, taps, tree, repair; fill left out) | `make checks`, R19 |
+| Setup and hold, chain, func and shift, slow/typical/fast, clock gating included | 0 ps | setup +31.5 ps, hold +12.4 ps | chain sign-off, R19 |
+| Setup and hold, top, func and shift, slow/typical/fast, clock gating included | 0 ps | setup +24.9 ps, hold +15.9 ps | top sign-off, R19 |
+| Flat timing, both levels, func and shift, slow and fast | 0 ps | worst setup +23.3 ps (func slow), worst hold +12.4 ps (func and shift fast) | `make checks`, R19 |
+| Insertion delay, pin to register, slow / fast | 595 ps | top sym 558.8-567.8 / 279.8-294.2 ps; chain sym 555.8-587.2 / 311.6-330.7 ps | skew report, R19 layout |
+| Insertion delay through a divider, slow / fast | 714 ps | top half 578.5-597.0 / 295.1-307.6, quarter 577.4-582.1 / 287.6-292.6; chain half 579.5-603.3 / 333.0-348.6 ps | skew report, R19 layout |
+| Memory clock pins, slow / fast | their domain's insertion limit | top sym 532.6-560.7 / 270.3-285.4, top half 547.3-589.7 / 272.5-306.7; chain sym 543.7-571.8 / 302.2-315.4, chain half 553.3-588.9 / 320.8-336.9 ps | skew report, R19 layout |
+| Skew within a domain, slow / fast | 100 ps | over registers at most 26.4 / 14.7 ps (chain sym); with memory clock pins at most 49.7 / 35.1 ps (top half) | skew report, R19 layout |
+| Skew across ratios and levels, slow / fast | 100 ps | over register pairs at most 29.8 / 46.6 ps (top sym-half / top half to chain half); with memory pairs at most 41.4 / 46.6 ps | [skew report](doc/skew_report.rst), R19 layout |
+| Static IR drop, chain | 1.5% | 0.46% VDD (3.24 mV), 0.51% VSS (3.56 mV) | chain sign-off, R19 |
+| Static IR drop, top | 1.5% | 1.07% VDD (7.45 mV), 1.29% VSS (9.05 mV), worst at the grid memories; the analysis draws each chain's current at its centre (`ir-block-centre` in [doc/open_items.rst](doc/open_items.rst)) | top sign-off, R19 |
+| Power at the workload | - | chain 51.2 mW (51.0 in R14, 71.4 before the gates); block with chains 247.5 mW (247.4 in R14, 330.1 before), the chains taken at 51.0 mW each | sign-off, R19 (R14; before: R10) |
+| Power when idle, clocks running | - | chain 48.1 mW (47.9 in release 1.0); block with chains 235.6 mW (234.5) | `signoff/*.idle.toml` on the R19 layout |
+| Hand-off timing against sign-off, both levels, func and shift, slow and fast | within 6 ps (project check) | all 8 runs pass, within 3.6 ps (the chain's shift fast setup, a port path; the internal paths agree exactly); the top's shift runs take the chain's shift views, as its sign-off does | `make handoff-timing` on the R19 build |
+| AHB outputs from the fabric reset | no path (Interface, section 10.2) | no path from `rst_fabric_n` or its synchronizer to `hreadyout`, `hresp`, `hrdata` | `make check-bus-paths`, R19 |
+| Routing | clean | 0 router violations at both levels | sign-off, R19 |
+| DRC and LVS, chain | clean | pass; DRC on 40 of the chain's 196 windows, the whole run's draw | chain sign-off, R19 |
+| DRC and LVS, top | clean | pass; DRC on 236 of the top's 1,180 windows, the whole run's draw | top sign-off, R19 |
+| Mutation draw | at least 85% (all), 70% (control) | chain 86.7% and 70%; top 83.3% (25 of 30, open: `flinders_otx:mutants:all`) and 80% | sign-off, R19 |
+| Coverage (lines / branches) | at least 90% | top 97.95% / 96.46% | top sign-off, R19 |
 
 ## Use
 
@@ -151,21 +210,21 @@ flow folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (.ci/run passed in 15 minutes (885 s) from a clean clone of `c9b5618` with an empty HOME, which differs from the head only in a variable name of the skew report script and two comments; 17 minutes (1,009 s) at the release 1.1 commit `0cebb87` and 13 minutes (797 s) at the release 1.0 commit `e63bc2f`, each beside other runs): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
+| `make ci` | the test command (.ci/run passed in 12 minutes (702 s) from a clean clone of `c776805` with an empty HOME, which differs from the release commit only in documents, run records and the pending list's mutant numbers; 17 minutes (1,009 s) at the release 1.1 commit `0cebb87` and 13 minutes (797 s) at the release 1.0 commit `e63bc2f`, each beside other runs): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, scan, placement and pictures of both levels |
 | `make final-otx_chain views-otx_chain` | the chain's clock tree, routing, GDS, abstract and timing models in both modes |
 | `make final-flinders_otx bumps-flinders_otx views-flinders_otx` | the top's clock tree, routing, GDS, bump feed points, abstract and timing models in both modes |
 | `make handoff` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, the standalone constraints and the chip's exception fragment of both levels in `build/handoff` |
-| `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, utilization, flat timing, clock gates held open and stuck, the eight-reset run on the RTL |
+| `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, utilization, flat timing, clock gates held open and stuck, the eight-reset run on the RTL, and no path from the fabric reset to the AHB outputs |
 | `make checks-demo` | each of the project's own checks once on a bad input, which it must fail |
 | `make clock-report-otx_chain clock-report-flinders_otx` | insertion delay and skew by domain and ratio group at the slow and fast corners |
 | `make skew-report skew-doc` | insertion delay and skew of both levels from flat timing, cross-level groups included, at the slow and fast corners, into [doc/skew_report.rst](doc/skew_report.rst) |
 | `make checks-gates` | every bench run on the RTL with the clock gates held open, digests compared, and every gate stuck at 0 and at 1, with their bad inputs |
-| `make check-sync-rtl check-sync-netlist` | the eight-reset run on the RTL (seconds) and on the routed netlists of both levels (32 minutes on the R14 build, 40 minutes on the R16 build beside other runs) |
+| `make check-sync-rtl check-sync-netlist` | the eight-reset run on the RTL (seconds) and on the routed netlists of both levels (32 minutes on the R14 build, 18 minutes on the R19 layout) |
 | `make handoff-sdc handoff-timing` | the standalone hand-off constraints from the final layout, and both levels timed with them in the open timer at the slow and fast corners |
 | `make doc-images` | the README's picture of the routed top |
-| `make signoff` | every level to GDS, then the sign-off command at both levels and the project's checks (2 hours 3 minutes from an empty build folder in R14, at 8 threads, and 2 hours 24 minutes in R16 beside other runs) |
+| `make signoff` | every level to GDS, then the sign-off command at both levels and the project's checks (65 minutes from an empty build folder in R19, at 8 threads; 2 hours 3 minutes in R14) |
 | `make drc-draws-otx_chain drc-draws-flinders_otx` | after `make signoff`, the sign-off command's DRC on a level once more for each of its seeds (`DRC_SEEDS_otx_chain`, `DRC_SEEDS_flinders_otx`), each on another draw of windows, and the count of windows that all draws covered |
 
 ## Documents
