@@ -718,9 +718,9 @@ While the slave is in reset, every transfer whose address phase it takes gets
 the two-cycle ERROR response and has no effect, and an access of its own
 that is still in its wait states ends with ERROR. With no data phase of the
 slave open, ``hreadyout`` is 1. A transfer taken at the first or second edge
-after the pin falls gets its normal response or ERROR. The first transfer
-served after the reset is one whose address phase is at the fifth fabric edge
-after the pin rises.
+after the pin falls gets its normal response or ERROR. Transfers whose
+address phase is at the fifth fabric edge after the pin rises, or later, are
+served.
 
 A packet in flight continues, and the half-domain registers keep their
 values. A half-domain access whose request had already reached the core
