@@ -26,8 +26,9 @@ OPEN` for the top (28 passed, open: mutants)
 ([runs/r19_release.rst](runs/r19_release.rst)). The release commit adds to
 `5683b00` the hand-off SDCs generated on R19's layout, the skew report made
 on it, documents, the pending list's new mutant numbers and the run
-records; the README names it in the commit after it. Releases 1.0, 1.1 and
-1.2 each build from their own commit.
+records; the README names it in the commit after it, and later commits
+change the README and one sentence of the Interface only. Releases 1.0, 1.1
+and 1.2 each build from their own commit.
 
 ### Release 1.2
 
