@@ -659,10 +659,25 @@ contents survive ``rst_n``. Entries of groups without data tones are never
 used.
 
 An access to COEF0 or COEF1 while a packet is active gets ERROR and has no
-effect. An access holds off the next packet's first beat (``cb_ready`` = 0)
-until it has finished, once its request has reached the core, which takes
-up to about four fabric cycles (20 ns) after its address phase. A first beat
-offered before then may start the packet, and the access then gets ERROR.
+effect. Otherwise an access and the next packet's first beat can meet in
+either order, with one of two outcomes: the access holds the beat off
+(``cb_ready`` = 0) until it has finished, and the packet then uses the
+memory as the access left it; or the beat starts the packet, and the access
+gets ERROR and has no effect.
+
+The order is fixed by the quarter edge at which the beat is first offered
+(``cb_valid`` = 1), counted from the fabric edge that takes the access's
+address phase, where that address phase comes after ``tx_phase`` first
+rises after ``rst_n`` (section 10.1), with no packet active and
+``cb_ready`` = 1. If that quarter edge comes more than three fabric cycles
+and 10 sym cycles later (24.1 ns at the nominal clocks), the access holds
+the beat off. If it comes at that time or earlier, the beat starts the
+packet. The request reaches the half domain through a two-flop
+synchronizer. A request inside its setup window can be taken a half cycle
+later, and the clock trees and the request's path move the boundary at the
+pins by up to 0.2 ns (release 1.2's layout, slow and fast corners), so for
+a quarter edge within 0.2 ns of that time either outcome can occur.
+
 Register accesses are allowed at any time.
 
 10 Resets
@@ -748,10 +763,9 @@ testbench must accept each of them.
        uses the memory as the access left it.
    * - Precoding-memory access and a packet's first beat in the same few
        cycles
-     - Order free. An access holds off the first beat once its request has
-       reached the core, which takes up to about four fabric cycles (20 ns)
-       after its address phase. A first beat offered before then may start
-       the packet, and the access then gets ERROR.
+     - Order free (section 9.5). Either the access holds the beat off until
+       it has finished and the packet uses the memory as the access left it,
+       or the beat starts the packet and the access gets ERROR with no effect.
    * - SETTINGS write during a packet
      - The write completes normally and takes effect at the next packet.
    * - SETTINGS write and a packet's first beat in the same few cycles

@@ -26,7 +26,7 @@ The interface cases that the testbench leaves open are listed below.
    * - Item
      - Reason
    * - ``coef-race``
-     - A precoding write racing a packet's first beat accepts either order; the bench cannot force the write to win.
+     - The bench demands that a precoding write win where the packet's first beat is first offered 27.2 ns after the write's address phase, and accepts either order where both are offered in the same cycle. The boundary of Interface 9.5 (three fabric cycles and 10 sym cycles, 24.1 ns) is not checked: the offer lies 3.1 ns past it, so a design whose boundary came up to 3.1 ns later, or any time earlier, passes. The 27.2 ns were measured by a monitor of the offer time added to the registers test for one probe (seeds 1 to 25, the same in each) on the RTL of release 1.2; the monitor is not committed.
    * - ``framing-count``
      - FRAMING_ERRORS is only checked on symbols with one mismatch each, since the count for several in one symbol is not specified.
    * - ``underrun-partial``

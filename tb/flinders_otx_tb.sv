@@ -1604,8 +1604,10 @@ module flinders_otx_tb;
     check_counters();
 
     // A precoding write accepted over AHB before a packet's first beat holds that beat off.
-    // The packet is offered four fabric cycles after the write's address phase, which leaves
-    // the design time to bring the request across to the quarter domain.
+    // The packet is queued four fabric cycles after the write's address phase and, at the
+    // bench's default clocks, first offered 27.2 ns after it: later than the three fabric
+    // cycles and 10 sym cycles (24.1 ns) after which the interface specification, section
+    // 9.5, has the write hold the beat off.
     word_value = random_beat();
     write_settings(2, 0, 2, 0);
     fabric_align();
