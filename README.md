@@ -26,9 +26,14 @@ OPEN` for the top (28 passed, open: mutants)
 ([runs/r19_release.rst](runs/r19_release.rst)). The release commit adds to
 `5683b00` the hand-off SDCs generated on R19's layout, the skew report made
 on it, documents, the pending list's new mutant numbers and the run
-records; the README names it in the commit after it, and later commits
-change the README and one sentence of the Interface only. Releases 1.0, 1.1
-and 1.2 each build from their own commit.
+records; the README names it in the commit after it. Later commits change
+documents and comments only: the README, one sentence of Interface 10.2,
+the precoding access against a packet's first beat in Interface 9.5 and
+row 3 of section 11 (now the boundary that the RTL fixes, three fabric
+cycles and 10 sym cycles), the open items, one testbench comment and the
+wording of the mutation tool row, which a run of the mutation group alone
+after the release left at 25 of 30 with the same survivors. Releases 1.0,
+1.1 and 1.2 each build from their own commit.
 
 ### Release 1.2
 
