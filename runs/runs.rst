@@ -83,6 +83,14 @@ sym target and passed every target; its figures are those now recorded in
 ``signoff.csv`` (the worst setup is the top's, the worst hold the
 chain's).
 
+After R19, the sign-off command's mutation group was run alone on the top
+(``signoff run signoff/flinders_otx.toml --only mutants``, version 1.6d, on
+``d61d6f1``, 466 s), to try the tool row again; it gave R19's result, 25 of
+30 caught (bar 85%), survivors 5, 6, 13, 22 and 28, control survivors 90,
+91, 102 and 105, every proof under a 20 s CPU limit with an empty log, and
+ended ``SIGNOFF PARTIAL`` with mutants open. The tool row of
+``signoff/pending`` names it; no layout was made.
+
 From R05 on, slack and hold are the sign-off command's, on extracted
 parasitics in both modes at every corner. Slack per clock and level is given
 in each record. Areas are the synthesis

@@ -217,7 +217,7 @@ flow folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (.ci/run passed in 11 minutes (632 s) from a clean clone of `cb760a0` with an empty HOME, which differs from the head only in this line, in 634 s from `4871654`, and in 702 s from `c776805`, which differs from the release commit only in documents, run records and the pending list's mutant numbers; 17 minutes (1,009 s) at the release 1.1 commit `0cebb87` and 13 minutes (797 s) at the release 1.0 commit `e63bc2f`, each beside other runs): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
+| `make ci` | the test command (.ci/run passed in 11 minutes (632 s) from a clean clone of `cb760a0` with an empty HOME, which differs from the head only in this line and a paragraph of the runs table, in 634 s from `4871654`, and in 702 s from `c776805`, which differs from the release commit only in documents, run records and the pending list's mutant numbers; 17 minutes (1,009 s) at the release 1.1 commit `0cebb87` and 13 minutes (797 s) at the release 1.0 commit `e63bc2f`, each beside other runs): the model's self-test, the four-state reset simulation, the chain's flow through global placement with its constraint, floorplan and equivalence checks and the early constraint checks of both levels, and beside them the sign-off command's lock, design, bench, coverage and mutation checks |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, scan, placement and pictures of both levels |
 | `make final-otx_chain views-otx_chain` | the chain's clock tree, routing, GDS, abstract and timing models in both modes |
